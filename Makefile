@@ -1,0 +1,76 @@
+# Ludvika-RTAG build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/ludvika_rtag.toml
+SIGNOFF := signoff run $(CONFIG)
+RTL := rtl/ludvika_pkg.sv $(filter-out rtl/ludvika_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TEST ?= workload
+SEED ?= 1
+
+include flow/flow.mk
+
+.PHONY: help lint sim bench mutants coverage ci ci-flow early docs signoff
+
+help:
+	@echo "make lint        Verilator lint of the RTL"
+	@echo "make sim TEST=x  one bench run in Verilator (quick, outside sign-off)"
+	@echo "make bench       sign-off: lock, design and bench"
+	@echo "make mutants     sign-off: mutants"
+	@echo "make ci          what CI runs"
+	@echo "make place       synthesis to detailed placement"
+	@echo "make signoff     the whole flow and the full sign-off run"
+
+# Simulation models of the kit, as run-time copies
+SIM_MODELS := build/sim/models
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(SIM_MODELS)/$(sram).v)
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# Declare the array ahead of its use and silence the per-access print
+$(SIM_MODELS)/%.v: $(SRAM_KIT)/verilog/%.v
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/1ps'; \
+	  awk '/^reg \[DATA_WIDTH-1:0\] +mem \[0:RAM_DEPTH-1\];/ {next} \
+	       /parameter VERBOSE = 1/ {sub(/VERBOSE = 1/, "VERBOSE = 0")} {print} \
+	       /output \[DATA_WIDTH-1:0\] dout1;/ {print "  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' $<; } > $@
+
+VERILATOR_SIM := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+		$(CELL_MODELS) $(RTL) --top-module ludvika_rtag 2>&1 | grep -v "sky130_fd_sc_hd.v\|primitives.v" || true
+
+build/sim/obj/bench: $(RTL) $(BENCH) $(SRAM_MODELS)
+	@mkdir -p build/sim
+	$(VERILATOR_SIM) --Mdir build/sim/obj -o bench --top-module ludvika_rtag_tb \
+		$(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH) > build/sim/build.log 2>&1 || { tail -30 build/sim/build.log; exit 1; }
+
+sim: build/sim/obj/bench
+	build/sim/obj/bench +test=$(TEST) +seed=$(SEED) +period_ns=10.152
+
+# Sign-off groups while working, each with its own output folder
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+early: $(FLOW)/place.odb
+	$(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff/early
+
+docs:
+	@for file in doc/*.rst; do \
+		echo "checking $$file"; \
+		python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
+	done
+
+ci-flow: place check check-bad early
+
+ci: bench mutants ci-flow

@@ -1,0 +1,162 @@
+==========================
+Ludvika-RTAG design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported the faults that they could show. Cases R1 to R14
+come from that review. Cases S1 to S6 come from a second review of the revised plan. Every
+fix below is part of *Ludvika-RTAG specification* and *Ludvika-RTAG interface*.
+
+The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
+marked not yet run has no result so far.
+
+.. list-table:: Review cases
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``hit_ready`` rose four ``clk_bx`` cycles before the bank wrappers left reset. A hit taken
+       then was lost while its index was still used, and the drain read a stale word.
+     - serious
+     - ``hit_ready`` and tower acceptance wait until the output domain is up, the maps are clear,
+       the configuration is applied and ``bx_sync`` has started frame 0. ``hit_ready`` is first high
+       in crossing 2 of frame 0.
+     - test=reset_readout
+   * - R2
+     - After ``rst_n`` the tower maps kept old sums, so a stale large tower suppressed a real seed
+       and its hits were lost. An asynchronous divider clear could also cut a ``clk_mem`` high phase
+       below the macros' 0.978 ns.
+     - serious
+     - Both maps are cleared after every ``rst_n`` before frame 0. The dividers have a synchronous
+       clear.
+     - test=reset_readout, test=reset_both
+   * - R3
+     - A hit from crossing 1023 taken at crossing 0 of the next frame was timed 1,024 crossings
+       late and missed its cluster. Nothing aligned the block's crossing count with the front ends.
+     - serious
+     - ``bx_sync`` added. An offset above the current crossing means the previous frame. Hits up
+       to 255 crossings late and towers up to 64 go into their own frame's bank or map, and each
+       bank has its own write registers. Later items are dropped and counted.
+     - test=late, test=framing
+   * - R4
+     - With phi wrapping and modules not, a seed at phi 0 gave the module window [480, 63], which
+       matched nothing and dropped every hit under that cluster.
+     - serious
+     - Modules are compared modulo 512 like time modulo 4096. Each phi entry has a valid bit, and a
+       cluster with no valid bin loads no region.
+     - test=towers
+   * - R5
+     - With registered macro inputs the tower write lands two ``clk_mem`` cycles after the read, not
+       one. Deposits on one tower four crossings apart collided and the first was lost.
+     - serious
+     - The write follows the read by two cycles, and both sums in flight are forwarded, newest
+       first.
+     - test=towers
+   * - R6
+     - A frame whose last kept hits left early on the timeout had no word left to carry
+       ``out_last``, and its end was never marked.
+     - serious
+     - An empty word with ``out_last`` closes such a frame. A frame still sends at most 256 words.
+     - test=framing
+   * - R7
+     - A tower taken at crossing 1022 reached its map after the swap, while the finder held both
+       ports of that map, so its deposit was lost, summed into the wrong map or left as stray energy
+       after the clear.
+     - serious
+     - Each tower carries its map select from acceptance. A map is scanned only after its late
+       window has closed and its sum pipeline is empty.
+     - test=towers, test=late
+   * - R8
+     - With only sum and crossing in the map word, deposits of 50, 40 and 60 kept the crossing of
+       the first.
+     - moderate
+     - The word keeps the sum, the top bits of the largest deposit and its crossing, with the
+       earliest deposit winning a tie.
+     - test=towers
+   * - R9
+     - Divider, clock mux, a gate and a leaf took 2.1 to 2.4 ns of the 4.0 ns divided-clock
+       insertion before any wire, with macro clock pins up to 2.45 mm away.
+     - serious
+     - SRAM clocks are not gated. The macros sit around the hub, turned so that every clock pin is
+       within about 2.3 mm, and the divided trees are designed ``clkbuf_16`` trunks.
+     - clock tree insertion and skew script (not yet run)
+   * - R10
+     - The 0.04 ns slew limit on SRAM address and mask pins cannot be met by a register or any
+       single buffer, but a strong inverter at the pin can. Listing every pin as unmeetable was
+       therefore untrue.
+     - serious
+     - A dedicated driver at each such pin. Only pins that no cell can meet are listed, with the
+       best slew reached.
+     - sign-off electrical check (not yet run)
+   * - R11
+     - 60 um channels gave 88 met3 tracks to the 150 nets of two bank rows, and ``dout1``'s 27.6 fF
+       limit needs buffers inside the channel.
+     - moderate
+     - Channels that a data edge faces are sized from their nets, about 150 um.
+     - global route overflow (not yet run)
+   * - R12
+     - The plan's 400 cells per region slot is about twice a bit-level count, which puts the block
+       near 27,000 cells at 40 slots and 29,500 at 52.
+     - moderate
+     - The first synthesis sets ``REGION_SLOTS`` within 24 to 52 and corrects the planned size if
+       52 slots fall short, with no padding and no cut.
+     - first synthesis (runs/)
+   * - R13
+     - The 45% utilization left out taps and the core margin, which put the real figure at 46.6 to
+       47.5%.
+     - minor
+     - Utilization counts cells, taps and macros over the L core, and the outline is recomputed from
+       the first synthesis.
+     - utilization script on the placed floorplan
+   * - R14
+     - With the trees balanced at ss, the divided clocks arrive 0.2 to 0.3 ns earlier relative to
+       ``clk_bx`` at ff, which makes ``clk_mem`` to ``clk_bx`` paths hold-critical as well.
+     - minor
+     - Hold is fixed at ff on crossings in both directions.
+     - clock tree insertion and skew script (not yet run)
+   * - S1
+     - With ``hit_ready`` low during a dropped frame, the hits that the source held back entered
+       the next frame with their old offsets and were stored in the wrong frame.
+     - serious
+     - ``hit_ready`` stays high during a dropped frame. Its hits are taken, discarded and counted,
+       and late hits of the previous accepted frame are stored.
+     - test=backpressure
+   * - S2
+     - Under back-pressure five frames could hold regions at once, and a 2-bit frame tag made a
+       region of frame G match the hits of frame G + 4.
+     - serious
+     - Each slot has one flag per bank. Only slots flagged for the draining bank match, the flag is
+       cleared after that frame's last comparison, and a slot is free when no flag remains.
+     - test=backpressure
+   * - S3
+     - A dropped frame loaded no regions, so the accepted frames beside it lost the hits of clusters
+       near their boundary.
+     - serious
+     - Dropped frames are summed and scanned as usual, and their regions load for the accepted
+       neighbours.
+     - test=backpressure
+   * - S4
+     - In frame 0, late hits and towers naming the frame before it went to bank 3 and map 1, where
+       frames 3 and 1 later found them as phantom hits and energy.
+     - serious
+     - During frame 0 every item naming the previous frame is dropped and counted. Frame 0 is the
+       first frame scanned, drained and sent.
+     - test=late
+   * - S5
+     - Late hits could take a frame past 1,024 hits, and the 10-bit index wrapped onto stored hits.
+     - serious
+     - The bank count has 11 bits, and hits past 1,024 are discarded and counted in
+       ``HITS_BANK_FULL``.
+     - test=late
+   * - S6
+     - The dividers' synchronous clear came from a reset that asserts asynchronously. Its edge could
+       violate setup at the dividers and leave a runt divided clock at the macros.
+     - serious
+     - The divider clear comes from its own two-stage ``clk_bx`` synchroniser without asynchronous
+       reset, which makes it synchronous at assertion and at release.
+     - test=reset_readout, test=reset_both

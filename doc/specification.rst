@@ -1,0 +1,878 @@
+==========================
+Ludvika-RTAG specification
+==========================
+
+Ludvika-RTAG tags tracker hits for the triggerless readout aggregator of the central detector. The
+chip carries four of them, one per tracker sector. The block stores hits by 1,024-crossing frame,
+sums the calorimeter towers of the same frame into a 16 x 16 map, finds clusters in that map, and
+sends on only the hits that fall inside a cluster's region in time and in module. It is one hardened
+level, ``ludvika_rtag``, in sky130hd, with a bunch-crossing clock ``clk_bx`` of 98.5 MHz, about
+35,000 standard cells and ten SRAM macros.
+
+Every rule that you can observe at the ports and registers is given in *Ludvika-RTAG interface*.
+This document describes how the block is built and derives its main sizes and margins.
+
+
+Data flow
+=========
+
+A hit enters on the west edge, takes the next index of its frame and is written into that frame's
+bank. The calorimeter towers of the same frame are summed into a tower map. Once the frame's late
+window has closed, the cluster finder scans the map and loads one region per cluster into the
+region table. A frame's bank is drained only after the next frame has been scanned as well, so that
+clusters on either side of a frame boundary cover it. Each drained hit is compared with every live
+region, and the kept hits leave four to a 128-bit word on the east edge.
+
+.. list-table:: Units of the top level
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit (instance)
+     - Clocks
+     - Contents
+   * - ``rtag_hit_store`` (``u_hits``)
+     - ``clk_bx``, ``clk_mem``
+     - hit input register, crossing and frame count, frame acceptance, bank write registers, four
+       banks of two ``rtag_sram_512x32`` each, drain and capture register
+   * - ``rtag_tower_path`` (``u_towers``)
+     - ``clk_bx``, ``clk_mem``
+     - tower input register, sum pipeline, two tower maps of one ``rtag_sram_256x32`` each, map
+       clear, cluster finder
+   * - ``rtag_region_match`` (``u_regions``)
+     - ``clk_bx``
+     - region table of ``REGION_SLOTS`` slots in flops, keep-whole flags, matcher
+   * - ``rtag_packer`` (``u_packer``)
+     - ``clk_bx``, ``clk_out``
+     - word assembly, output FIFO, output registers, ``drain_hold``
+   * - ``rtag_ahb_regs`` (``u_regs``)
+     - ``hclk``
+     - AHB-Lite slave, register file, ``hclk`` side of both handshakes
+   * - ``rtag_cfg_apply`` (``u_apply``)
+     - ``clk_bx``
+     - active configuration ``cfg_active``, applied at frame boundaries
+   * - ``rtag_counters`` (``u_counters``)
+     - ``clk_bx``
+     - twelve event counters and their snapshot
+   * - ``rtag_clock_reset`` (``u_clocks``)
+     - ``clk_bx``, ``hclk``
+     - dividers, clock muxes, forwarded ``out_clk``, reset synchronisers, ``mem_phase`` and
+       ``out_phase``
+
+SRAMs, clock gates and synchronisers are always used through their wrappers (``rtag_sram_512x32``,
+``rtag_sram_256x32``, ``rtag_clock_gate``, ``rtag_clock_mux``, ``rtag_clock_forward``, ``rtag_sync``
+and ``rtag_reset_sync``). Every register that drives an SRAM pin is clocked by ``clk_mem``, the
+macro's own clock.
+
+Hit input and banks
+-------------------
+
+``rtag_hit_store`` registers ``hit_valid`` and ``hit_data`` at the port together with the crossing
+and the frame number modulo 4. The next stage classifies the hit (see *Ludvika-RTAG interface*,
+section Classification) and gives it the next index ``n`` of its frame. The crossing counter is 10
+bits wide and the frame number is kept modulo 4, which is all that the matcher's 12-bit times need.
+
+Four banks rotate by frame (bank = frame modulo 4). A bank holds two 512x32 macros, lane 0 and lane
+1, and hit ``n`` is written to lane ``n[0]`` at word ``n[9:1]``. Each bank has its own write
+registers and its own 11-bit hit count, placed beside the bank and loaded from ``clk_bx`` when
+``mem_phase`` is 1. The current frame and the late hits of the previous frame are therefore written
+into their two banks in the same ``clk_mem`` cycle. Two consecutive hits of one frame differ in
+``n[0]`` and go to different macros, and each macro takes at most one write per ``clk_mem`` cycle.
+
+Port 0 of each macro writes and port 1 drains. An accepted frame D fills its bank during D, takes
+its late hits during D+1 until the bank closes at crossing 255, waits for the scan of D+1 (which
+runs in D+2), drains, and leaves the bank free. A bank is therefore never written and drained at the
+same time.
+
+Frame D drains when the scan of D+1 has loaded its regions and the drain of the previous accepted
+frame has ended. When the scan has already finished, the first read of D is issued in the
+``clk_mem`` cycle after the last read of the previous frame, because the drain runs at exactly the
+input rate and any idle cycle between frames would accumulate (see Throughput). Each ``clk_mem``
+cycle reads both lanes at one word on port 1. The bank select follows the macros' outputs, and a
+64-bit register captures both words on the ``clk_bx`` edge that coincides with the next ``clk_mem``
+rising edge, one ``clk_bx`` period after the SRAM's falling edge. The lane select then presents
+lane 0 and lane 1 to the matcher in consecutive ``clk_bx`` cycles. A token with ``drain_last``
+marks the last hit of a frame, and a frame with no hits gives one token with ``drain_empty``.
+While ``drain_hold`` is 1 the drain issues no new read, and at most eight further tokens follow.
+
+Tower sums and cluster finder
+-----------------------------
+
+``rtag_tower_path`` registers ``calo_valid`` and ``calo_data`` at the port, classifies the tower
+and gives it the map select of its own frame (frame modulo 2). The select travels with the tower,
+so a tower accepted just before a frame boundary still reaches the right map.
+
+The sum pipeline runs on ``clk_mem``. A deposit reads the map word on port 1 and writes the new word
+on port 0 two ``clk_mem`` cycles after the read, because the macro's inputs come from registers. The
+two sums still in flight are forwarded by address, newest first. Deposits on one tower are therefore
+summed exactly in any order. The map word is ``map_word_t``, with ``sum[13:0]`` in bits 31:18,
+``peak[7:0]`` in bits 17:10 and ``peak_crossing[9:0]`` in bits 9:0. The arithmetic is given in
+*Ludvika-RTAG interface*, section Tagging.
+
+After ``rst_n`` both maps are written with 0 on port 0 in parallel (256 ``clk_mem`` cycles) before
+``maps_ready`` rises. The scan of frame G runs in frame G+1. It starts at crossing 80, once the
+towers' late window has closed and the sum pipeline holds no deposit for that map, and it is never
+issued in frame 0. It reads the 256 words once on port 1 in address order and writes 0 one address
+behind on port 0, which leaves the map clear when the scan ends. Two rows of sums are buffered to
+test each tower against its eight neighbours. Regions leave the finder at most one per ``clk_mem``
+cycle with the bank mask that ``rtag_hit_store`` supplies in ``scan_bank_mask``, and ``scan_done``
+follows the last one. The scan must end before crossing 700.
+
+Region table and matcher
+------------------------
+
+A slot of ``rtag_region_match`` holds four flags, one per bank, and a ``region_t``
+(``time_low[11:0]``, ``time_span[9:0]``, ``mod_low[8:0]``, ``mod_span[8:0]``). A slot is free when
+its flags are 0. A region is loaded into the lowest-numbered free slot with its flags set to the
+scan's bank mask. After the last comparison of a drained frame in bank ``b``, flag ``b`` is cleared
+in every slot. Each slot's fields load through their own clock gate, because they change only a few
+times per frame.
+
+The matcher registers the drained hit in several copies, one per group of slots, so that no copy
+drives more than about ten comparators. The next ``clk_bx`` stage computes, for every slot, the two
+modular differences and their comparisons against the spans, and the stage after it OR-reduces the
+matches. A frame marked keep-whole bypasses the comparison. From drain token to kept stream the
+matcher takes at most four ``clk_bx`` cycles.
+
+Packer and output bus
+---------------------
+
+``rtag_packer`` assembles words in ``clk_bx`` and pushes them into a FIFO that is written on
+``clk_bx`` and read on ``clk_out``. The output registers run on ``clk_out`` and leave with the
+forwarded ``out_clk``. The FIFO raises ``drain_hold`` early enough to absorb the tokens that may
+still arrive (eight from the drain and four in the matcher, each of which can close a word). Its
+depth is chosen so that ``drain_hold`` never rises while ``out_ready`` stays high.
+
+Registers, configuration and counters
+-------------------------------------
+
+The register file lives in ``hclk``. Its configuration reaches the readout through a hold register
+``cfg_hold`` (flops without reset) and the four-phase handshake ``cfg_req`` and ``cfg_ack``.
+``rtag_cfg_apply`` copies ``cfg_hold`` into ``cfg_active`` at a frame boundary, so that no frame or
+scan ever sees a change in the middle. ``cfg_need`` makes the readout fetch the current registers
+after every ``rst_n``. The counters count one-cycle event pulses in ``clk_bx`` and are read through
+a snapshot that the ``snap_req`` and ``snap_ack`` handshake copies. The register map, the apply
+timing and the counters are specified in *Ludvika-RTAG interface*.
+
+
+Clocking
+========
+
+.. list-table:: Clocks in mode ``func``
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``clk_bx``
+     - port ``clk_bx`` (98.5 MHz)
+     - 10.152 ns
+     - hit and calorimeter inputs, crossing count, drain capture, region table, matcher, word
+       assembly, configuration apply, counters, dividers
+   * - ``clk_mem``
+     - ``clk_bx`` divided 2:1
+     - 20.304 ns
+     - every SRAM port, bank write registers, sum pipeline, cluster finder
+   * - ``clk_out``
+     - ``clk_bx`` divided 4:1
+     - 40.608 ns
+     - FIFO read side, output registers, forwarded as ``out_clk``
+   * - ``hclk``
+     - port ``hclk``
+     - 20.0 ns
+     - AHB-Lite slave and register file, asynchronous to the other three
+
+Dividers and clock muxes
+------------------------
+
+Two toggle registers (``sky130_fd_sc_hd__dfxtp``) clocked by ``clk_bx`` make the divided clocks. The
+2:1 register toggles on every edge. The 4:1 register toggles on the edges at which the 2:1 register
+was 0. Both therefore rise on the same ``clk_bx`` edge, and every ``clk_out`` rising edge is also a
+``clk_mem`` rising edge. Both are placed beside the ``clk_bx`` pin. Because their clear is
+synchronous to ``clk_bx``, a divided clock only ever changes on a ``clk_bx`` edge and never has a
+high phase shorter than one ``clk_bx`` period (the macros' typical view asks for 0.978 ns).
+
+Each divided clock then passes a clock mux (``rtag_clock_mux``, one ``sky130_fd_sc_hd__mux2`` cell)
+that selects the ``clk_bx`` pin when ``test_mode`` is 1. The generated clocks ``clk_mem`` and
+``clk_out`` are created on the mux outputs, and ``test_mode`` is held at 0 by case analysis in
+``func``. ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
+the block runs on the ``clk_bx`` pin. ``out_clk`` is ``clk_out`` through a clock buffer
+(``rtag_clock_forward``) beside the east pins, and it is a generated clock on its own port.
+
+Phases
+------
+
+``rtag_clock_reset`` derives two phase indicators in ``clk_bx`` from registers that mirror the
+dividers, never from the clock nets. ``mem_phase`` is 1 in the ``clk_bx`` cycle that ends with a
+``clk_mem`` rising edge, and ``out_phase`` is 1 in the cycle that ends with a ``clk_out`` rising
+edge. ``out_phase`` implies ``mem_phase``. While the dividers are held, both are 0.
+
+Crossings among clk_bx, clk_mem and clk_out
+-------------------------------------------
+
+The three readout clocks are related, and every path between them is timed as an ordinary
+single-cycle path. There is no multicycle path and no false path among them. The tightest relation
+that the timer finds is one ``clk_bx`` period, and the design keeps to it with these rules:
+
+* A ``clk_bx`` register that ``clk_mem`` logic reads is loaded only when ``mem_phase`` is 1. It then
+  changes exactly at ``clk_mem`` edges, and its reader sees each value once. A pulse that
+  ``clk_mem`` must see lasts two ``clk_bx`` cycles.
+* A ``clk_mem`` register that ``clk_bx`` logic reads is sampled once per ``clk_mem`` period, with
+  ``mem_phase`` as the enable, or is used as a level.
+* The same rules hold between ``clk_out`` and ``clk_bx`` with ``out_phase``.
+
+A crossing path thus has one ``clk_bx`` period, and its logic is held to about 6 ns at the slow
+corner like any ``clk_bx`` path. The drain path is the exception in shape but not in rule. It
+launches at the SRAM's falling ``clk_mem`` edge and lands in the ``clk_bx`` capture register at the
+next ``clk_mem`` rising edge, again one ``clk_bx`` period later (see Timing budget).
+
+Crossings with hclk
+-------------------
+
+``hclk`` is asynchronous to the readout. Only these signals cross, each through a two-stage
+synchroniser (``rtag_sync``) or as data that a synchronised handshake qualifies:
+
+.. list-table:: Crossings between hclk and the readout
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``cfg_req``, ``snap_req``
+     - ``hclk`` to ``clk_bx``
+     - two-stage synchroniser
+   * - ``cfg_ack``, ``cfg_need``, ``snap_ack``, ``running``, ``readout_alive``
+     - ``clk_bx`` to ``hclk``
+     - two-stage synchroniser
+   * - ``cfg_hold`` (337 bits)
+     - ``hclk`` to ``clk_bx``
+     - stable while ``cfg_req`` is 1, read after the synchronised request
+   * - ``snapshot`` (384 bits)
+     - ``clk_bx`` to ``hclk``
+     - stable while ``snap_ack`` is 1, read after the synchronised acknowledge
+   * - ``rst_n``, ``hresetn``
+     - port to every domain
+     - asserted asynchronously, released through ``rtag_reset_sync``
+
+Each of these paths, and each asynchronous input, is bounded by ``set_max_delay`` of 10 ns with
+``-ignore_clock_latency`` and has its hold check removed by ``set_false_path -hold``. No clock
+groups are declared, because they would remove the bound. The bound is enough for the data buses,
+because the receiving side reads them no earlier than two periods of its own clock after the
+qualifying signal first reaches its synchroniser (20.3 ns in ``clk_bx``, 40 ns in ``hclk``).
+
+``rst_out_n`` is brought back to ``clk_bx`` as ``out_domain_up`` through a two-stage synchroniser as
+well. That path lies between related clocks and is timed.
+
+
+Resets and start-up
+===================
+
+.. list-table:: Reset domains
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Reset
+     - Clock
+     - Source and release
+   * - ``rst_bx_n``
+     - ``clk_bx``
+     - ``rst_n``, two-stage release
+   * - ``rst_mem_n``
+     - ``clk_mem``
+     - ``rst_n``, released on the second ``clk_mem`` edge after the dividers restart
+   * - ``rst_out_n``
+     - ``clk_out``
+     - ``rst_n``, released on the second ``clk_out`` edge after the dividers restart
+   * - ``rst_h_n``
+     - ``hclk``
+     - ``hresetn``, two-stage release
+   * - divider clear
+     - ``clk_bx``
+     - ``rst_n`` through its own two-stage synchroniser, whose flops have no asynchronous reset, so
+       the clear is synchronous at assertion and at release
+
+Readout logic uses its domain's synchronised reset as an asynchronous reset on every control
+register (state, valid bits, counters, pointers and flags). Wide data registers go without reset
+where no control output can depend on them after reset. ``cfg_hold`` has no reset on purpose, so
+that ``hresetn`` never changes it under the readout.
+
+After ``rst_n`` is released, the block starts in this order (edges of ``clk_bx`` counted from the
+release):
+
+.. list-table:: Start-up after rst_n
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``clk_bx`` edge
+     - Event
+   * - 2
+     - ``rst_bx_n`` and the divider clear release
+   * - 3
+     - first ``clk_mem`` and ``clk_out`` rising edges
+   * - 5
+     - ``rst_mem_n`` releases, and the map clear starts on the next ``clk_mem`` edge
+   * - 7
+     - ``rst_out_n`` releases
+   * - 9
+     - ``out_domain_up`` is 1
+   * - about 520
+     - both maps are clear (256 ``clk_mem`` cycles) and ``maps_ready`` is seen in ``clk_bx``
+
+The readout is armed once ``out_domain_up``, ``maps_ready`` and ``cfg_applied`` are all 1. The
+first ``bx_sync`` sampled while it is armed starts frame 0, and ``hit_ready`` rises two crossings
+later. Which ports do what during each reset, the minimum reset lengths and the first transfer
+after each reset are specified in *Ludvika-RTAG interface*, sections Start-up and Resets.
+
+
+Test mode and scan
+==================
+
+The modes are ``func`` and scan shift (``shift``). In ``func``, ``test_mode`` and ``scan_en`` are 0.
+In ``shift`` both are 1, every clock mux selects the ``clk_bx`` pin, and ``scan_clk`` (40 ns on the
+``clk_bx`` port, 25 MHz) shifts every register of the block. ``test_mode`` also bypasses the reset
+synchronisers, so that each synchronised reset follows its port, and opens every clock gate through
+the gate's ``SCE`` input.
+
+The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties ``scan_out`` to 0. The flow swaps
+the registers for scan flops and stitches eight chains of about equal length. A chain stays inside
+one clock tree where it can and takes a lockup latch where it passes to another.
+
+Clock gates (``rtag_clock_gate``, ``sky130_fd_sc_hd__sdlclkp``) sit on each region slot, on the bank
+write registers, on the sum pipeline, on the packer's word registers and on the register file. The
+SRAM clock pins are not gated, because a gate there would cost insertion delay where the divided
+clocks have least of it, and the chip selects already stop the macros' activity.
+
+
+Memories
+========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 30 8 18 24 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Ports
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - 683.1 x 416.54
+     - hit banks 0 to 3, lanes 0 and 1
+     - port 0 writes, port 1 drains
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - 479.78 x 397.5
+     - tower maps for even and odd frames
+     - port 1 reads, port 0 writes
+
+The macros cover 8 x 284,538 + 2 x 190,713 = 2,657,733 um\ :sup:`2`. Both kinds return read data
+after the falling edge of their clock (0.38 to 0.53 ns at the typical corner), which is why they run
+on ``clk_mem`` and the capture has half a ``clk_mem`` period. Their minimum pulse width is 0.978 ns
+and their minimum period 1.956 ns.
+
+The kit provides only a typical-corner timing view for both macros. The timer uses it at every
+corner with a 10% derate, and every figure below that depends on a macro's delay, pin capacitance or
+slew is an estimate. The address and mask pins have a 0.04 ns slew limit that no register meets
+(about 0.081 ns) and no single buffer meets (0.042 ns or more). Each such pin is driven by a
+dedicated strong inverter placed at the pin and fed by a second inverter, which reaches about 0.031
+ns (estimate). Only pins that no cell can meet are listed as macro pins, with the best slew reached.
+Each ``dout1`` pin (27.6 fF limit) drives a buffer placed in the channel beside it.
+
+The hit banks are never cleared, because no word is read before it has been written in the same
+frame. The tower maps are cleared after every ``rst_n`` and by every scan.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is an L around the timing receiver, which owns the south-east notch. The first outline is a
+3,100 x 2,900 um bounding box with a notch 1,400 um wide and 1,550 um high. That leaves an L of
+3,100 x 2,900 - 1,400 x 1,550 = 6.82 mm\ :sup:`2` with its inner corner at (1,700, 1,550). The core
+is inset 10 um on every edge. The notch carries no rows, cells, wires or grid, and the LEF abstract
+shows the L. The outline is recomputed from the first synthesis (see Utilization and outline).
+
+Macro placement
+---------------
+
+The placement follows the data flow. All eight bank macros send their drain data to the matcher, and
+every divided clock starts at the dividers beside the ``clk_bx`` pin. The matcher, the drain select,
+the region table and the dividers therefore form a hub at the inner corner. The banks are split two
+and two between the arms around that corner, and the tower maps sit in the upper arm west of the
+corner, with the cluster finder between them and the hub. A central band, about 480 um high in the
+west arm and 250 um high east of the corner, runs past the corner and holds the hit input, the hub
+and the path to the packer. The packer sits at the east edge of the upper arm beside the output
+pins. Only the calorimeter input registers sit at the north pins, and the register file occupies the
+free area above the tower maps. The far ends of the arms stay free.
+
+Every macro is turned so that its read port (port 1) faces the central band. Of the two mirror
+images that do this, the one is used that brings the farther of its two clock pins closer to the
+dividers. Because ``clk0`` and ``clk1`` sit at opposite corners of each macro, this choice is what
+keeps every divided-clock pin within about 2.3 mm (Manhattan) of the dividers.
+
+.. list-table:: Macro placement in the first outline (lower-left corners, um)
+   :header-rows: 1
+   :widths: 26 18 12 16 28
+
+   * - Macros
+     - Lower-left corners
+     - Orientation
+     - Port 1 faces
+     - Farther clock pin from the dividers
+   * - bank 0, lanes 0 and 1
+     - (70, 330), (903.1, 330)
+     - MY
+     - north
+     - 2.32 mm (lane 0 ``clk1``)
+   * - bank 1, lanes 0 and 1
+     - (70, 900), (903.1, 900)
+     - MY
+     - north
+     - 1.75 mm
+   * - tower maps, even and odd
+     - (150, 1,800), (780, 1,800)
+     - R180
+     - south
+     - 1.78 mm
+   * - bank 2, lanes 0 and 1
+     - (1,350, 1,800), (2,183.1, 1,800)
+     - MX
+     - south
+     - 1.48 mm
+   * - bank 3, lanes 0 and 1
+     - (1,350, 2,366.5), (2,183.1, 2,366.5)
+     - MX
+     - south
+     - 2.05 mm
+
+The distances count from the dividers at about (1,660, 1,500). Macros sit on the manufacturing grid
+with a 10 um halo.
+
+Channels
+--------
+
+A channel that a macro's data edge faces carries about 150 nets. Between the two rows of a bank
+pair, for example, the lower bank's read side meets the upper bank's write side. At the met3 pitch
+of 0.68 um, 150 nets need 102 um of tracks, and with about 70% of the tracks usable beside macro
+pins that is about 146 um, so these channels are 150 um. The vertical channel between the two lanes
+of a bank pair also carries the far bank's drain data past the near bank, and it is 150 um as well.
+The channels on the outer side of the west arm and beside the notch face only address and control
+pins and are at least 60 um. The mouths of the channels carry soft placement blockages so that
+logic does not fill them.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 24 46 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer and position
+   * - notch, inner vertical edge (x = 1,700 um)
+     - ``clk_bx``, ``rst_n``, ``bx_sync``
+     - 3
+     - met3, within 100 um below the inner corner
+   * - west
+     - ``hit_valid``, ``hit_data[31:0]``, ``hit_ready``
+     - 34
+     - met3, level with the central band
+   * - north
+     - ``calo_valid``, ``calo_data[31:0]``, ``hclk``, ``hresetn`` and the AHB-Lite signals
+     - 128
+     - met2, AHB-Lite from x 200 to 900 um, calorimeter from x 900 to 1,300 um
+   * - east, upper arm
+     - ``out_clk``, ``out_valid``, ``out_data[127:0]``, ``out_mask[3:0]``, ``out_last``,
+       ``out_ready``
+     - 136
+     - met3, spread over the arm, ``out_clk`` in the middle of the group
+   * - south, west arm
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - met2
+
+The densest edge, the east edge of the upper arm, has about 9.9 um per pin.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. The cells' ``VPWR`` and ``VPB`` pins and the macros'
+``vccd1`` join ``VDD``, and ``VGND``, ``VNB`` and ``vssd1`` join ``VSS``. The grid has three levels:
+
+* met1 rails, 0.48 um wide, on every row of standard cells.
+* met4 straps, vertical, 1.6 um wide, a ``VDD`` and ``VSS`` pair every 50 um, so that every row
+  segment, including those in a 60 um channel, reaches a strap of each net.
+* met5 straps, horizontal, 3.2 um wide, a pair every 100 um.
+
+The met5 straps are the block's supply pins, and the chip's met5 straps join them. Over each macro
+the met5 straps connect through via4 arrays to the macro's own met4 ring, about eight connections
+per net and macro. met4 straps stop at the macro halos. The grid leaves the notch empty.
+
+Routing
+-------
+
+Signals and clocks route on met1 to met4. met5 carries only the grid and the chip's straps.
+
+
+Sizes and margins
+=================
+
+The figures in this section are planning figures. The first synthesis and the placement replace
+them with measured values in the run records.
+
+Cell budget
+-----------
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Planned, 40 slots
+     - Bit-level, 40 slots
+     - Bit-level, 52 slots
+   * - ``rtag_clock_reset``
+     - 500
+     - 500
+     - 500
+   * - ``rtag_hit_store`` (input 1,500, banks and drain 2,000)
+     - 3,500
+     - 3,500
+     - 3,500
+   * - ``rtag_tower_path`` (sums 2,000, finder 5,000)
+     - 7,000
+     - 7,000
+     - 7,000
+   * - ``rtag_region_match``
+     - 16,000
+     - 8,000
+     - 10,400
+   * - ``rtag_packer``
+     - 3,000
+     - 3,000
+     - 3,000
+   * - ``rtag_ahb_regs``, ``rtag_cfg_apply``, ``rtag_counters``
+     - 5,000
+     - 5,000
+     - 5,000
+   * - Total
+     - 35,000
+     - 27,000
+     - 29,400
+
+The first estimate allowed 400 cells per region slot. A bit-level count gives about 200: 44 flops
+(four flags and 40 region bits), about 60 cells for the two modular differences of 12 and 9 bits,
+about 50 for the two comparisons against the spans, about 30 for the flags, their bank select and
+the match, and about 15 as the slot's share of the hit copies and the OR tree. The region table
+therefore moves the size most, and ``REGION_SLOTS`` is the block's sizing parameter.
+
+The first synthesis decides ``REGION_SLOTS`` within 24 to 52, choosing the value that comes nearest
+35,000 cells. If 52 slots still fall short, as the bit-level count suggests, ``REGION_SLOTS`` is 52
+and the planned size is corrected to the synthesized count. The design is neither padded nor cut to
+reach a size. More slots trade clusters per frame, never throughput.
+
+Latency
+-------
+
+A hit that is accepted at crossing ``c`` of frame F, with index ``n``, waits for two full frames,
+for the scan of F+1 in frame F+2 and for its own place in the drain:
+
+.. list-table:: Worst hit latency without back-pressure
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk_bx`` cycles
+   * - rest of frame F and all of F+1
+     - 2,048 - ``c``
+   * - scan request at crossing 80 of F+2
+     - 80
+   * - 256 map reads, one per ``clk_mem`` cycle
+     - 512
+   * - finder pipeline, last region, ``scan_done`` and first drain read
+     - about 10
+   * - drain up to index ``n`` (two hits per ``clk_mem`` cycle)
+     - ``n``
+   * - capture, lane select, matcher, word assembly, FIFO, output register and transfer
+     - 25 to 50
+   * - Total, with ``n`` at most ``c``
+     - about 2,700
+
+On-time hits arrive at most one per crossing, so ``n`` is at most ``c``. A late hit of F arrives at
+crossing ``c'`` of F+1. The first row then becomes 1,024 - ``c'`` while ``n`` can reach 1,023, and
+the sum has the same bound. The last row is about 25 cycles when kept hits are dense and reaches
+about 50 when a word waits for sparse hits (three more hits up to eight cycles apart). The worst
+case is thus about 2,700 ``clk_bx`` cycles against the 3,620 required, a margin of about 900 cycles.
+Even with the scan at its latest allowed end, crossing 700, it stays below 2,800.
+
+Throughput
+----------
+
+.. list-table:: Rate of each stage
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Rate in hits per ``clk_bx`` cycle
+   * - hit port
+     - 1 (one per crossing)
+   * - bank writes
+     - 2 lanes x 1 write per ``clk_mem`` cycle = 1
+   * - drain
+     - 2 words per ``clk_mem`` cycle = 1
+   * - matcher
+     - 1
+   * - output bus
+     - 4 hits per ``clk_out`` cycle = 1
+
+Every stage runs at exactly one hit per crossing, and there is no spare capacity anywhere. A full
+frame of 1,024 hits takes 1,024 ``clk_bx`` cycles to drain, which is why the drain has no idle cycle
+between frames. A frame sends at most 256 words. In the sustained workload every crossing carries a
+hit and every hit is kept. Each frame then sends exactly 256 words, and the output bus is busy in
+every ``clk_out`` cycle, exactly at its capacity.
+
+Bank reuse margin
+-----------------
+
+The drain of a full frame D runs from about crossing 600 of D+2 to about crossing 600 of D+3, and
+its bank is next needed at crossing 0 of D+4. A bank is thus free about 420 crossings before its
+next frame, and at least 324 crossings with the scan at its latest end. This margin is also the
+total back-pressure that the sustained workload can absorb. Because the output bus has no spare
+capacity there, stalls do not catch up, and once they add up to more than the margin a frame is
+dropped. With lighter traffic the drain catches up between frames.
+
+Clock insertion and skew
+------------------------
+
+The locked limits are 3.5 ns of insertion delay from the ``clk_bx`` pin for ``clk_bx`` and 4.0 ns
+for the divided clocks, 0.6 ns of skew within a domain and 0.4 ns between ``clk_bx`` and either
+divided clock at crossing registers.
+
+.. list-table:: Insertion budget at the slow corner (ns)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Segment
+     - ``clk_bx``
+     - ``clk_mem``, ``clk_out``
+   * - pin to divider output (``dfxtp`` clock to Q)
+     - none
+     - about 0.7
+   * - clock mux
+     - none
+     - about 0.6
+   * - leaf buffer, local net and clock gate where present
+     - about 1.2
+     - about 1.2
+   * - left for the trunk
+     - 2.3
+     - 1.5
+   * - reach on ``clkbuf_16`` trunks at 0.52 to 0.66 ns/mm
+     - 3.5 to 4.4 mm
+     - 2.3 to 2.9 mm
+   * - limit
+     - 3.5
+     - 4.0
+
+The farthest divided-clock pin is ``clk1`` of bank 0 lane 0, at 2.32 mm. It is an SRAM pin without a
+gate, whose leaf takes about 0.5 ns (an estimate, because the pin's load comes from the macro's
+typical view). That leaves about 2.2 ns for its trunk and a reach of at least 3.3 mm. The
+gated register groups on the divided clocks lie within about 2.2 mm (the write registers of bank 0
+lane 0 sit at the foot of the channel between the lanes for this reason). The farthest ``clk_bx``
+registers, at the calorimeter pins, are about 2.2 mm from the pin. The divided trees are built as
+designed ``clkbuf_16`` trunks from the hub rather than left to a stock tree, because at the limit
+they reach only about 2.3 mm.
+
+The divided clocks start about 1.3 ns later than ``clk_bx`` (divider and mux). To meet the 0.4 ns
+skew at crossing registers, the ``clk_bx`` branches to those registers are delayed to match, which
+puts them at about 2.1 to 2.8 ns, within their 3.5 ns limit. Once the trees are balanced at the slow
+corner, the divided clocks arrive 0.2 to 0.3 ns earlier relative to ``clk_bx`` at the fast corner,
+because the divider and the mux speed up more than the buffers. Crossings in both directions are
+therefore hold-critical at the fast corner, and hold is fixed there for both.
+
+Timing budget
+-------------
+
+Setup and hold are signed off in both modes at ``ss_100C_1v60`` and ``ff_n40C_1v95``, with
+extracted parasitics, a 5% derate (early and late) on cells and nets and a 10% derate on the
+macros, whose only view is typical. Setup uncertainty is 3% of each clock's period and hold
+uncertainty 50 ps.
+
+.. list-table:: Uncertainty by clock (ns)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_bx``
+     - 10.152
+     - 0.305
+     - 0.05
+   * - ``clk_mem``
+     - 20.304
+     - 0.610
+     - 0.05
+   * - ``clk_out``, ``out_clk``
+     - 40.608
+     - 1.219
+     - 0.05
+   * - ``hclk``
+     - 20.0
+     - 0.600
+     - 0.05
+   * - ``scan_clk`` (``shift``)
+     - 40.0
+     - 1.200
+     - 0.05
+
+No inter-clock uncertainty is declared, and a crossing path therefore carries the uncertainty of the
+clock that captures it. A ``clk_bx`` to ``clk_out`` path therefore has 10.152 ns with 1.219 ns of
+uncertainty. After clock to Q (about 0.6 ns), setup (about 0.3 ns), the scan mux (about 0.2 ns), 0.4
+ns of skew and the derate, that still leaves more than 6 ns of logic, which is the target for every
+``clk_bx`` path and crossing. Placement timing at the slow corner must be within 5% of each period
+(for example -0.51 ns on ``clk_bx``) before routing starts.
+
+The port budgets (see *Ludvika-RTAG interface*, section Ports) leave about 5.2 ns inside the block
+for the hit inputs and ``bx_sync``, 5.7 ns for ``hit_ready``, 4.7 ns for the calorimeter inputs and
+about 10 ns each way for AHB-Lite, after the setup uncertainty. Every input and output port is
+registered. The output bus is timed against the forwarded ``out_clk`` at its pin. Its hold check
+with a 0 ns minimum delay requires the data to change after ``out_clk`` at the pin, which is met by
+clocking the output registers and the forwarding buffer from one branch of the ``clk_out`` tree at
+the east edge.
+
+The drain path from the farthest bank is the critical crossing:
+
+.. list-table:: Drain path from bank 0 to the capture register (ns, slow corner)
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - ns
+   * - window from the SRAM's falling ``clk_mem`` edge to the next ``clk_bx`` edge
+     - 10.152
+   * - setup uncertainty of ``clk_bx``
+     - -0.305
+   * - ``clk_mem`` at the macro (about 3.2) later than ``clk_bx`` at the capture register (about
+       2.5)
+     - -0.70
+   * - 5% derate on both clock paths beyond their common root
+     - -0.28
+   * - duty-cycle error of ``clk_mem`` at the macro (estimate)
+     - -0.20
+   * - setup of the capture register with its scan mux
+     - -0.50
+   * - **available**
+     - **about 8.2**
+   * - ``clk1`` to ``dout1``, 0.53 typical with the 10% derate (estimate)
+     - 0.58
+   * - buffer at ``dout1``
+     - 0.30
+   * - buffered wire to the hub, about 1.7 mm at 0.6 ns/mm
+     - 1.00
+   * - 4:1 bank select
+     - 1.20
+   * - 5% derate on the data path
+     - 0.15
+   * - **needed**
+     - **about 3.2**
+
+The drain path thus has about 5 ns of slack. That figure rests on the macro's typical view and is
+an estimate.
+
+IR drop
+-------
+
+.. list-table:: Power used for the IR budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Load
+     - mW
+     - mA at 1.80 V
+   * - 8 macros of 512x32 at 5 mW
+     - 40
+     - 22
+   * - 2 macros of 256x32 at 3 mW
+     - 6
+     - 3
+   * - logic, until the workload run measures it
+     - 30 to 50
+     - 17 to 28
+   * - total
+     - 76 to 96
+     - 42 to 53
+
+The limit is 2.5% on each rail, 45 mV at 1.80 V. This is the block's share of the chip's budget,
+because the drop in the chip's own straps adds to it. The sign-off feeds each net at the block's
+met5 pins, and the drop of this block therefore lies in met4, met1 and the vias between them. 50 mW
+of logic placed at about 65% density over 0.62 mm\ :sup:`2` gives 0.08 uW/um\ :sup:`2`, and the
+estimate uses 0.1 uW/um\ :sup:`2`:
+
+* A met1 rail (0.26 ohm/um) fed by straps 50 um apart loses about 0.01 mV.
+* The via stack from met1 to met4 (about 2.6 ohm) carries about 8 uA and loses 0.02 mV.
+* A met4 strap segment (0.029 ohm/um) between met5 straps 100 um apart collects 0.28 mA and loses
+  about 0.1 mV.
+* A 512x32 macro draws 2.8 mA through about eight via4 connections of about 0.1 ohm each, which
+  loses about 0.03 mV.
+
+The sum is well under 1 mV against 45 mV, so the strap pitches are set by the row connections and by
+the met4 tracks they take (about 10%), not by IR drop. The sign-off figure on the placed grid
+replaces this hand estimate. The macro figures are the values stated for IR analysis, not model
+output.
+
+Utilization and outline
+-----------------------
+
+Utilization is counted as the sign-off counts it: standard cells, taps and macros over the core of
+the L inside its 10 um margin. The taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``, 1.25 um\ :sup:`2`) go
+every 28 um along each row, which is 1.64% of the row area. The target is 45%.
+
+.. list-table:: Utilization of the first outline
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Area (mm\ :sup:`2`)
+     - 35,000 cells
+     - 27,000 cells
+     - Note
+   * - standard cells (11.4 um\ :sup:`2` each)
+     - 0.40
+     - 0.31
+     - from synthesis
+   * - taps (about 53,000)
+     - 0.07
+     - 0.07
+     - 1.64% of rows
+   * - macros
+     - 2.66
+     - 2.66
+     - fixed
+   * - core of the L (6.82 less 12,000 um of perimeter x 10 um)
+     - 6.70
+     - 6.70
+     -
+   * - utilization
+     - 46.7%
+     - 45.3%
+     -
+
+Counting taps and the margin puts the planned 35,000 cells at 46.7%, above the target, while the
+bit-level count lands on it. The outline is therefore recomputed from the cell area ``A_cells`` of
+the first synthesis. With the tap share folded in, the core must be::
+
+   core = (A_cells + 0.9836 x A_macros) / 0.4336
+
+and the die adds 0.12 mm\ :sup:`2` for the margin. The bounding box grows or shrinks by the same
+length on both sides, and the notch keeps its size. At 0.40 mm\ :sup:`2` of cells, for example, the
+core is 6.95 mm\ :sup:`2`, the die 7.07 mm\ :sup:`2` and the bounding box 3,142 x 2,942 um. Because
+the first outline is close to the smallest L that holds the macro rows with their channels, a lower
+cell count keeps it. The recomputed outline becomes the goal on ``die_area_um2`` at RTL freeze.
