@@ -926,8 +926,8 @@ either order.
      - 0 from the assertion, without regard to ``out_clk``
      - unchanged
    * - ``out_clk``
-     - low from the third ``clk_bx`` edge after the assertion at the latest, and first rises again
-       at the third ``clk_bx`` edge after the release
+     - low from the fourth ``clk_bx`` edge after the assertion at the latest, and first rises again
+       at the fourth ``clk_bx`` edge after the release
      - runs
    * - ``out_ready``
      - ignored

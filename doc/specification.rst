@@ -73,8 +73,8 @@ bits wide and the frame number is kept modulo 4, which is all that the matcher's
 
 Four banks rotate by frame (bank = frame modulo 4). A bank holds two 512x32 macros, lane 0 and lane
 1, and hit ``n`` is written to lane ``n[0]`` at word ``n[9:1]``. Each bank has its own write
-registers and its own 11-bit hit count, placed beside the bank and loaded from ``clk_bx`` when
-``mem_phase`` is 1. The current frame and the late hits of the previous frame are therefore written
+registers and its own 11-bit hit count, placed beside the bank and loaded from ``clk_bx`` at the
+``clk_mem`` falling edge. The current frame and the late hits of the previous frame are therefore written
 into their two banks in the same ``clk_mem`` cycle. Two consecutive hits of one frame differ in
 ``n[0]`` and go to different macros, and each macro takes at most one write per ``clk_mem`` cycle.
 
@@ -215,12 +215,20 @@ The three readout clocks are related, and every path between them is timed as an
 single-cycle path. There is no multicycle path and no false path among them. The tightest relation
 that the timer finds is one ``clk_bx`` period, and the design keeps to it with these rules:
 
-* A ``clk_bx`` register that ``clk_mem`` logic reads is loaded only when ``mem_phase`` is 1. It then
-  changes exactly at ``clk_mem`` edges, and its reader sees each value once. A pulse that
-  ``clk_mem`` must see lasts two ``clk_bx`` cycles.
-* A ``clk_mem`` register that ``clk_bx`` logic reads is sampled once per ``clk_mem`` period, with
-  ``mem_phase`` as the enable, or is used as a level.
-* The same rules hold between ``clk_out`` and ``clk_bx`` with ``out_phase``.
+* A ``clk_bx`` register that ``clk_mem`` logic reads is loaded only at ``clk_bx`` edges at which
+  ``clk_mem`` does not rise (enable ``mem_phase`` = 0). It then changes at the ``clk_mem`` falling
+  edge, is stable half a ``clk_mem`` period on each side of every rising edge, and its reader sees
+  each value once. A pulse that ``clk_mem`` must see lasts two ``clk_bx`` cycles.
+* A ``clk_bx`` register that ``clk_out`` logic reads is loaded only at ``clk_bx`` edges that are not
+  ``clk_out`` rising edges (enable ``out_phase`` = 0).
+* A ``clk_mem`` or ``clk_out`` register that ``clk_bx`` logic reads is sampled once per period of
+  its clock, with ``mem_phase`` or ``out_phase`` as the enable, or is used as a level.
+
+The first two rules have two reasons. In zero-delay simulation the divided clocks rise a delta after
+the ``clk_bx`` registers have updated, so a value loaded on a shared edge would race with its
+reader. In silicon the real hold margin of these paths is then half a ``clk_mem`` period. The
+timer does not see the enables, so it still checks hold at the shared edge, and the flow repairs
+those paths at the fast corner as usual. No timing exception is used for either.
 
 A crossing path thus has one ``clk_bx`` period, and its logic is held to about 6 ns at the slow
 corner like any ``clk_bx`` path. The drain path is the exception in shape but not in rule. It
@@ -308,14 +316,16 @@ release):
    * - ``clk_bx`` edge
      - Event
    * - 2
-     - ``rst_bx_n`` and the divider clear release
+     - ``rst_bx_n`` releases
    * - 3
+     - the divider clear releases (two synchroniser stages and the clear register)
+   * - 4
      - first ``clk_mem`` and ``clk_out`` rising edges
-   * - 5
+   * - 6
      - ``rst_mem_n`` releases, and the map clear starts on the next ``clk_mem`` edge
-   * - 7
+   * - 8
      - ``rst_out_n`` releases
-   * - 9
+   * - 10
      - ``out_domain_up`` is 1
    * - about 520
      - both maps are clear (256 ``clk_mem`` cycles) and ``maps_ready`` is seen in ``clk_bx``

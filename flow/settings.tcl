@@ -1,0 +1,58 @@
+# Ludvika-RTAG flow settings
+
+# Outline
+# The L is the bounding box less the south-east notch, which the timing
+# receiver owns. The core is the L inset by the margin on every edge.
+set die_width 3100.0
+set die_height 2900.0
+set notch_width 1400.0
+set notch_height 1550.0
+set core_margin 10.0
+
+# Utilization
+# Cells, taps and macros over the L core at the floorplan, in percent
+set target_utilization 45.0
+set utilization_tolerance 1.0
+
+# Macros
+# The hub band is the room between the inner corner and the top of the
+# west-arm banks, where the hit input, drain select and matcher sit.
+set macro_halo 10.0
+set min_channel 60.0
+set edge_pin_limit 8
+set channel_track_share 0.8
+set hub_band 250.0
+set busier_clock {
+    sky130_sram_2kbyte_1rw1r_32x512_8 clk1
+    sky130_sram_1kbyte_1rw1r_32x256_8 clk1
+}
+set clock_reach 2300.0
+set sram_pin_drivers {sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_16}
+
+# Pins by edge
+# Each group lists its edge, the span along that edge in um and its ports
+# in order. The notch edge is the notch's west side, along the west arm.
+set pin_groups {
+    {notch 1460 1520 {bx_sync clk_bx rst_n}}
+    {west 1320 1530 {hit_ready hit_valid hit_data[*]}}
+    {north 620 1060 {calo_valid calo_data[*]}}
+    {north 1140 1600 {hclk hresetn hsel hready hwrite htrans[*] hsize[*] hburst[*] hprot[*]
+                      haddr[*] hwdata[*] hreadyout hresp hrdata[*]}}
+    {east 1570 1895 {out_ready out_valid out_last out_mask[*] out_clk out_data[*]}}
+    {south 700 1000 {test_mode scan_en scan_in[*] scan_out[*]}}
+}
+set vertical_pin_layer met2
+set horizontal_pin_layer met3
+
+# Routing
+set signal_layers met1-met4
+set top_signal_layer met4
+set supply_layer met5
+
+# Scan
+set scan_chains 8
+set chain_tolerance 2
+set lockup_latch sky130_fd_sc_hd__dlxtn_1
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,1637 @@
+// Ludvika-RTAG testbench
+
+`timescale 1ns/1ps
+
+module ludvika_rtag_tb;
+
+  import ludvika_pkg::*;
+  import ludvika_model_pkg::*;
+  import rtag_traffic_pkg::*;
+  import rtag_scoreboard_pkg::*;
+
+  localparam int STATUS_OKAY = 0;
+  localparam int STATUS_ERROR = 1;
+  localparam int STATUS_ABORTED = 2;
+  localparam int STATUS_TIMEOUT = 3;
+  localparam int LATENCY_LIMIT = 3620;
+  localparam int THROUGHPUT_TARGET = 1000;
+  localparam int RST_N_CYCLES = 16;
+  localparam int HRESETN_CYCLES = 8;
+
+  // Clocks
+  real  period_ns = 10.152;
+  real  hclk_period_ns = 20.0;
+  logic clk_bx = 1'b0;
+  logic hclk = 1'b0;
+
+  // Ports
+  logic         rst_n;
+  logic         bx_sync;
+  logic         hit_valid;
+  logic [31:0]  hit_data;
+  logic         hit_ready;
+  logic         calo_valid;
+  logic [31:0]  calo_data;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         out_clk;
+  logic         out_valid;
+  logic [127:0] out_data;
+  logic [3:0]   out_mask;
+  logic         out_last;
+  logic         out_ready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  ludvika_rtag dut (
+    .clk_bx     (clk_bx),
+    .rst_n      (rst_n),
+    .bx_sync    (bx_sync),
+    .hit_valid  (hit_valid),
+    .hit_data   (hit_data),
+    .hit_ready  (hit_ready),
+    .calo_valid (calo_valid),
+    .calo_data  (calo_data),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hreadyout),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .out_clk    (out_clk),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_mask   (out_mask),
+    .out_last   (out_last),
+    .out_ready  (out_ready),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  rtag_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // Bench state
+  string          test_name;
+  int             seed;
+  rtag_model      model;
+  rtag_scoreboard board;
+  rtag_traffic    traffic;
+  longint         cycle = 0;
+  int             bench_crossing = 0;
+  bit             running = 0;
+  longint         frame0_cycle = 0;
+  int             frame = 0;
+  int             crossing = 0;
+  int             epoch = 0;
+  bit             readout_in_reset = 0;
+  int             reset_cycles = 0;
+  longint         release_cycle = 0;
+  bit             sync_request = 0;
+  longint         hits_accepted = 0;
+  logic [31:0]    first_hit = '0;
+  bit             first_hit_seen = 0;
+  int             slots = 40;
+  int             max_frames = 40;
+  bit             exact_clock_checks = 0;
+  bit             clock_fault_seen = 0;
+  int             clock_faults = 0;
+
+  // Output sampling, taken half a clk_bx period before every rising edge
+  logic           sample_valid = 0;
+  logic           sample_ready = 0;
+  logic [127:0]   sample_data = '0;
+  logic [3:0]     sample_mask = '0;
+  logic           sample_last = 0;
+  bit             word_waiting = 0;
+  logic [127:0]   waiting_data = '0;
+  logic [3:0]     waiting_mask = '0;
+  logic           waiting_last = 0;
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.152;
+    forever #(period_ns / 2.0) clk_bx = ~clk_bx;
+  end
+
+  // Start hclk on an odd picosecond. clk_bx edges then fall on even ones, and
+  // no bench delay of whole tenths of a nanosecond can resume on an edge of
+  // the other clock. Verilator 5.046 was seen to lose a clk_bx edge when a
+  // delayed process resumed at the same time as that edge.
+  initial begin
+    #7.301;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // Messages
+  function automatic void note(string message);
+    if (running)
+      $display("[%s] frame %0d crossing %0d: %s", test_name, frame, crossing, message);
+    else
+      $display("[%s] cycle %0d (not running): %s", test_name, cycle, message);
+  endfunction
+
+  function automatic void fail(string message);
+    if (running)
+      rtag_log::fail($sformatf("[%s] frame %0d crossing %0d: %s", test_name, frame, crossing, message));
+    else
+      rtag_log::fail($sformatf("[%s] cycle %0d (not running): %s", test_name, cycle, message));
+  endfunction
+
+  // Report out_clk stop and restart timing once, and count the repeats
+  function automatic void clock_fault(string message);
+    clock_fault_seen = 1;
+    clock_faults++;
+    if (clock_faults == 1)
+      fail(message);
+  endfunction
+
+  // Cycle loop: drive at the falling edge of clk_bx, then sample what the
+  // block will register at the next rising edge
+  initial begin : cycle_loop
+    bit          next_hit_valid;
+    logic [31:0] next_hit_data;
+    bit          next_calo_valid;
+    logic [31:0] next_calo_data;
+    logic        ready_before;
+    rst_n = 1'b0;
+    bx_sync = 1'b0;
+    hit_valid = 1'b0;
+    hit_data = '0;
+    calo_valid = 1'b0;
+    calo_data = '0;
+    out_ready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait (traffic != null);
+    forever begin
+      @(negedge clk_bx);
+      #0.1;
+      cycle++;
+      bench_crossing = int'(cycle % CROSSINGS);
+      if (running) begin
+        frame = int'((cycle - frame0_cycle) / CROSSINGS);
+        crossing = int'((cycle - frame0_cycle) % CROSSINGS);
+      end
+      bx_sync = (bench_crossing == 0) || sync_request;
+      if (sync_request && running && rst_n === 1'b1)
+        model.sync(crossing);
+      sync_request = 0;
+      traffic.next(running && rst_n === 1'b1, frame, crossing, bench_crossing, cycle,
+                   next_hit_valid, next_hit_data, next_calo_valid, next_calo_data);
+      ready_before = hit_ready;
+      hit_valid = next_hit_valid;
+      hit_data = next_hit_data;
+      calo_valid = next_calo_valid;
+      calo_data = next_calo_data;
+      #0.1;
+      if (hit_ready !== ready_before && rst_n === 1'b1)
+        fail("hit_ready changed with hit_valid");
+      sample_cycle();
+    end
+  end
+
+  task automatic sample_cycle();
+    if (rst_n !== 1'b1) begin
+      if (!readout_in_reset) begin
+        readout_in_reset = 1;
+        reset_cycles = 0;
+        epoch++;
+        running = 0;
+        model.reset_readout();
+        board.reset();
+        traffic.clear();
+        note("rst_n asserted");
+      end
+      reset_cycles++;
+      if (hit_ready !== 1'b0)
+        fail("hit_ready is not low during rst_n");
+      if (out_valid !== 1'b0)
+        fail("out_valid is not low during rst_n");
+      if (reset_cycles > (exact_clock_checks ? 4 : 6) && out_clk !== 1'b0 && !clock_fault_seen)
+        clock_fault($sformatf("out_clk still toggles after %0d clk_bx edges of rst_n", reset_cycles - 1));
+      sample_output();
+      return;
+    end
+    if (readout_in_reset) begin
+      readout_in_reset = 0;
+      release_cycle = cycle;
+      clock_fault_seen = 0;
+    end
+
+    // out_clk restarts at the fourth clk_bx edge after the release
+    if (exact_clock_checks && !running && !clock_fault_seen && cycle - release_cycle >= 1
+        && cycle - release_cycle <= 4 && out_clk !== (cycle - release_cycle == 4))
+      clock_fault($sformatf("out_clk is %b after %0d clk_bx edges from the rst_n release", out_clk,
+                            cycle - release_cycle));
+
+    if (!running) begin
+      if (hit_ready === 1'b1) begin
+        if (bench_crossing != 2)
+          fail($sformatf("hit_ready rose in crossing %0d of the bx_sync period, not in crossing 2",
+                         bench_crossing));
+        running = 1;
+        frame0_cycle = cycle - 2;
+        frame = 0;
+        crossing = 2;
+        model.start(frame0_cycle);
+        void'(model.frame_begin(0, frame0_cycle));
+        board.accept(0);
+        note($sformatf("frame 0 began %0d cycles after the rst_n release", frame0_cycle - release_cycle));
+        fork
+          housekeeping(0, epoch);
+        join_none
+      end else if (hit_ready !== 1'b0) begin
+        fail("hit_ready is unknown before frame 0");
+      end
+    end else begin
+      if (hit_ready !== 1'b1)
+        fail("hit_ready low while the readout runs");
+      if (crossing == 0)
+        frame_boundary();
+    end
+
+    if (running) begin
+      if (hit_valid && hit_ready === 1'b1) begin
+        if (!first_hit_seen) begin
+          first_hit_seen = 1;
+          first_hit = hit_data;
+        end
+        model.hit(frame, crossing, hit_data, cycle);
+        hits_accepted++;
+      end
+      if (calo_valid && (frame > 0 || crossing >= 2))
+        model.tower(frame, crossing, calo_data);
+    end
+    sample_output();
+  endtask
+
+  function automatic void sample_output();
+    sample_valid = out_valid;
+    sample_ready = out_ready;
+    sample_data = out_data;
+    sample_mask = out_mask;
+    sample_last = out_last;
+  endfunction
+
+  task automatic frame_boundary();
+    acceptance_e acceptance;
+    string open_text;
+    if (model.frames.exists(frame - 1) && model.frames[frame - 1].acceptance == ACCEPT_UNKNOWN)
+      fail($sformatf("acceptance of frame %0d was never settled", frame - 1));
+    acceptance = model.frame_begin(frame, cycle);
+    if (acceptance == ACCEPT_YES)
+      board.accept(frame);
+    open_text = "";
+    if (acceptance == ACCEPT_UNKNOWN)
+      open_text = ", acceptance open";
+    note($sformatf("hits in %0d, words out %0d, hits out %0d, frames checked %0d%s",
+                   hits_accepted, board.words_out, board.hits_out, board.frames_compared, open_text));
+    if (frame >= max_frames) begin
+      fail($sformatf("run did not finish within %0d frames", max_frames));
+      finish_bench();
+    end
+    fork
+      housekeeping(frame, epoch);
+    join_none
+  endtask
+
+  // Output bus transfers at the forwarded clock
+  always @(posedge out_clk) begin
+    if (rst_n === 1'b1 && word_waiting) begin
+      if (sample_valid !== 1'b1 || sample_data !== waiting_data || sample_mask !== waiting_mask
+          || sample_last !== waiting_last)
+        fail("output word changed or was withdrawn before out_ready took it");
+    end
+    word_waiting = 0;
+    if (rst_n === 1'b1 && sample_valid === 1'b1) begin
+      if (sample_ready === 1'b1) begin
+        board.word(int'(sample_mask), sample_data, sample_last, cycle);
+      end else begin
+        word_waiting = 1;
+        waiting_data = sample_data;
+        waiting_mask = sample_mask;
+        waiting_last = sample_last;
+      end
+    end
+  end
+
+  // AHB slave state during hresetn
+  always @(negedge hclk) begin
+    #1;
+    if (hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== '0))
+      fail("hreadyout, hresp and hrdata must be 1, 0 and 0 during hresetn");
+  end
+
+  // Waiting
+  task automatic wait_point(int target_frame, int target_crossing);
+    int start_epoch;
+    start_epoch = epoch;
+    while (!(running && (frame > target_frame || (frame == target_frame && crossing >= target_crossing)))) begin
+      @(negedge clk_bx);
+      #0.3;
+      if (epoch != start_epoch)
+        return;
+    end
+  endtask
+
+  task automatic wait_bench_crossing(int target);
+    do begin
+      @(negedge clk_bx);
+      #0.3;
+    end while (bench_crossing != target);
+  endtask
+
+  task automatic wait_running(int limit);
+    int waited;
+    waited = 0;
+    while (!running) begin
+      @(negedge clk_bx);
+      #0.3;
+      waited++;
+      if (waited > limit) begin
+        fail("readout did not start");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_bx);
+  endtask
+
+  // Register access
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] value, output int status);
+    ahb.transfer(address, 0, 32'h0, 3'd2, 0, value, status);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] value, output int status);
+    logic [31:0] ignored;
+    ahb.transfer(address, 1, value, 3'd2, 0, ignored, status);
+  endtask
+
+  task automatic config_write(logic [11:0] address, logic [31:0] value);
+    int status;
+    ahb_write(address, value, status);
+    if (status != STATUS_OKAY)
+      fail($sformatf("write of %h to %h ended with status %0d", value, address, status));
+    model.configuration.write(address, value, running, frame);
+  endtask
+
+  task automatic config_check(logic [11:0] address);
+    logic [31:0] value;
+    int status;
+    ahb_read(address, value, status);
+    if (status != STATUS_OKAY)
+      fail($sformatf("read of %h ended with status %0d", address, status));
+    else if (value !== model.configuration.read(address))
+      fail($sformatf("register %h reads %h, expected %h", address, value, model.configuration.read(address)));
+  endtask
+
+  task automatic config_check_all();
+    config_check(ADDR_CTRL);
+    config_check(ADDR_SEED);
+    config_check(ADDR_WINDOW);
+    for (int p = 0; p < PHI_BINS; p++)
+      config_check(ADDR_PHI_MAP + 12'(4 * p));
+  endtask
+
+  task automatic read_counter(int index, output logic [31:0] value, output int status);
+    ahb_read(counter_address(index), value, status);
+  endtask
+
+  function automatic logic [31:0] window_value(int early, int late);
+    return {7'b0, 9'(late), 7'b0, 9'(early)};
+  endfunction
+
+  function automatic logic [31:0] phi_value(int low, int high, bit valid);
+    return {valid, 6'b0, 9'(high), 7'b0, 9'(low)};
+  endfunction
+
+  // Per-frame work that the ports decide: acceptance, scan and expected output
+  task automatic housekeeping(int number, int my_epoch);
+    logic [31:0] value;
+    int status;
+    int known;
+    table_full_e full;
+    rtag_expected_frame expected;
+
+    // Settle acceptance from FRAMES_DROPPED
+    if (model.frames[number].acceptance == ACCEPT_UNKNOWN) begin
+      wait_point(number, 8);
+      if (epoch != my_epoch)
+        return;
+      known = model.frames_dropped();
+      read_counter(EV_FRAMES_DROPPED, value, status);
+      if (epoch != my_epoch)
+        return;
+      if (status != STATUS_OKAY) begin
+        fail($sformatf("FRAMES_DROPPED read for frame %0d ended with status %0d", number, status));
+        return;
+      end
+      if (!running || frame != number)
+        fail($sformatf("FRAMES_DROPPED read for frame %0d finished late", number));
+      if (value == known) begin
+        model.resolve_acceptance(number, 1);
+        board.accept(number);
+        note($sformatf("frame %0d accepted (FRAMES_DROPPED %0d)", number, value));
+      end else if (value == known + 1) begin
+        model.resolve_acceptance(number, 0);
+        note($sformatf("frame %0d dropped (FRAMES_DROPPED %0d)", number, value));
+      end else begin
+        fail($sformatf("FRAMES_DROPPED is %0d at frame %0d, expected %0d or %0d", value, number, known,
+                       known + 1));
+        model.resolve_acceptance(number, 1);
+        board.accept(number);
+      end
+    end
+
+    // Scan of the previous frame
+    wait_point(number, 100);
+    if (epoch != my_epoch || number < 1)
+      return;
+    full = model.scan(number - 1, frame0_cycle + longint'(number) * CROSSINGS + 70);
+    if (full == FULL_UNKNOWN) begin
+      wait_point(number, 720);
+      if (epoch != my_epoch)
+        return;
+      known = model.table_full_count();
+      read_counter(EV_TABLE_FULL, value, status);
+      if (epoch != my_epoch)
+        return;
+      if (status != STATUS_OKAY || (value != known && value != known + 1)) begin
+        fail($sformatf("TABLE_FULL is %0d (status %0d) after scan %0d, expected %0d or %0d", value, status,
+                       number - 1, known, known + 1));
+        model.resolve_table_full(number - 1, 0);
+      end else begin
+        model.resolve_table_full(number - 1, value == known + 1);
+        note($sformatf("scan %0d table full %0d (TABLE_FULL %0d)", number - 1, value == known + 1, value));
+      end
+    end
+    if (model.frames[number - 1].table_full == FULL_YES)
+      note($sformatf("scan %0d overflows the region table", number - 1));
+
+    // Expected output of the frame two back
+    if (number < 2)
+      return;
+    expected = model.finalize(number - 2);
+    if (expected != null)
+      board.expect_frame(expected);
+  endtask
+
+  // Counters at a quiet point
+  task automatic check_counters(int drained, int scanned);
+    longint unsigned want[EVENTS];
+    logic [31:0] value;
+    int status;
+    string summary;
+    if (!model.expected_counters(drained, scanned, want)) begin
+      fail("model counters are not settled");
+      return;
+    end
+    summary = "";
+    for (int i = 0; i < EVENTS; i++) begin
+      read_counter(i, value, status);
+      if (status != STATUS_OKAY)
+        fail($sformatf("%s read ended with status %0d", counter_name(i), status));
+      else if (value != 32'(want[i]))
+        fail($sformatf("%s is %0d, expected %0d", counter_name(i), value, want[i]));
+      summary = {summary, $sformatf(" %s=%0d", counter_name(i), value)};
+    end
+    note($sformatf("counters:%s", summary));
+  endtask
+
+  // Counters under traffic; they may trail the ports by a few events
+  task automatic check_live_counters();
+    longint unsigned hits_before;
+    longint unsigned towers_before;
+    logic [31:0] hits_value;
+    logic [31:0] towers_value;
+    int status;
+    hits_before = model.hits_stored();
+    towers_before = model.towers_in;
+    read_counter(EV_HITS_IN, hits_value, status);
+    if (status != STATUS_OKAY || hits_value + 8 < hits_before || hits_value > model.hits_stored())
+      fail($sformatf("HITS_IN reads %0d (status %0d) during traffic, expected %0d to %0d", hits_value, status,
+                     hits_before, model.hits_stored()));
+    read_counter(EV_TOWERS_IN, towers_value, status);
+    if (status != STATUS_OKAY || towers_value + 8 < towers_before || towers_value > model.towers_in)
+      fail($sformatf("TOWERS_IN reads %0d (status %0d) during traffic, expected %0d to %0d", towers_value, status,
+                     towers_before, model.towers_in));
+  endtask
+
+  // Stop traffic and wait until every frame with traffic has been sent and checked
+  task automatic finish_run(int last_traffic_frame);
+    int x;
+    bit all_closed;
+    traffic.stopped = 1;
+    x = last_traffic_frame + 3;
+    if (frame + 1 > x)
+      x = frame + 1;
+    for (int tries = 0; tries < 6; tries++) begin
+      wait_point(x, 760);
+      all_closed = 1;
+      foreach (model.frames[n])
+        if (n <= x - 2 && model.frames[n].acceptance == ACCEPT_YES && !board.is_closed(n))
+          all_closed = 0;
+      if (all_closed)
+        break;
+      x++;
+    end
+    check_counters(x - 2, x - 1);
+    foreach (model.frames[n]) begin
+      if (n <= x - 2 && model.frames[n].acceptance == ACCEPT_YES && !board.compared.exists(n))
+        fail($sformatf("frame %0d was accepted but its output was not checked", n));
+    end
+    board.check_complete(x - 2);
+    note($sformatf("checked %0d frames, %0d hits out, worst latency %0d cycles", board.frames_compared,
+                   board.hits_out, board.latency_max));
+  endtask
+
+  task automatic finish_bench();
+    if (clock_faults > 1)
+      note($sformatf("out_clk stop or restart timing was off at %0d resets", clock_faults));
+    if (rtag_log::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", rtag_log::errors);
+    $finish;
+  endtask
+
+  // Resets. Both resets are pulsed once before the real power-on reset, because a
+  // reset that is low from time 0 gives no falling edge: in a two-state simulator,
+  // registers whose clock stops or is gated during reset would then never be reset.
+  task automatic power_on_begin();
+    logic [31:0] value;
+    int status;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (RST_N_CYCLES + 4) @(negedge clk_bx);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (RST_N_CYCLES) @(negedge clk_bx);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (HRESETN_CYCLES + 2) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (3) @(negedge hclk);
+    ahb_read(ADDR_INFO, value, status);
+    if (status != STATUS_OKAY || value[31:8] != 0 || value[7:0] < 24 || value[7:0] > 52)
+      fail($sformatf("INFO reads %h (status %0d), expected a slot count of 24 to 52", value, status));
+    else
+      slots = int'(value[7:0]);
+    model.slots = slots;
+  endtask
+
+  // Release rst_n so that start-up ends before the next bx_sync
+  task automatic power_on_end();
+    wait_bench_crossing(100);
+    @(negedge clk_bx);
+    rst_n = 1'b1;
+    wait_running(4 * CROSSINGS);
+  endtask
+
+  task automatic pulse_rst_n(int length);
+    @(negedge clk_bx);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk_bx);
+    rst_n = 1'b1;
+  endtask
+
+  // Hold hresetn from this falling hclk edge for the given cycles; the model takes the defaults at the release
+  task automatic hold_hresetn(int length);
+    hresetn = 1'b0;
+    repeat (length) @(negedge hclk);
+    hresetn = 1'b1;
+    model.configuration.host_reset(running, frame);
+  endtask
+
+  // Planning helpers
+  function automatic logic [31:0] hit_word(int module_id, int offset);
+    return make_hit((module_id % 512 + 512) % 512, random_range(0, 255), offset, random_range(0, 31));
+  endfunction
+
+  // Hits at the given offsets and modules, sent from the crossing given on and
+  // never before their own offset, so late offsets spill into the next frame
+  function automatic void plan_probes(int target_frame, int from_crossing, int offsets[$], int modules[$]);
+    int start;
+    foreach (offsets[o]) begin
+      if (offsets[o] < 0 || offsets[o] > 1023)
+        continue;
+      start = offsets[o] > from_crossing ? offsets[o] : from_crossing;
+      foreach (modules[m])
+        void'(traffic.add_hit_after(target_frame, start, hit_word(modules[m], offsets[o])));
+    end
+  endfunction
+
+  function automatic void modules_around(int phi, ref int modules[$]);
+    for (int m = 32 * (phi - 2); m <= 32 * (phi + 3); m += 9)
+      modules.push_back((m + 512) % 512);
+  endfunction
+
+  // =====================================================================
+  // workload
+  task automatic test_workload();
+    rtag_workload_traffic workload;
+    longint window_hits;
+    longint window_cycles;
+    int throughput;
+    int first;
+    int last;
+    workload = new();
+    workload.last_frame = 17;
+    traffic = workload;
+    board.latency_limit = LATENCY_LIMIT;
+    board.strict_framing = 1;
+    power_on_begin();
+    config_write(ADDR_CTRL, 32'h1);
+    power_on_end();
+    wait_point(workload.last_frame + 1, 0);
+    finish_run(workload.last_frame);
+
+    // Throughput over whole frames between two out_last words
+    first = 3;
+    last = workload.last_frame - 1;
+    window_hits = 0;
+    for (int d = first + 1; d <= last; d++)
+      if (board.observed.exists(d))
+        window_hits += board.observed[d].hits.size();
+    if (!board.observed.exists(first) || !board.observed.exists(last)) begin
+      fail("steady-state frames missing from the output");
+      throughput = 0;
+    end else begin
+      window_cycles = board.observed[last].closed_cycle - board.observed[first].closed_cycle;
+      throughput = int'((1000.0 * real'(window_hits)) / real'(window_cycles));
+      note($sformatf("frames %0d to %0d: %0d hits in %0d cycles", first + 1, last, window_hits, window_cycles));
+    end
+    $display("FIGURE hits_per_kcycle %0d", throughput);
+    $display("FIGURE latency_max_cycles %0d", board.latency_max);
+
+    // Steady-state window, for power
+    if (board.observed.exists(first) && board.observed.exists(last)) begin
+      $display("FIGURE steady_from_ns %0d", longint'(real'(board.observed[first].closed_cycle) * period_ns));
+      $display("FIGURE steady_to_ns %0d", longint'(real'(board.observed[last].closed_cycle) * period_ns));
+    end
+    for (int d = 1; d <= workload.last_frame; d++)
+      if (board.observed.exists(d) && board.observed[d].word_mask.size() != 256)
+        fail($sformatf("frame %0d sent %0d words, expected 256 full words", d, board.observed[d].word_mask.size()));
+    if (model.frames_dropped() != 0)
+      fail("a frame was dropped in the workload");
+    if (throughput < THROUGHPUT_TARGET)
+      fail($sformatf("throughput %0d hits per 1000 cycles, target %0d", throughput, THROUGHPUT_TARGET));
+    if (board.latency_max > LATENCY_LIMIT)
+      fail($sformatf("worst latency %0d cycles, limit %0d", board.latency_max, LATENCY_LIMIT));
+  endtask
+
+  // =====================================================================
+  // random
+  function automatic void random_config_writes(ref logic [11:0] addresses[$], ref logic [31:0] values[$]);
+    int shift;
+    addresses.push_back(ADDR_SEED);
+    values.push_back(32'(random_range(150, 600)));
+    addresses.push_back(ADDR_WINDOW);
+    values.push_back(window_value(random_range(4, 48), random_range(4, 48)));
+    shift = random_range(0, 31);
+    for (int p = 0; p < PHI_BINS; p++) begin
+      addresses.push_back(ADDR_PHI_MAP + 12'(4 * p));
+      values.push_back(phi_value((32 * p + shift) % 512, (32 * p + shift + 31) % 512, random_range(0, 9) != 0));
+    end
+  endfunction
+
+  bit pressure_active = 0;
+
+  task automatic random_out_ready();
+    while (pressure_active) begin
+      @(negedge clk_bx);
+      out_ready = random_range(0, 99) < 80;
+      repeat (random_range(0, 20)) @(negedge clk_bx);
+    end
+    @(negedge clk_bx);
+    out_ready = 1'b1;
+  endtask
+
+  task automatic test_random();
+    rtag_random_traffic generator;
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
+    generator = new();
+    generator.last_frame = 7;
+    traffic = generator;
+    board.strict_framing = 0;
+    power_on_begin();
+    random_config_writes(addresses, values);
+    foreach (addresses[i])
+      config_write(addresses[i], values[i]);
+    power_on_end();
+    pressure_active = 1;
+    fork
+      random_out_ready();
+    join_none
+    wait_point(3, 400);
+    config_write(ADDR_WINDOW, window_value(random_range(0, 60), random_range(0, 60)));
+
+    // Counter reads under traffic fall between the counts at the address and data phases
+    for (int f = 4; f <= generator.last_frame; f++) begin
+      wait_point(f, random_range(100, 900));
+      check_live_counters();
+    end
+    wait_point(generator.last_frame + 1, 0);
+    pressure_active = 0;
+    finish_run(generator.last_frame + 1);
+  endtask
+
+  // =====================================================================
+  // towers
+  task automatic test_towers();
+    rtag_tower_map scratch;
+    int modules[$];
+    int offsets[$];
+    int energy;
+    int total;
+    int time_a;
+    int time_b;
+    int time_c;
+    traffic = new();
+    board.latency_limit = LATENCY_LIMIT;
+    power_on_begin();
+
+    // Wrapped phi map with a few bins off
+    for (int p = 0; p < PHI_BINS; p++)
+      config_write(ADDR_PHI_MAP + 12'(4 * p),
+                   phi_value((32 * p + 16) % 512, (32 * p + 47) % 512, !(p == 8 || p == 11 || p == 12 || p == 13)));
+    config_write(ADDR_WINDOW, window_value(4, 4));
+    config_write(ADDR_SEED, 32'd100);
+    power_on_end();
+
+    // Frame 1: one tower every 2, 4 and 6 crossings, each with a neighbour holding the exact sum
+    scratch = new();
+    total = 0;
+    for (int i = 0; i < 40; i++) begin
+      energy = 10 + (i * 7) % 40;
+      traffic.add_tower(1, 100 + 2 * i, make_tower(2, 2, energy, 100 + 2 * i));
+      scratch.deposit(2 * 16 + 2, energy, 100 + 2 * i);
+      total += energy;
+    end
+    traffic.add_tower(1, 600, make_tower(2, 3, total, 600));
+    time_a = scratch.peak_crossing[2 * 16 + 2];
+    total = 0;
+    for (int i = 0; i < 30; i++) begin
+      energy = 20 + (i * 13) % 50;
+      traffic.add_tower(1, 200 + 4 * i, make_tower(7, 6, energy, 200 + 4 * i));
+      scratch.deposit(7 * 16 + 6, energy, 200 + 4 * i);
+      total += energy;
+    end
+    traffic.add_tower(1, 604, make_tower(7, 7, total, 604));
+    time_b = scratch.peak_crossing[7 * 16 + 6];
+    total = 0;
+    for (int i = 0; i < 20; i++) begin
+      energy = 30 + (i * 11) % 60;
+      traffic.add_tower(1, 400 + 6 * i, make_tower(12, 9, energy, 400 + 6 * i));
+      scratch.deposit(12 * 16 + 9, energy, 400 + 6 * i);
+      total += energy;
+    end
+    traffic.add_tower(1, 608, make_tower(12, 10, total, 608));
+    time_c = scratch.peak_crossing[12 * 16 + 9];
+    offsets = '{time_a - 4, time_a, time_a + 5, 596, 600, 605};
+    modules.delete();
+    modules_around(2, modules);
+    plan_probes(1, 610, offsets, modules);
+    offsets = '{time_b - 4, time_b, time_b + 5, 600, 604, 609};
+    modules.delete();
+    modules_around(6, modules);
+    plan_probes(1, 610, offsets, modules);
+    offsets = '{time_c - 4, time_c, time_c + 5, 604, 608, 613};
+    modules.delete();
+    modules_around(9, modules);
+    plan_probes(1, 615, offsets, modules);
+
+    // Frame 2: towers in the last crossings and in the late window of frame 3
+    traffic.add_tower(2, 1016, make_tower(9, 5, 100, 1016));
+    traffic.add_tower(2, 1018, make_tower(4, 0, 100, 1018));
+    traffic.add_tower(2, 1020, make_tower(4, 0, 100, 1020));
+    traffic.add_tower(2, 1022, make_tower(4, 0, 100, 1022));
+    traffic.add_tower(3, 0, make_tower(4, 0, 100, 1023));
+    traffic.add_tower(3, 2, make_tower(4, 0, 100, 1021));
+    traffic.add_tower(3, 4, make_tower(9, 5, 100, 1023));
+    traffic.add_tower(3, 62, make_tower(4, 0, 100, 1022));
+    traffic.add_tower(3, 64, make_tower(4, 0, 100, 1023));
+    traffic.add_tower(3, 66, make_tower(9, 5, 100, 1023));
+    traffic.add_tower(2, 500, make_tower(4, 1, 600, 500));
+    traffic.add_tower(2, 502, make_tower(9, 4, 200, 502));
+    offsets = '{496, 500, 505, 1014, 1018, 1023};
+    modules.delete();
+    modules_around(0, modules);
+    plan_probes(2, 520, offsets, modules);
+    offsets = '{498, 502, 507, 1012, 1016, 1021};
+    modules.delete();
+    modules_around(5, modules);
+    plan_probes(2, 700, offsets, modules);
+
+    // Frame 4: order of deposits and the peak rule
+    traffic.add_tower(4, 300, make_tower(3, 5, 50, 300));
+    traffic.add_tower(4, 310, make_tower(3, 5, 40, 310));
+    traffic.add_tower(4, 320, make_tower(3, 5, 60, 320));
+    traffic.add_tower(4, 400, make_tower(10, 1, 500, 400));
+    traffic.add_tower(4, 410, make_tower(10, 1, 400, 410));
+    traffic.add_tower(4, 420, make_tower(10, 1, 600, 420));
+    traffic.add_tower(4, 500, make_tower(13, 9, 48, 500));
+    traffic.add_tower(4, 510, make_tower(13, 9, 63, 510));
+    traffic.add_tower(4, 600, make_tower(6, 14, 0, 600));
+    traffic.add_tower(4, 610, make_tower(6, 14, 200, 610));
+    offsets = '{295, 300, 305, 315, 320, 325};
+    modules.delete();
+    modules_around(5, modules);
+    plan_probes(4, 330, offsets, modules);
+    offsets = '{395, 400, 405, 415, 420, 425};
+    modules.delete();
+    modules_around(1, modules);
+    plan_probes(4, 430, offsets, modules);
+    offsets = '{495, 500, 505, 510, 515, 595, 600, 605, 610, 615};
+    modules.delete();
+    modules_around(9, modules);
+    modules_around(14, modules);
+    plan_probes(4, 620, offsets, modules);
+
+    // Frame 5: seeds at phi 0 and 15 with the wrapped map, and ties
+    traffic.add_tower(5, 100, make_tower(1, 0, 800, 100));
+    traffic.add_tower(5, 150, make_tower(5, 15, 800, 150));
+    traffic.add_tower(5, 200, make_tower(9, 15, 700, 200));
+    traffic.add_tower(5, 210, make_tower(9, 0, 700, 210));
+    traffic.add_tower(5, 300, make_tower(13, 5, 600, 300));
+    traffic.add_tower(5, 310, make_tower(14, 6, 600, 310));
+    traffic.add_tower(5, 400, make_tower(3, 6, 500, 400));
+    traffic.add_tower(5, 410, make_tower(3, 7, 500, 410));
+    traffic.add_tower(5, 500, make_tower(11, 12, 900, 500));
+    traffic.add_tower(5, 600, make_tower(7, 8, 900, 600));
+    modules = '{15, 16, 47, 48, 79, 80, 463, 464, 495, 496, 511};
+    for (int m = 0; m < 512; m += 48)
+      modules.push_back(m);
+    offsets = '{100, 104, 150, 154, 200, 210, 214};
+    plan_probes(5, 220, offsets, modules);
+    offsets = '{300, 310, 400, 410, 500, 600, 604};
+    plan_probes(5, 620, offsets, modules);
+
+    wait_point(6, 0);
+    finish_run(6);
+  endtask
+
+  // =====================================================================
+  // late
+  task automatic test_late();
+    int modules[$];
+    int offsets[$];
+    traffic = new();
+    board.latency_limit = LATENCY_LIMIT;
+    traffic.offer_always = 1;
+    power_on_begin();
+    power_on_end();
+    wait_point(0, 5);
+    traffic.offer_always = 0;
+
+    // Frame 0: items naming the previous frame are dropped
+    for (int c = 10; c <= 20; c++)
+      traffic.add_hit(0, c, hit_word(200, 1000));
+    traffic.add_hit(0, 30, hit_word(200, 25));
+    traffic.add_tower(0, 10, make_tower(6, 6, 500, 1020));
+    traffic.add_tower(0, 12, make_tower(6, 6, 500, 1000));
+
+    // Frames 1 and 2: late hits across the boundary next to a cluster at 1020
+    traffic.add_tower(1, 1020, make_tower(6, 6, 1000, 1020));
+    traffic.add_hit(1, 1023, hit_word(200, 1023));
+    traffic.add_hit(2, 0, hit_word(201, 1023));
+    for (int c = 1; c <= 4; c++)
+      traffic.add_hit(2, c, hit_word(202, c));
+    for (int c = 5; c < 200; c += 7)
+      traffic.add_hit(2, c, hit_word(170 + c % 80, 1004 + c % 20));
+    traffic.add_hit(2, 20, hit_word(203, 12));
+    traffic.add_hit(2, 21, hit_word(204, 13));
+    traffic.add_hit(2, 231, hit_word(205, 1000));
+    traffic.add_hit(2, 232, hit_word(206, 1000));
+    traffic.add_hit(2, 254, hit_word(207, 1023));
+    traffic.add_hit(2, 255, hit_word(208, 1023));
+
+    // Frames 3 and 4: tower lateness 0, 1, 64 and 65, with neighbours that expose a lost or extra deposit
+    traffic.add_tower(3, 1020, make_tower(3, 3, 400, 1020));
+    traffic.add_tower(3, 1022, make_tower(10, 10, 300, 1022));
+    traffic.add_tower(4, 0, make_tower(10, 10, 300, 1023));
+    traffic.add_tower(4, 62, make_tower(10, 10, 300, 1022));
+    traffic.add_tower(4, 64, make_tower(3, 3, 400, 1023));
+    traffic.add_tower(3, 500, make_tower(10, 11, 900, 500));
+    traffic.add_tower(3, 502, make_tower(3, 2, 400, 502));
+    offsets = '{495, 500, 505, 515, 1015, 1020, 1022};
+    modules.delete();
+    modules_around(10, modules);
+    modules_around(2, modules);
+    plan_probes(3, 600, offsets, modules);
+    offsets = '{4, 6, 8, 10};
+    plan_probes(4, 100, offsets, modules);
+    sync_at(3, 500);
+
+    // Frames 5 and 6: more than 1,024 hits for one bank
+    traffic.add_tower(5, 600, make_tower(8, 8, 1000, 600));
+    for (int c = 0; c < CROSSINGS; c++)
+      traffic.add_hit(5, c, hit_word(256 + 32 * (c % 4) + c % 24, c));
+    for (int c = 0; c < 40; c++)
+      traffic.add_hit(6, c, hit_word(260, 1000 + c % 24));
+    sync_at(6, 1);
+
+    wait_point(7, 0);
+    finish_run(6);
+  endtask
+
+  // An extra bx_sync pulse away from crossing 0
+  task automatic sync_at(int target_frame, int target_crossing);
+    fork
+      begin
+        wait_point(target_frame, target_crossing - 1);
+        sync_request = 1;
+      end
+    join_none
+  endtask
+
+  // =====================================================================
+  // framing
+  task automatic test_framing();
+    traffic = new();
+    board.latency_limit = LATENCY_LIMIT;
+    board.strict_framing = 1;
+    power_on_begin();
+    config_write(ADDR_WINDOW, window_value(8, 8));
+    power_on_end();
+
+    // Frame 1: kept hits end early, a partial word leaves on the timeout
+    traffic.add_tower(1, 300, make_tower(5, 5, 1000, 300));
+    for (int c = 0; c < CROSSINGS; c++)
+      traffic.add_hit(1, c, (c >= 290 && c <= 310) ? hit_word(130 + c - 290, c) : hit_word(300 + c % 200, c));
+
+    // Frame 2: hits but nothing kept
+    for (int c = 0; c < CROSSINGS; c += 3)
+      traffic.add_hit(2, c, hit_word(400 + c % 100, c));
+
+    // Frame 3: eight kept hits, two full words, then the frame goes on
+    traffic.add_tower(3, 500, make_tower(10, 2, 1000, 500));
+    for (int c = 496; c <= 503; c++)
+      traffic.add_hit(3, c, hit_word(64, c));
+    for (int c = 0; c < CROSSINGS; c += 2)
+      if (c < 496 || c > 503)
+        traffic.add_hit(3, c, hit_word(400, c));
+
+    // Frame 4: a full word at the very end
+    traffic.add_tower(4, 1015, make_tower(12, 12, 1000, 1015));
+    for (int c = 0; c <= 1010; c += 2)
+      traffic.add_hit(4, c, hit_word(40, c));
+    for (int c = 1020; c <= 1023; c++)
+      traffic.add_hit(4, c, hit_word(400, c));
+
+    // Frame 5: a partial word at the very end
+    traffic.add_tower(5, 1000, make_tower(1, 9, 1000, 1000));
+    for (int c = 0; c <= 990; c += 2)
+      traffic.add_hit(5, c, hit_word(10, c));
+    for (int c = 1006; c <= 1008; c++)
+      traffic.add_hit(5, c, hit_word(300, c));
+
+    // Frame 6 has no hits; frame 7 keeps only its first hit
+    traffic.add_tower(6, 1020, make_tower(7, 14, 1000, 1020));
+    traffic.add_hit(7, 0, hit_word(450, 0));
+    for (int c = 10; c <= 1000; c += 5)
+      traffic.add_hit(7, c, hit_word(100, c));
+
+    wait_point(8, 0);
+    finish_run(7);
+    if (board.observed.exists(7) && board.observed[7].hits.size() == 1)
+      note($sformatf("sparse frame: its only kept hit left %0d cycles after acceptance",
+                     board.observed[7].hit_cycle[0] - board.expected[7].kept_cycle[0]));
+    else
+      fail("sparse frame 7 did not send exactly its first hit");
+  endtask
+
+  // =====================================================================
+  // backpressure
+  task automatic test_backpressure();
+    traffic = new();
+    board.strict_framing = 0;
+    power_on_begin();
+    config_write(ADDR_CTRL, 32'h1);
+    power_on_end();
+
+    // Frame 0 kept whole and full, then keep_all off from frame 1
+    for (int c = 3; c < CROSSINGS; c++)
+      traffic.add_hit(0, c, hit_word(random_range(0, 511), c));
+    traffic.add_tower(1, 200, make_tower(6, 9, 800, 200));
+    traffic.add_tower(2, 700, make_tower(12, 3, 800, 700));
+
+    // Frame 3 ends with hits that only a cluster of frame 4 covers, some sent late
+    for (int c = 1000; c < CROSSINGS; c++)
+      traffic.add_hit(3, c, hit_word(150, c));
+    for (int c = 10; c < 100; c += 3)
+      traffic.add_hit(4, c, hit_word(151, 1013 + c % 11));
+
+    // Frame 4 is dropped: clusters near both ends, late hits of its own in frame 5
+    traffic.add_tower(4, 5, make_tower(4, 4, 1000, 5));
+    traffic.add_tower(4, 1015, make_tower(11, 11, 1000, 1015));
+    for (int c = 101; c < CROSSINGS; c += 4)
+      traffic.add_hit(4, c, hit_word(random_range(0, 511), c));
+    for (int c = 20; c <= 40; c++)
+      traffic.add_hit(5, c, hit_word(350, 1000 + c - 20));
+    for (int c = 0; c <= 7; c++)
+      traffic.add_hit(5, 2 + c, hit_word(350 + c, c));
+
+    // Sparse hits everywhere else
+    for (int f = 1; f <= 5; f++)
+      for (int c = 0; c < CROSSINGS; c += 9)
+        traffic.add_hit_if_free(f, c, hit_word(random_range(0, 511), c));
+
+    wait_point(0, 300);
+    config_write(ADDR_CTRL, 32'h0);
+
+    // Hold the output until frame 4 has begun
+    wait_point(2, 500);
+    @(negedge clk_bx);
+    out_ready = 1'b0;
+    note("out_ready held low");
+    wait_point(4, 20);
+    @(negedge clk_bx);
+    out_ready = 1'b1;
+    note("out_ready released");
+
+    wait_point(6, 0);
+    finish_run(5);
+    if (!(model.frames.exists(4) && model.frames[4].acceptance == ACCEPT_NO))
+      fail("frame 4 was not dropped although its bank was still draining");
+    if (model.frames_dropped() < 1)
+      fail("no frame was dropped");
+    note($sformatf("%0d frames dropped", model.frames_dropped()));
+  endtask
+
+  // =====================================================================
+  // table_full
+  task automatic plan_background_hits(int first_frame, int last_frame, int percent);
+    for (int f = first_frame; f <= last_frame; f++)
+      for (int c = 0; c < CROSSINGS; c++)
+        if (random_range(0, 99) < percent)
+          void'(traffic.add_hit_after(f, c, hit_word(random_range(0, 511), c)));
+  endtask
+
+  task automatic test_table_full();
+    int count;
+    int crossing_used;
+    traffic = new();
+    board.latency_limit = LATENCY_LIMIT;
+    power_on_begin();
+    power_on_end();
+    plan_background_hits(1, 7, 20);
+
+    // Frame 2: a checkerboard of 64 seeds, more than the table holds
+    count = 0;
+    for (int eta = 0; eta < 16; eta += 2)
+      for (int phi = 0; phi < 16; phi += 2) begin
+        traffic.add_tower(2, 100 + 2 * count, make_tower(eta, phi, 400, 100 + 2 * count));
+        count++;
+      end
+
+    // Frame 3: one cluster while the table is still full
+    traffic.add_tower(3, 300, make_tower(7, 7, 600, 300));
+
+    // Frame 6: exactly as many clusters as slots into an empty table
+    count = 0;
+    for (int eta = 0; eta < 16 && count < slots; eta += 2)
+      for (int phi = 0; phi < 16 && count < slots; phi += 2) begin
+        traffic.add_tower(6, 100 + 2 * count, make_tower(eta, phi, 500, 100 + 2 * count));
+        count++;
+      end
+
+    wait_point(8, 0);
+    finish_run(7);
+    if (model.table_full_count() != 2)
+      fail($sformatf("expected two scans with a full table, the model has %0d", model.table_full_count()));
+  endtask
+
+  // =====================================================================
+  // config
+  task automatic check_error(logic [11:0] address, bit write, logic [2:0] size, string what);
+    logic [31:0] value;
+    int status;
+    ahb.transfer(address, write, 32'hFFFF_FFFF, size, 0, value, status);
+    if (status != STATUS_ERROR)
+      fail($sformatf("%s at %h size %0d: status %0d, expected ERROR", what, address, size, status));
+  endtask
+
+  task automatic check_status(bit running_expected, int pending_expected);
+    logic [31:0] value;
+    int status;
+    ahb_read(ADDR_STATUS, value, status);
+    if (status != STATUS_OKAY || value[31:2] != 0 || value[0] !== running_expected
+        || (pending_expected >= 0 && value[1] !== pending_expected[0]))
+      fail($sformatf("STATUS reads %h (status %0d), expected running %0d pending %0d", value, status,
+                     running_expected, pending_expected));
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    logic [31:0] burst_data[$];
+    logic [11:0] unmapped[$];
+    int status;
+    int modules[$];
+    int offsets[$];
+    traffic = new();
+    board.latency_limit = LATENCY_LIMIT;
+    power_on_begin();
+
+    // Reset values while rst_n holds the readout; counters answer ERROR
+    config_check_all();
+    check_status(0, 1);
+    ahb_read(ADDR_INFO, value, status);
+    if (status != STATUS_OKAY || value != 32'(slots))
+      fail($sformatf("INFO reads %h", value));
+    for (int i = 0; i < EVENTS; i++) begin
+      read_counter(i, value, status);
+      if (status != STATUS_ERROR)
+        fail($sformatf("%s read during rst_n: status %0d, expected ERROR", counter_name(i), status));
+    end
+
+    // Read and write every register
+    config_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    config_write(ADDR_SEED, 32'hFFFF_FFFF);
+    config_write(ADDR_WINDOW, 32'hFFFF_FFFF);
+    for (int p = 0; p < PHI_BINS; p++)
+      config_write(ADDR_PHI_MAP + 12'(4 * p), 32'hFFFF_FFFF);
+    config_check_all();
+    config_write(ADDR_CTRL, 32'h5555_5554);
+    config_write(ADDR_SEED, 32'hAAAA_AAAA);
+    config_write(ADDR_WINDOW, 32'h5555_5555);
+    for (int p = 0; p < PHI_BINS; p++)
+      config_write(ADDR_PHI_MAP + 12'(4 * p), (p % 2) ? 32'h2AAA_AAAA : 32'hD555_5555);
+    config_check_all();
+
+    // A read in the data phase of a write to the same register sees the new value
+    begin
+      int waits;
+      ahb.write_then_read(ADDR_SEED, 32'h0000_0ABC, ADDR_SEED, value, status, waits);
+      model.configuration.write(ADDR_SEED, 32'h0000_0ABC, running, frame);
+      if (status != STATUS_OKAY || value != 32'h0000_0ABC)
+        fail($sformatf("read after write reads %h (status %0d), expected 00000abc", value, status));
+      note($sformatf("read in the data phase of a write: %0d wait states", waits));
+    end
+
+    // Read-only registers ignore writes
+    ahb_write(ADDR_INFO, 32'h0, status);
+    if (status != STATUS_OKAY)
+      fail("write to INFO not OKAY");
+    ahb_read(ADDR_INFO, value, status);
+    if (value != 32'(slots))
+      fail("INFO changed by a write");
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF, status);
+    if (status != STATUS_OKAY)
+      fail("write to STATUS not OKAY");
+    ahb_write(counter_address(EV_HITS_IN), 32'h1234, status);
+    if (status != STATUS_OKAY)
+      fail("write to a counter not OKAY");
+
+    // Unmapped addresses and transfers that are not word accesses
+    unmapped = '{12'h014, 12'h020, 12'h03C, 12'h0B0, 12'h0FC, 12'h100, 12'h7F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      check_error(unmapped[i], 0, 3'd2, "read");
+      check_error(unmapped[i], 1, 3'd2, "write");
+    end
+    check_error(ADDR_SEED, 0, 3'd0, "byte read");
+    check_error(ADDR_SEED, 1, 3'd0, "byte write");
+    check_error(ADDR_SEED, 1, 3'd1, "halfword write");
+    check_error(ADDR_WINDOW, 0, 3'd1, "halfword read");
+    check_error(ADDR_WINDOW, 1, 3'd3, "doubleword write");
+    check_error(ADDR_CTRL + 12'd2, 1, 3'd2, "misaligned write");
+    check_error(ADDR_SEED + 12'd1, 0, 3'd2, "misaligned read");
+    check_error(counter_address(EV_HITS_IN), 0, 3'd0, "byte counter read");
+    config_check_all();
+
+    // Put the defaults back, the phi map through incrementing bursts
+    config_write(ADDR_CTRL, 32'h0);
+    config_write(ADDR_SEED, 32'h100);
+    config_write(ADDR_WINDOW, window_value(16, 16));
+    for (int b = 0; b < PHI_BINS; b += 4) begin
+      burst_data.delete();
+      for (int p = b; p < b + 4; p++)
+        burst_data.push_back(phi_value(32 * p, 32 * p + 31, 1));
+      ahb.burst(ADDR_PHI_MAP + 12'(4 * b), 1, 4, burst_data, status);
+      if (status != STATUS_OKAY)
+        fail("burst write not OKAY");
+      foreach (burst_data[i])
+        model.configuration.write(ADDR_PHI_MAP + 12'(4 * (b + i)), burst_data[i], running, frame);
+    end
+    ahb.burst(ADDR_PHI_MAP, 0, 16, burst_data, status);
+    if (status != STATUS_OKAY || burst_data.size() != 16)
+      fail("burst read failed");
+    else
+      foreach (burst_data[i])
+        if (burst_data[i] !== model.configuration.read(ADDR_PHI_MAP + 12'(4 * i)))
+          fail($sformatf("burst read beat %0d is %h", i, burst_data[i]));
+    config_check_all();
+    power_on_end();
+    wait_cycles(40);
+    check_status(1, 0);
+
+    // Frame 3: a seed of 300 whose scan runs after SEED rises to 400; frame 4 has one of 500
+    traffic.add_tower(3, 200, make_tower(5, 5, 300, 200));
+    traffic.add_tower(4, 200, make_tower(9, 9, 500, 200));
+    offsets = '{196, 200, 204, 220};
+    modules.delete();
+    modules_around(5, modules);
+    plan_probes(3, 230, offsets, modules);
+    modules.delete();
+    modules_around(9, modules);
+    plan_probes(4, 230, offsets, modules);
+    wait_point(3, 400);
+    check_status(1, 0);
+    config_write(ADDR_SEED, 32'd400);
+    check_status(1, 1);
+
+    // Frame 5 keeps everything, frame 6 does not
+    wait_point(4, 300);
+    config_write(ADDR_CTRL, 32'h1);
+    plan_background_hits(5, 6, 10);
+    wait_point(5, 300);
+    config_write(ADDR_CTRL, 32'h0);
+
+    // Frame 6: a write during an apply; the second value and the phi map wait for frame 8
+    for (int f = 6; f <= 7; f++) begin
+      traffic.add_tower(f, 500, make_tower(4, 3, 900, 500));
+      offsets = '{455, 470, 495, 500, 505, 530, 545};
+      modules.delete();
+      modules_around(3, modules);
+      modules.push_back(300);
+      modules.push_back(400);
+      modules.push_back(10);
+      plan_probes(f, 560, offsets, modules);
+    end
+    wait_point(6, 200);
+    config_write(ADDR_WINDOW, window_value(40, 2));
+    wait_point(6, 600);
+    config_write(ADDR_WINDOW, window_value(2, 40));
+    config_check(ADDR_WINDOW);
+    config_write(ADDR_PHI_MAP + 12'(4 * 2), phi_value(300, 95, 1));
+    config_check(ADDR_PHI_MAP + 12'(4 * 2));
+    wait_point(9, 0);
+    finish_run(8);
+  endtask
+
+  // =====================================================================
+  // reset_readout
+  task automatic test_reset_readout();
+    rtag_random_traffic generator;
+    logic [31:0] value;
+    int status;
+    int offsets[$];
+    int modules[$];
+    generator = new();
+    traffic = generator;
+    board.latency_limit = LATENCY_LIMIT;
+    exact_clock_checks = 1;
+    power_on_begin();
+    config_write(ADDR_CTRL, 32'h1);
+    power_on_end();
+
+    // rst_n alone in mid-traffic, hits offered in every cycle through the release
+    wait_point(1, 400);
+    generator.last_frame = -1;
+    traffic.offer_always = 1;
+    fork
+      begin
+        @(negedge clk_bx);
+        rst_n = 1'b0;
+        repeat (RST_N_CYCLES) @(negedge clk_bx);
+        rst_n = 1'b1;
+        first_hit_seen = 0;
+      end
+      begin
+        #70;
+        read_counter(EV_HITS_IN, value, status);
+        if (status != STATUS_ERROR)
+          fail($sformatf("counter read during rst_n: status %0d, expected ERROR", status));
+      end
+    join
+
+    // An access in the first hclk cycle after the release
+    ahb.transfer(counter_address(EV_HITS_IN), 0, 32'h0, 3'd2, 0, value, status);
+    if (!(status == STATUS_ERROR || (status == STATUS_OKAY && value == 0)))
+      fail($sformatf("counter read right after rst_n: status %0d value %0d", status, value));
+    config_check(ADDR_CTRL);
+    check_status(0, -1);
+    wait_running(4 * CROSSINGS);
+    if (!first_hit_seen || hit_offset(first_hit) != 2)
+      fail($sformatf("first hit after the release is %h, expected the one offered in crossing 2", first_hit));
+    wait_point(0, 10);
+    traffic.offer_always = 0;
+    generator.last_frame = 2;
+
+    // Frame 0 output must start with that hit
+    wait_point(2, 900);
+    if (!board.first_out_valid || board.first_out !== first_hit)
+      fail($sformatf("first hit out after the release is %h, expected %h", board.first_out, first_hit));
+    else
+      note("first hit after the release came out first");
+
+    // rst_n in mid-frame with a large tower pending, then a seed beside it in frame 0
+    traffic.add_tower(3, 300, make_tower(5, 5, 4000, 300));
+    traffic.add_tower(3, 498, make_tower(5, 5, 4000, 498));
+    wait_point(3, 500);
+    fork
+      pulse_rst_n(RST_N_CYCLES);
+      begin
+        repeat (3) @(negedge hclk);
+        config_write(ADDR_CTRL, 32'h0);
+      end
+    join
+    config_check(ADDR_CTRL);
+    wait_running(4 * CROSSINGS);
+    traffic.add_tower(0, 300, make_tower(5, 6, 500, 300));
+    offsets = '{290, 300, 310, 330};
+    modules.delete();
+    modules_around(6, modules);
+    plan_probes(0, 340, offsets, modules);
+    generator.last_frame = 1;
+    wait_point(2, 0);
+    finish_run(2);
+  endtask
+
+  // =====================================================================
+  // reset_host
+  task automatic test_reset_host();
+    rtag_random_traffic generator;
+    logic [31:0] value;
+    int status;
+    int read_status;
+    generator = new();
+    generator.last_frame = 1 << 20;
+    traffic = generator;
+    board.latency_limit = LATENCY_LIMIT;
+    power_on_begin();
+    config_write(ADDR_CTRL, 32'h1);
+    config_write(ADDR_WINDOW, window_value(40, 40));
+    power_on_end();
+
+    // hresetn alone in mid-traffic; an address phase at edge 1 after it is ignored, one at edge 3 taken
+    wait_point(1, 300);
+    @(negedge hclk);
+    hold_hresetn(HRESETN_CYCLES);
+    ahb.transfer(ADDR_SEED, 1, 32'h123, 3'd2, 1, value, status);
+    if (status != STATUS_OKAY)
+      fail($sformatf("write at the first edge after hresetn: status %0d, expected OKAY", status));
+    config_check(ADDR_SEED);
+    @(negedge hclk);
+    hold_hresetn(HRESETN_CYCLES);
+    repeat (2) @(negedge hclk);
+    ahb.transfer(ADDR_SEED, 1, 32'h101, 3'd2, 1, value, status);
+    if (status != STATUS_OKAY)
+      fail($sformatf("write at the third edge after hresetn: status %0d", status));
+    model.configuration.write(ADDR_SEED, 32'h101, running, frame);
+    config_check_all();
+    check_status(1, 1);
+    note("hresetn done, defaults follow at the next frame");
+
+    // hresetn in each cycle of a counter read
+    wait_point(2, 100);
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          read_counter(EV_HITS_IN, value, read_status);
+        end
+        begin
+          repeat (k + 1) @(negedge hclk);
+          hold_hresetn(HRESETN_CYCLES);
+        end
+      join
+      ahb.transfer(ADDR_CTRL, 0, 32'h0, 3'd2, 1, value, status);
+      if (status != STATUS_OKAY || value != 0)
+        fail($sformatf("read in the first cycle after hresetn (trial %0d): status %0d value %h", k, status, value));
+      read_counter(EV_HITS_IN, value, status);
+      if (status != STATUS_OKAY || value > hits_accepted)
+        fail($sformatf("counter read after hresetn (trial %0d): status %0d value %0d", k, status, value));
+    end
+    config_check_all();
+
+    // hresetn in each cycle of an apply at a frame boundary; the copied values equal those in force
+    for (int k = 0; k < 6; k++) begin
+      wait_point(3 + k, 850);
+      config_write(ADDR_CTRL, 32'h0);
+      wait_point(3 + k, 1016);
+      repeat (3 + k) @(negedge hclk);
+      hold_hresetn(HRESETN_CYCLES);
+      ahb.transfer(ADDR_STATUS, 0, 32'h0, 3'd2, 1, value, status);
+      if (status != STATUS_OKAY)
+        fail($sformatf("STATUS in the first cycle after hresetn (apply trial %0d): status %0d", k, status));
+      config_check_all();
+    end
+
+    // The next change still reaches the readout at a boundary
+    wait_point(9, 300);
+    config_write(ADDR_CTRL, 32'h1);
+    generator.last_frame = 11;
+    wait_point(12, 0);
+    finish_run(12);
+  endtask
+
+  // =====================================================================
+  // reset_both
+  task automatic both_resets(int rst_delay, int rst_length, int host_delay, int host_length);
+    fork
+      begin
+        repeat (rst_delay) @(negedge clk_bx);
+        rst_n = 1'b0;
+        repeat (rst_length) @(negedge clk_bx);
+        rst_n = 1'b1;
+      end
+      begin
+        #(host_delay * 1.0);
+        hresetn = 1'b0;
+        #(host_length * 1.0);
+        hresetn = 1'b1;
+      end
+    join
+    model.configuration.host_reset(0, 0);
+  endtask
+
+  task automatic test_reset_both();
+    rtag_random_traffic generator;
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] value;
+    int status;
+    int read_status;
+    longint read_start;
+    longint read_cycles;
+    int okay_reads;
+    okay_reads = 0;
+    generator = new();
+    generator.last_frame = 1 << 20;
+    traffic = generator;
+    board.latency_limit = LATENCY_LIMIT;
+    exact_clock_checks = 1;
+    power_on_begin();
+    random_config_writes(addresses, values);
+    foreach (addresses[i])
+      config_write(addresses[i], values[i]);
+    power_on_end();
+
+    // Both together from a random point of frame 1
+    wait_point(1, random_range(100, 800));
+    @(negedge clk_bx);
+    both_resets(0, RST_N_CYCLES + 1, 0, 175);
+    generator.planned_frame = -1;
+    config_check_all();
+    wait_running(4 * CROSSINGS);
+
+    // Staggered: rst_n first and released first
+    wait_point(0, random_range(100, 800));
+    @(negedge clk_bx);
+    both_resets(0, RST_N_CYCLES, 50, 170);
+    generator.planned_frame = -1;
+    wait_running(4 * CROSSINGS);
+
+    // Staggered: hresetn first and released first
+    wait_point(0, random_range(100, 800));
+    @(negedge clk_bx);
+    both_resets(3, RST_N_CYCLES, 0, 165);
+    generator.planned_frame = -1;
+    config_check_all();
+    wait_running(4 * CROSSINGS);
+
+    // rst_n in each cycle of a counter snapshot
+    wait_point(0, 100);
+    read_start = cycle;
+    read_counter(EV_HITS_IN, value, status);
+    read_cycles = cycle - read_start + 4;
+    note($sformatf("a counter read takes %0d clk_bx cycles", read_cycles - 4));
+    for (int k = 0; k <= read_cycles; k++) begin
+      fork
+        begin
+          read_counter(EV_HITS_IN, value, read_status);
+        end
+        begin
+          repeat (k) @(negedge clk_bx);
+          rst_n = 1'b0;
+          repeat (RST_N_CYCLES) @(negedge clk_bx);
+          rst_n = 1'b1;
+        end
+      join
+      if (!(read_status == STATUS_ERROR || read_status == STATUS_OKAY))
+        fail($sformatf("counter read with rst_n after %0d cycles: status %0d", k, read_status));
+      if (read_status == STATUS_OKAY) begin
+        okay_reads++;
+        if (value > (k == 0 ? hits_accepted : 0))
+          fail($sformatf("counter read with rst_n after %0d cycles returned %0d", k, value));
+      end
+      wait_cycles(20);
+    end
+    note($sformatf("rst_n during a counter read: %0d of %0d reads ended OKAY, the rest ERROR", okay_reads,
+                   read_cycles + 1));
+    wait_cycles(60);
+    read_counter(EV_HITS_IN, value, status);
+    if (status != STATUS_OKAY || value != 0)
+      fail($sformatf("counter read after the snapshot trials: status %0d value %0d", status, value));
+
+    // rst_n in each cycle of the configuration fetch after a release
+    config_write(ADDR_CTRL, 32'h1);
+    for (int k = 0; k < 40; k++) begin
+      pulse_rst_n(RST_N_CYCLES);
+      repeat (k) @(negedge clk_bx);
+    end
+    pulse_rst_n(RST_N_CYCLES);
+    generator.planned_frame = -1;
+    wait_running(4 * CROSSINGS);
+
+    // rst_n around an apply at a running frame boundary
+    for (int k = 0; k < 3; k++) begin
+      wait_point(0, 850);
+      config_write(ADDR_CTRL, 32'h1);
+      wait_point(1, 3 * k);
+      pulse_rst_n(RST_N_CYCLES);
+      generator.planned_frame = -1;
+      wait_running(4 * CROSSINGS);
+      check_status(1, -1);
+    end
+
+    generator.last_frame = 2;
+    wait_point(3, 0);
+    finish_run(3);
+  endtask
+
+  // =====================================================================
+  initial begin : main
+    real watchdog_ns;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    model = new(40);
+    board = new(model);
+    traffic = new();
+    #1;
+    $display("[%s] seed %0d, clk_bx period %0.3f ns", test_name, seed, period_ns);
+
+    // Watchdog
+    watchdog_ns = real'(max_frames + 6) * CROSSINGS * period_ns;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog expired");
+        finish_bench();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "towers": test_towers();
+      "late": test_late();
+      "framing": test_framing();
+      "backpressure": test_backpressure();
+      "table_full": test_table_full();
+      "config": test_config();
+      "reset_readout": test_reset_readout();
+      "reset_host": test_reset_host();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
