@@ -3,7 +3,7 @@
 module ludvika_rtag
   import ludvika_pkg::*;
 #(
-  parameter int REGION_SLOTS = 40
+  parameter int REGION_SLOTS = 52
 ) (
   // Clock, reset and frame sync
   input  logic         clk_bx,
