@@ -75,8 +75,9 @@ marked not yet run has no result so far.
      - With only sum and crossing in the map word, deposits of 50, 40 and 60 kept the crossing of
        the first.
      - moderate
-     - The word keeps the sum, the top bits of the largest deposit and its crossing, with the
-       earliest deposit winning a tie.
+     - The word keeps the sum, a code of the largest deposit's energy with five significant bits,
+       and its crossing, with the earliest deposit winning a tie. Keeping only ``energy[11:4]``
+       would still have kept the 50's crossing, since 50 and 60 share those bits.
      - test=towers
    * - R9
      - Divider, clock mux, a gate and a leaf took 2.1 to 2.4 ns of the 4.0 ns divided-clock

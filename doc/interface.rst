@@ -383,8 +383,14 @@ word of a map is 0 when its frame begins. A tower with energy ``e`` and offset `
 word at address ``{eta, phi}`` (``eta x 16 + phi``) of its frame's map:
 
 * ``sum`` becomes ``min(sum + e, 16383)``.
-* If ``e[11:4] > peak``, or the old ``sum`` is 0, then ``peak`` becomes ``e[11:4]`` and
+* If ``code(e) > peak``, or the old ``sum`` is 0, then ``peak`` becomes ``code(e)`` and
   ``peak_crossing`` becomes ``o``, otherwise both keep their values.
+
+``code(e)`` keeps five significant bits of the energy under a 3-bit exponent: with ``x`` the
+exponent, 0 when ``e`` < 32 and otherwise the position of the highest set bit less 4,
+``code(e) = {x[2:0], (e >> x)[4:0]}``. Codes order as energies do, and two energies get one code
+only when they differ by less than one part in 16 (exactly equal below 32). Deposits of 50, 40 and
+60 therefore keep the crossing of the 60.
 
 Deposits apply in the order in which the towers were taken, and among equal peaks the earliest
 deposit is kept. Deposits on one tower are summed exactly whatever their order and spacing.

@@ -36,4 +36,15 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 10152
 
+# Isolation cells
+# The platform bars most lpflow cells but not the isolation ones, which ABC
+# otherwise picks as plain gates. They belong to power domains this block
+# does not have, so they are barred too.
+export DONT_USE_CELLS = sky130_fd_sc_hd__lpflow_inputiso0n_1 sky130_fd_sc_hd__lpflow_inputiso0p_1 \
+	sky130_fd_sc_hd__lpflow_inputiso1n_1 sky130_fd_sc_hd__lpflow_inputiso1p_1 \
+	sky130_fd_sc_hd__lpflow_inputisolatch_1 sky130_fd_sc_hd__lpflow_isobufsrc_1 \
+	sky130_fd_sc_hd__lpflow_isobufsrc_2 sky130_fd_sc_hd__lpflow_isobufsrc_4 \
+	sky130_fd_sc_hd__lpflow_isobufsrc_8 sky130_fd_sc_hd__lpflow_isobufsrc_16 \
+	sky130_fd_sc_hd__lpflow_isobufsrckapwr_16
+
 export NUM_CORES = 4

@@ -221,6 +221,16 @@ package ludvika_model_pkg;
     endfunction
   endclass
 
+  // Peak code: five significant bits of the energy under a 3-bit exponent
+  function automatic int peak_code(int energy);
+    int exponent;
+    exponent = 0;
+    for (int bit_index = 5; bit_index < 12; bit_index++)
+      if ((energy >> bit_index) & 1)
+        exponent = bit_index - 4;
+    return (exponent << 5) | ((energy >> exponent) & 31);
+  endfunction
+
   // Tower sums of one frame
   class rtag_tower_map;
     int sum[TOWERS];
@@ -239,8 +249,8 @@ package ludvika_model_pkg;
       int old_sum;
       old_sum = sum[address];
       sum[address] = (old_sum + energy > SUM_MAX) ? SUM_MAX : old_sum + energy;
-      if ((energy >> 4) > peak[address] || old_sum == 0) begin
-        peak[address] = energy >> 4;
+      if (peak_code(energy) > peak[address] || old_sum == 0) begin
+        peak[address] = peak_code(energy);
         peak_crossing[address] = offset;
       end
     endfunction

@@ -36,6 +36,22 @@ package ludvika_pkg;
     logic [9:0]  peak_crossing;
   } map_word_t;
 
+  // Peak code of a deposit: energy with five significant bits, exponent
+  // above, so that codes order as energies do and differ from 32 up by
+  // about 3% at most
+  function automatic logic [7:0] peak_code(logic [11:0] energy);
+    logic [2:0] exponent;
+    logic [11:0] shifted;
+    exponent = 3'd0;
+    for (int bit_index = 5; bit_index < 12; bit_index++) begin
+      if (energy[bit_index]) begin
+        exponent = 3'(bit_index - 4);
+      end
+    end
+    shifted = energy >> exponent;
+    return {exponent, shifted[4:0]};
+  endfunction
+
   // Region as loaded into a slot
   typedef struct packed {
     logic [11:0] time_low;

@@ -41,6 +41,8 @@ module rtag_tower_sums
   logic        update_map;
   logic [7:0]  update_address;
   logic [11:0] update_energy;
+  logic [7:0]  read_peak;
+  logic [7:0]  update_peak;
   logic [9:0]  update_offset;
   logic        update_from_write;
   logic        update_from_written;
@@ -177,11 +179,13 @@ module rtag_tower_sums
     read_map <= tower_map;
     read_address <= tower_address;
     read_energy <= tower_energy;
+    read_peak <= peak_code(tower_energy);
     read_offset <= tower_offset;
     read_skip <= skip_read;
     update_map <= read_map;
     update_address <= read_address;
     update_energy <= read_energy;
+    update_peak <= read_peak;
     update_offset <= read_offset;
     update_from_write <= update_valid && update_map == read_map && update_address == read_address;
     update_from_written <= read_skip;
@@ -196,11 +200,11 @@ module rtag_tower_sums
 
   // Add the deposit with saturation and keep the largest deposit
   assign raw_sum = {1'b0, old_word.sum} + {3'b000, update_energy};
-  assign new_peak = update_energy[11:4] > old_word.peak || old_word.sum == '0;
+  assign new_peak = update_peak > old_word.peak || old_word.sum == '0;
 
   always_comb begin
     new_word.sum = raw_sum[14] ? '1 : raw_sum[13:0];
-    new_word.peak = new_peak ? update_energy[11:4] : old_word.peak;
+    new_word.peak = new_peak ? update_peak : old_word.peak;
     new_word.peak_crossing = new_peak ? update_offset : old_word.peak_crossing;
   end
 

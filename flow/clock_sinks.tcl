@@ -1,0 +1,59 @@
+# Clock sink latencies
+
+# Return {clock {pin latency}} for every register and SRAM clock pin, in ns
+# at the session's one corner. Each latency is the mean of its early and
+# late arrival, measured from the clock's source pin, so a divided clock
+# counts from the clk_bx pin.
+proc sink_latencies {} {
+    set found [::clock_arrival::latencies {}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {clk0 clk1} {
+            set pin [get_pins [$inst getName]/$name]
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+                dict set found $clock $pin $corners
+            }
+        }
+    }
+    set result {}
+    dict for {clock pins} $found {
+        dict for {pin corners} $pins {
+            dict set result $clock [sta::get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e9}]
+        }
+    }
+    return $result
+}
+
+# Find the tap that a clock pin hangs from
+# Walks up through buffers and clock gates to the first pin that names a
+# tap in taps, a dict keyed by full pin name.
+proc tap_of {pin_name taps} {
+    while {![dict exists $taps $pin_name]} {
+        set split [string last / $pin_name]
+        set inst [$::block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            return ""
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return ""
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach name {A CLK} {
+            if {[$inst findITerm $name] ne "NULL"} {
+                set input $name
+                break
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set pin_name [$inst getName]/$input
+    }
+    return [dict get $taps $pin_name]
+}

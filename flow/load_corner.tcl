@@ -1,0 +1,34 @@
+# Stage start, one corner and one mode
+
+# With both corners in one session, a divided clock takes the slow
+# corner's latency up to its divider at the fast corner as well, which
+# hides clk_mem to clk_bx hold misses. Stages after the tree therefore
+# load one corner a session, as sign-off does.
+source flow/settings.tcl
+set_thread_count 4
+
+if {![info exists flow_dir]} {
+    set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+}
+if {![info exists stage_mode]} {
+    set stage_mode func
+}
+file mkdir $flow_dir/reports $flow_dir/images
+
+# Read the corner
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $stage_corner]
+define_corners $stage_corner
+foreach lib [list $cell_libs/$corner_lib {*}[glob build/flow/views/*.lib]] {
+    read_liberty $lib
+}
+
+# Read the previous stage
+read_db $stage_input
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set stage_sdc constraints/ludvika_rtag_$stage_mode.sdc
+read_sdc $stage_sdc
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
