@@ -1,9 +1,16 @@
 # Clock sink latencies
 
+# Give a timer pin name as the database spells it, with escaped brackets
+proc db_name {sta_name} {
+    set split [string last / $sta_name]
+    set inst [string range $sta_name 0 [expr {$split - 1}]]
+    return "[string map {\[ \\\[ \] \\\]} $inst][string range $sta_name $split end]"
+}
+
 # Return {clock {pin latency}} for every register and SRAM clock pin, in ns
 # at the session's one corner. Each latency is the mean of its early and
 # late arrival, measured from the clock's source pin, so a divided clock
-# counts from the clk_bx pin.
+# counts from the clk_bx pin. The dividers themselves are left out.
 proc sink_latencies {} {
     set found [::clock_arrival::latencies {}]
     foreach inst [$::block getInsts] {
@@ -18,7 +25,8 @@ proc sink_latencies {} {
     set result {}
     dict for {clock pins} $found {
         dict for {pin corners} $pins {
-            dict set result $clock [sta::get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e9}]
+            if {[regexp {^u_clocks.div_(mem|out)_q} [sta::get_full_name $pin]]} continue
+            dict set result $clock [db_name [sta::get_full_name $pin]] [expr {[lindex [dict values $corners] 0] * 1e9}]
         }
     }
     return $result

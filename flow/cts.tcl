@@ -57,25 +57,26 @@ foreach inst [$block getInsts] {
 
 # Split clk_bx below the dividers
 # The dividers and the two hub clock muxes stay on the pin's own net. Every
-# other clk_bx sink moves behind a delay chain, which is later set to the
-# divider and mux delay, so that clk_bx and the divided clocks arrive
-# together at the crossing registers.
+# other clk_bx sink moves behind a delay chain at the pin, which is later
+# set to the divider and mux delay, so that clk_bx and the divided clocks
+# arrive together at the crossing registers.
 set bx_net [[$block findBTerm clk_bx] getNet]
 set hub_cells {}
 foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q* u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell} {
     lappend hub_cells [[find_inst $pattern] getName]
 }
-set mem_mux [find_inst u_clocks?u_mem_mux?u_cell]
-lassign [pin_centre [$mem_mux findITerm X]] hub_x hub_y
-set bx_chain [list [add_buffer $clock_buffer clk_bx_delay_0 $bx_net [expr {$hub_x - 20.0}] $hub_y]]
-set bx_tree [output_net [lindex $bx_chain 0]]
+set bx_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
+set bx_x [expr {[microns [$bx_pin xMin]] - 30.0}]
+set bx_y [microns [$bx_pin yMin]]
+set bx_first [add_buffer $clock_buffer clk_bx_delay_0 $bx_net $bx_x $bx_y]
+set bx_root [output_net $bx_first]
 foreach iterm [$bx_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [$inst getName] in $hub_cells || $inst eq [lindex $bx_chain 0]} continue
+    if {[$iterm isOutputSignal] || [$inst getName] in $hub_cells || $inst eq $bx_first} continue
     $iterm disconnect
-    $iterm connect $bx_tree
+    $iterm connect $bx_root
 }
-puts "clk_bx: [expr {[$bx_tree getITermCount] - 1}] sinks behind the delay chain"
+puts "clk_bx: [expr {[$bx_root getITermCount] - 1}] sinks behind the delay chain"
 
 # Routing grid for the trunks
 # A coarse grid over the die, blocked over the macros with their halo and
@@ -185,19 +186,23 @@ proc attach {start} {
     error "tap at $start can't reach the trunk"
 }
 
-# Build a divided clock's trunk
-# Sinks are grouped into taps on a square pitch. The trunk runs from the
-# clock mux through the channels to every tap, with a clkbuf_16 repeater
-# every trunk_spacing um of wire and one clkbuf_16 at each tap, which the
-# tree builder then drives its leaves from.
-set tap_pitch 300.0
-set trunk_spacing 350.0
-proc build_trunk {clock mux} {
+# Build a clock's trunk
+# Sinks are grouped into taps on a square pitch, with the clock gates of
+# each square on a tap of their own, because the tree below a gate makes
+# its registers later than the plain ones beside it and only whole taps
+# can be balanced. The trunk runs from its
+# root through the channels to every tap, with a clkbuf_16 repeater every
+# trunk_spacing um of wire and one clkbuf_16 at each tap, which the tree
+# builder then drives its leaves from. At the slow corner a clkbuf_16 stage
+# costs about 0.3 ns before any load, so the repeaters stand far apart.
+set tap_pitch 250.0
+set trunk_spacing 600.0
+set driver_wire 1000.0
+proc build_trunk {clock root_net} {
     global tree children
     array unset tree
     array unset children
-    set root_net [[$mux findITerm X] getNet]
-    lassign [pin_centre [$mux findITerm X]] x y
+    lassign [pin_centre [$root_net getFirstOutput]] x y
     set hub [free_cell $x $y]
     set tree($hub) ""
 
@@ -206,6 +211,9 @@ proc build_trunk {clock mux} {
         if {[$iterm isOutputSignal]} continue
         lassign [pin_centre $iterm] sx sy
         set key "[expr {int($sx / $::tap_pitch)}],[expr {int($sy / $::tap_pitch)}]"
+        if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+            append key ",gated"
+        }
         dict lappend groups $key [list $iterm $sx $sy]
     }
 
@@ -242,6 +250,7 @@ proc build_trunk {clock mux} {
     set count 0
     set root [add_buffer $::clock_buffer ${clock}_trunk_$count $root_net {*}[cell_point $hub]]
     set stack [list [list $hub [output_net $root] 0.0]]
+    set wire [dict create [[output_net $root] getName] 0.0]
     set tap_count 0
     set tap_nets {}
     set tap_sinks {}
@@ -249,9 +258,12 @@ proc build_trunk {clock mux} {
         lassign [lindex $stack end] cell net distance
         set stack [lrange $stack 0 end-1]
         set kids [expr {[info exists children($cell)] ? $children($cell) : {}}]
-        if {$distance >= $::trunk_spacing && [llength $kids]} {
+        dict set wire [$net getName] [expr {[dict get $wire [$net getName]] + $::grid_pitch}]
+        set loaded [expr {[dict get $wire [$net getName]] >= $::driver_wire && $distance >= $::trunk_spacing / 3}]
+        if {($distance >= $::trunk_spacing || $loaded) && [llength $kids]} {
             incr count
             set net [output_net [add_buffer $::clock_buffer ${clock}_trunk_$count $net {*}[cell_point $cell]]]
+            dict set wire [$net getName] 0.0
             set distance 0.0
         }
         if {[dict exists $tap_at $cell]} {
@@ -278,21 +290,44 @@ proc build_trunk {clock mux} {
 
 set tap_nets {}
 set tap_sinks {}
-foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell} {
-    lassign [build_trunk $clock [find_inst $pattern]] nets sinks
+set tap_clock {}
+foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell clk_bx ""} {
+    set root_net [expr {$pattern eq "" ? $bx_root : [[[find_inst $pattern] findITerm X] getNet]}]
+    lassign [build_trunk $clock $root_net] nets sinks
     lappend tap_nets {*}$nets
     set tap_sinks [dict merge $tap_sinks $sinks]
+    foreach tap [lsort -unique [dict values $sinks]] {
+        dict set tap_clock $tap $clock
+    }
 }
 
 # Build the leaves
-# Only the listed nets get a tree: the divided clocks' taps, clk_bx below
-# its delay chain, hclk from its mux, and every gated clock. The trunks are
-# left as placed.
+# Only the listed nets get a tree: taps and gated clocks with more sinks
+# than a clkbuf_16 or an sdlclkp_4 drives within the slew limit, and hclk
+# from its mux. Smaller ones are driven directly, which saves the tree
+# builder's root and level buffers. The trunks are left as placed.
+set direct_sinks 32
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set host_net [[[find_inst u_clocks?u_host_mux?u_cell] findITerm X] getNet]
-set leaf_nets [list {*}$tap_nets [$bx_tree getName] [$host_net getName]]
-foreach gate $clock_gates {
-    lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+set leaf_nets [list [$host_net getName]]
+set direct 0
+foreach name $tap_nets {
+    if {[[$block findNet $name] getITermCount] - 1 > $direct_sinks} {
+        lappend leaf_nets $name
+    } else {
+        incr direct
+    }
 }
+foreach gate $clock_gates {
+    $gate swapMaster $strong_gate
+    set gated [[$gate findITerm GCLK] getNet]
+    if {[$gated getITermCount] - 1 > $direct_sinks} {
+        lappend leaf_nets [$gated getName]
+    } else {
+        incr direct
+    }
+}
+puts "leaves: [llength $leaf_nets] nets for the tree builder, $direct driven directly"
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $clock_buffer \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -apply_ndr none
@@ -307,20 +342,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the taps
-# Each tap with a mean sink latency more than balance_step below the
-# latest tap of the divided clocks gets clkbuf_4 cells ahead of its
-# buffer, measured again after each round.
-set balance_step 0.12
+# Within clk_bx and within the divided clocks together, each tap whose
+# mean sink latency lies more than one delay step below the latest tap
+# gets clkbuf_4 cells ahead of its buffer. The step is measured again
+# after each round.
 set delay_cell sky130_fd_sc_hd__clkbuf_4
+set delay_step 0.30
 set delay_count 0
-proc tap_means {taps} {
+proc tap_means {} {
     set sums {}
     dict for {clock pins} [sink_latencies] {
-        if {![string match clk_mem* $clock] && ![string match clk_out* $clock]} continue
         dict for {pin latency} $pins {
-            set tap [tap_of $pin $taps]
-            if {$tap eq ""} continue
-            dict lappend sums $tap $latency
+            set tap [tap_of $pin $::tap_sinks]
+            if {$tap ne ""} {
+                dict lappend sums $tap $latency
+            }
         }
     }
     return [dict map {tap values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
@@ -339,19 +375,36 @@ proc delay_ahead {inst count} {
     $input connect $net
 }
 
+set added {}
 for {set round 0} {$round < 3} {incr round} {
-    set means [tap_means $tap_sinks]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set changed 0
-    dict for {tap mean} $means {
-        set count [expr {int(($latest - $mean) / $balance_step)}]
-        if {$count > 0} {
-            delay_ahead [$block findInst $tap] $count
-            incr changed
+    set means [tap_means]
+    if {[dict size $added]} {
+        set shifts {}
+        dict for {tap count} $added {
+            lappend shifts [expr {([dict get $means $tap] - [dict get $previous $tap]) / $count}]
         }
+        set delay_step [expr {max(0.1, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
     }
-    puts "balance round $round: latest tap [format %.3f $latest] ns, $changed taps delayed"
-    if {!$changed} break
+    set previous $means
+    set added {}
+    foreach group {{clk_mem clk_out} {clk_bx}} {
+        set latest 0.0
+        dict for {tap mean} $means {
+            if {[dict get $tap_clock $tap] in $group} {
+                set latest [expr {max($latest, $mean)}]
+            }
+        }
+        dict for {tap mean} $means {
+            if {[dict get $tap_clock $tap] ni $group} continue
+            set count [expr {int(($latest - $mean) / $delay_step)}]
+            if {$count > 0} {
+                delay_ahead [$block findInst $tap] $count
+                dict set added $tap $count
+            }
+        }
+        puts "balance round $round, [join $group {, }]: latest tap [format %.3f $latest] ns, step [format %.3f $delay_step] ns"
+    }
+    if {![dict size $added]} break
     detailed_placement
     estimate_parasitics -placement
 }
@@ -375,15 +428,14 @@ proc domain_mean {latencies patterns} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     set latencies [sink_latencies]
     set target [domain_mean $latencies {clk_mem* clk_out*}]
     set bx_mean [domain_mean $latencies clk_bx]
-    set gap [expr {$target - $bx_mean}]
     puts "clk_bx chain round $round: clk_bx mean [format %.3f $bx_mean] ns, divided mean [format %.3f $target] ns"
-    set count [expr {int(round($gap / $balance_step))}]
+    set count [expr {int(($target - $bx_mean) / $delay_step + 0.5)}]
     if {$count <= 0} break
-    delay_ahead [lindex $bx_chain 0] $count
+    delay_ahead $bx_first $count
     detailed_placement
     estimate_parasitics -placement
 }

@@ -110,3 +110,98 @@ check-bad: $(FLOW)/place.odb
 	else \
 		echo "check-bad: the check failed as expected"; \
 	fi
+
+# Clock trees, routing and final views
+# Stages after placement load one corner a session (flow/load_corner.tcl).
+# Each reads its own parasitics: placement estimates before routing,
+# extraction with the kit's rules after it.
+LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/layout_image.py $(VIEW_FILES)
+CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
+	constraints/ludvika_rtag_func.sdc $(LATE_COMMON)
+ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl $(FUNC_SDC) $(LATE_COMMON)
+FINISH_INPUTS := $(FLOW)/route.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
+TIMING_INPUTS := $(FLOW)/final.odb flow/timing.tcl flow/parasitics.tcl \
+	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
+CLOCK_CHECK_INPUTS := flow/check_clocks.tcl flow/clock_sinks.tcl flow/parasitics.tcl \
+	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
+
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,finish,$(FINISH_INPUTS)))
+$(eval $(call stamp,timing,$(TIMING_INPUTS)))
+
+.PHONY: cts route finish gds timing check-clocks check-clocks-bad
+
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+finish: $(FLOW)/final.odb $(FLOW)/final.gds
+gds: $(FLOW)/final.gds
+timing: $(REPORTS)/timing_routed_func_slow.txt
+
+# Trunks and leaves, setup at the slow corner, then hold at the fast one
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	set -o pipefail; $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log
+
+# Global route, judged for overflow, then antennas, detailed route and fill
+$(FLOW)/route.odb: $(FLOW)/route.inputs
+	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/finish.inputs
+	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+# Stream the GDS with KLayout
+# The technology file is a run-time copy of the platform's. Its LEF paths
+# count from the DEF's folder, so it is written for build/flow, and it maps
+# the fill shapes of every metal to that metal's fill datatype.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+
+$(VIEWS)/klayout_tech.lef: $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(VIEWS)/klayout_tech.lef $(VIEW_FILES)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
+		--lef-files $(VIEWS)/klayout_tech.lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef) --reference-dir $(FLOW)
+	sed -i "s/'via.pin : 68\/58')/'via.pin : 68\/58';'met1.FILL : 68\/28';'met2.FILL : 69\/28';'met3.FILL : 70\/28';'met4.FILL : 71\/28';'met5.FILL : 72\/28')/" $@.new
+	grep -q "met1.FILL : 68/28" $@.new
+	mv $@.new $@
+
+$(FLOW)/final.gds: $(FLOW)/final.def $(FLOW)/klayout.lyt $(STREAM_GDS)
+	set -o pipefail; klayout -zz -rd design_name=ludvika_rtag -rd in_def=$(FLOW)/final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	! grep -q "ERROR" $(LOGS)/gds.log
+	mv $@.new $@
+
+# Routed timing at both corners, in both modes, with extracted parasitics
+$(REPORTS)/timing_routed_func_slow.txt: $(FLOW)/timing.inputs
+	@for mode in func shift; do for corner in slow fast; do \
+		echo "timing: $$mode at $$corner"; \
+		TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/timing.tcl \
+			> $(LOGS)/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
+		head -n 20 $(REPORTS)/timing_routed_$${mode}_$$corner.txt; \
+	done; done
+
+# Clock insertion and skew, each corner and mode in a session of its own
+CLOCK_DB ?= $(FLOW)/cts.odb
+check-clocks: $(CLOCK_DB) $(CLOCK_CHECK_INPUTS)
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+		CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl \
+			> $(LOGS)/check_clocks_$${mode}_$$corner.log 2>&1 || failed=1; \
+		cat $(REPORTS)/clocks_$${mode}_$$corner.txt || failed=1; echo; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "check-clocks: over target"; exit 1; fi
+
+# The same check must fail with a tightened insertion limit
+check-clocks-bad: $(CLOCK_DB) $(CLOCK_CHECK_INPUTS) tests/cases/clock_limits_tight.tcl
+	@if CHECK_DB=$(CLOCK_DB) CHECK_LIMITS=tests/cases/clock_limits_tight.tcl $(OPENROAD) flow/check_clocks.tcl \
+			> $(LOGS)/check_clocks_bad.log 2>&1; then \
+		echo "check-clocks-bad: the check passed with tightened limits"; exit 1; \
+	else \
+		tail -n 15 $(LOGS)/check_clocks_bad.log; \
+		echo "check-clocks-bad: the check failed as expected"; \
+	fi

@@ -28,7 +28,13 @@ read_db $stage_input
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set stage_sdc constraints/ludvika_rtag_$stage_mode.sdc
-read_sdc $stage_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Read the constraints
+# A session that reads extracted parasitics reads the SDC after them,
+# because the port budgets follow the clock arrivals at the registers.
+set stage_sdc constraints/ludvika_rtag_$stage_mode.sdc
+if {![info exists stage_sdc_after_parasitics]} {
+    read_sdc $stage_sdc
+}
 set_routing_layers -signal $signal_layers -clock $signal_layers

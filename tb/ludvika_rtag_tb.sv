@@ -1109,6 +1109,196 @@ module ludvika_rtag_tb;
           void'(traffic.add_hit_after(f, c, hit_word(random_range(0, 511), c)));
   endtask
 
+  // Slot probes. In each pass every slot holds one region of zero time span,
+  // probed at, beside and one bit away from the edges of its time and module
+  // windows. The passes come in complementary pairs, so that every bit of
+  // every slot field takes both values.
+  localparam int PROBE_PASSES = 6;
+  localparam int PROBE_FIRST_FRAME = 10;
+  localparam int PROBE_FRAME_STEP = 3;
+
+  int probe_base[$];
+  int probe_low[8];
+  int probe_high[8];
+  int probes_planned = 0;
+  int probes_too_late = 0;
+
+  function automatic int probe_frame(int pass);
+    return PROBE_FIRST_FRAME + PROBE_FRAME_STEP * pass;
+  endfunction
+
+  function automatic int probe_time(int pass, int base);
+    case (pass)
+      0: return base;
+      1: return 1023 - base;
+      2: return base ^ 'h155;
+      3: return 1023 - (base ^ 'h155);
+      4: return base ^ 'h333;
+      default: return 1023 - (base ^ 'h333);
+    endcase
+  endfunction
+
+  // Pick seed times whose every transform stays clear of the frame ends
+  function automatic void plan_probe_times();
+    int base;
+    bit good;
+    probe_base.delete();
+    base = 0;
+    for (int k = 0; k < slots; k++) begin
+      if (base < 12 + 19 * k)
+        base = 12 + 19 * k;
+      do begin
+        good = 1;
+        for (int pass = 0; pass < PROBE_PASSES; pass++)
+          if (probe_time(pass, base) < 3 || probe_time(pass, base) > 1020)
+            good = 0;
+        if (!good)
+          base++;
+      end while (!good);
+      probe_base.push_back(base);
+      base++;
+    end
+  endfunction
+
+  // Module window of each even phi column: low from bin phi-1, high from bin phi+1
+  function automatic void plan_probe_modules(int pass);
+    int low_a[8] = '{5, 78, 141, 202, 267, 334, 393, 458};
+    int span_a[8] = '{6, 13, 2, 29, 9, 17, 4, 11};
+    int low_b[8] = '{23, 100, 167, 250, 291, 356, 431, 486};
+    int span_b[8] = '{3, 21, 8, 14, 2, 26, 5, 10};
+    int low;
+    int high;
+    for (int c = 0; c < 8; c++) begin
+      if (pass < 2) begin
+        low = low_a[c];
+        high = low + span_a[c];
+      end else if (pass < 4) begin
+        low = low_a[c] ^ 'h155;
+        high = (low + span_a[c]) % 512;
+      end else begin
+        low = low_b[c];
+        high = low + span_b[c];
+      end
+      if (pass % 2 == 1) begin
+        low = 511 - low;
+        high = 511 - high;
+      end
+      probe_low[c] = low;
+      probe_high[c] = high;
+    end
+  endfunction
+
+  task automatic write_probe_config(int pass);
+    int column;
+    plan_probe_modules(pass);
+    config_write(ADDR_WINDOW, window_value(0, 0));
+    for (int p = 0; p < PHI_BINS; p++) begin
+      if (p % 2 == 0)
+        config_write(ADDR_PHI_MAP + 12'(4 * p), phi_value(probe_low[p / 2], probe_high[p / 2], 1));
+      else
+        config_write(ADDR_PHI_MAP + 12'(4 * p), phi_value(probe_low[((p + 1) / 2) % 8], probe_high[(p - 1) / 2], 1));
+    end
+  endtask
+
+  function automatic bit probe_inside(int column, int time_value, int seed_time, int module_id);
+    return time_value == seed_time
+           && (module_id - probe_low[column] + 512) % 512 <= (probe_high[column] - probe_low[column] + 512) % 512;
+  endfunction
+
+  // Send a probe hit of frame g no earlier than its own offset
+  function automatic void send_probe(int g, int offset, int module_id);
+    longint slot;
+    slot = rtag_traffic::key(g, offset);
+    while (traffic.hit_plan.exists(slot))
+      slot++;
+    traffic.hit_plan[slot] = hit_word(module_id, offset);
+    probes_planned++;
+    if (slot >= rtag_traffic::key(g + 1, 0) && (slot - rtag_traffic::key(g + 1, 0)) + CROSSINGS - offset > HIT_LATE_MAX)
+      probes_too_late++;
+  endfunction
+
+  // One seed per slot in address order, and the probes around each region
+  function automatic void plan_probe_pass(int pass);
+    int g;
+    int seed_time[$];
+    int times[$];
+    int modules[$];
+    int column;
+    int low;
+    int high;
+    int middle;
+    bit covered;
+    bit seen[longint];
+    g = probe_frame(pass);
+    plan_probe_modules(pass);
+    foreach (probe_base[k])
+      seed_time.push_back(probe_time(pass, probe_base[k]));
+    for (int k = 0; k < slots; k++)
+      void'(traffic.add_tower_after(g, seed_time[k],
+                                    make_tower(2 * (k / 8), 2 * (k % 8), 500, seed_time[k])));
+
+    for (int k = 0; k < slots; k++) begin
+      column = k % 8;
+      low = probe_low[column];
+      high = probe_high[column];
+      middle = (low + ((high - low + 512) % 512) / 2) % 512;
+      times.delete();
+      modules.delete();
+
+      // Time edges and single-bit neighbours, inside the module window
+      times.push_back(seed_time[k]);
+      times.push_back(seed_time[k] - 1);
+      times.push_back(seed_time[k] + 1);
+      if (pass < 4)
+        for (int b = 1; b < 10; b++)
+          times.push_back(seed_time[k] ^ (1 << b));
+      foreach (times[i])
+        modules.push_back(middle);
+
+      // Module edges at the seed time
+      for (int d = 0; d < 4; d++)
+        times.push_back(seed_time[k]);
+      modules.push_back((low + 511) % 512);
+      modules.push_back(low);
+      modules.push_back(high);
+      modules.push_back((high + 1) % 512);
+
+      // Module values one bit away from the edges
+      for (int b = 1; b < 9; b++) begin
+        if (pass == 4 && low[b]) begin
+          times.push_back(seed_time[k]);
+          modules.push_back(low & ~(1 << b));
+        end
+        if (pass == 4 && !high[b]) begin
+          times.push_back(seed_time[k]);
+          modules.push_back(high | (1 << b));
+        end
+        if (pass == 5 && !low[b]) begin
+          times.push_back(seed_time[k]);
+          modules.push_back(low | (1 << b));
+        end
+        if (pass == 5 && high[b]) begin
+          times.push_back(seed_time[k]);
+          modules.push_back(high & ~(1 << b));
+        end
+      end
+
+      // Keep each probe that no other region covers
+      seen.delete();
+      foreach (times[i]) begin
+        if (times[i] < 0 || times[i] > 1023 || seen.exists(times[i] * 512 + modules[i]))
+          continue;
+        seen[times[i] * 512 + modules[i]] = 1;
+        covered = 0;
+        for (int j = 0; j < slots; j++)
+          if (j != k && probe_inside(j % 8, times[i], seed_time[j], modules[i]))
+            covered = 1;
+        if (!covered)
+          send_probe(g, times[i], modules[i]);
+      end
+    end
+  endfunction
+
   task automatic test_table_full();
     int count;
     int crossing_used;
@@ -1137,8 +1327,19 @@ module ludvika_rtag_tb;
         count++;
       end
 
-    wait_point(8, 0);
-    finish_run(7);
+    // Later frames: one probe pass into an empty table every third frame
+    plan_probe_times();
+    for (int pass = 0; pass < PROBE_PASSES; pass++)
+      plan_probe_pass(pass);
+    note($sformatf("%0d slot probes planned, %0d of them sent too late", probes_planned, probes_too_late));
+    for (int pass = 0; pass < PROBE_PASSES; pass++) begin
+      wait_point(probe_frame(pass) - 2, 700);
+      write_probe_config(pass);
+      note($sformatf("slot probe pass %0d: seeds in frame %0d", pass, probe_frame(pass)));
+    end
+
+    wait_point(probe_frame(PROBE_PASSES - 1) + 2, 0);
+    finish_run(probe_frame(PROBE_PASSES - 1) + 1);
     if (model.table_full_count() != 2)
       fail($sformatf("expected two scans with a full table, the model has %0d", model.table_full_count()));
   endtask
@@ -1495,6 +1696,7 @@ module ludvika_rtag_tb;
     int read_status;
     longint read_start;
     longint read_cycles;
+    longint host_release;
     int okay_reads;
     okay_reads = 0;
     generator = new();
@@ -1585,6 +1787,29 @@ module ludvika_rtag_tb;
       wait_running(4 * CROSSINGS);
       check_status(1, -1);
     end
+
+    // rst_n released while hresetn is held: frame 0 waits for the configuration
+    wait_point(0, 300);
+    @(negedge clk_bx);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk_bx);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (RST_N_CYCLES) @(negedge clk_bx);
+    rst_n = 1'b1;
+    for (int k = 0; k < 3 * CROSSINGS && !running; k++)
+      @(negedge clk_bx);
+    if (running)
+      fail("frame 0 began while hresetn was held, before any configuration was applied");
+    else
+      note("no frame 0 during three bx_sync periods with hresetn held");
+    @(negedge hclk);
+    hresetn = 1'b1;
+    host_release = cycle;
+    model.configuration.host_reset(0, 0);
+    generator.planned_frame = -1;
+    wait_running(4 * CROSSINGS);
+    note($sformatf("frame 0 began %0d cycles after the hresetn release", frame0_cycle - host_release));
 
     generator.last_frame = 2;
     wait_point(3, 0);

@@ -1,0 +1,125 @@
+# Ludvika-RTAG routing
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set stage_input [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "$flow_dir/cts.odb"}]
+set stage_corner slow
+set ::clock_tree_built 1
+source flow/load_corner.tcl
+source flow/utilization.tcl
+
+# Set the routing resources
+# Signals and clocks use met1 to met4, and met5 carries only the grid.
+# The lower layers are derated more, because the cell pins and the met1
+# rails crowd them and detailed routing slows where they run full.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Route globally
+# Overflow is judged here, before any detailed routing, and the stage
+# stops on it with the congestion report.
+set congestion_report $flow_dir/reports/congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow_markers 0
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set overflow_markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "global route: $overflow_markers congested gcells"
+
+# Repair antennas on the guides
+# The SRAM LEF copies carry a gate area on every input, so nets into the
+# macros are seen too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        incr diodes
+    }
+}
+
+# Estimate timing on the guides
+estimate_parasitics -global_routing
+set global_wns [worst_slack -max]
+set global_tns [total_negative_slack -max]
+
+set report [open $flow_dir/reports/global_route.txt w]
+puts $report "congested gcells       $overflow_markers"
+puts $report "antenna diodes         $diodes"
+puts $report "setup WNS at ss        [format %.3f $global_wns] ns (guides, estimated)"
+puts $report "setup TNS at ss        [format %.3f $global_tns] ns"
+close $report
+puts [exec cat $flow_dir/reports/global_route.txt]
+write_db $flow_dir/global_route.odb
+if {$overflow_markers > 0} {
+    puts "route: global routing overflows, see $congestion_report; stopping before detailed routing"
+    exit 1
+}
+
+# Route in detail
+# Four threads, as the stage always runs.
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_markers 0
+if {[file exists $flow_dir/reports/route_drc.rpt]} {
+    set file [open $flow_dir/reports/route_drc.rpt]
+    set drc_markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+
+# Check antennas on the wires
+set antenna_report $flow_dir/reports/antenna.rpt
+check_antennas -report_file $antenna_report
+set antenna_nets 0
+if {[file exists $antenna_report]} {
+    set file [open $antenna_report]
+    set antenna_nets [regexp -all -line {^Net:} [read $file]]
+    close $file
+}
+
+# Fill the rows
+# Decap cells first, then plain fill. Neither reaches above met1, where
+# they carry only the rails, so they leave the routing clean.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Report the routing
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set wire_length [expr {$wire_length + [$wire getLength]}]
+    }
+}
+set logic 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {decap|fill_|tapvpwr} $name] && ![[$inst getMaster] isBlock]} {
+        incr logic
+    }
+}
+set report [open $flow_dir/reports/route.txt w]
+puts $report "congested gcells       $overflow_markers"
+puts $report "router DRC markers     $drc_markers"
+puts $report "antenna nets           $antenna_nets"
+puts $report "antenna diodes         $diodes"
+puts $report "signal wire            [format %.0f [expr {$wire_length / double($dbu)}]] um"
+puts $report "cells without fill     $logic"
+puts $report "utilization            [format %.2f [utilization $block]] %"
+close $report
+puts [exec cat $flow_dir/reports/route.txt]
+
+write_db $flow_dir/route.odb
+write_def $flow_dir/route.def
+exec klayout -zz -rd layout=$flow_dir/route.def -rd image=$flow_dir/images/route.png \
+    -r flow/layout_image.py
