@@ -7,7 +7,7 @@ chip carries four of them, one per tracker sector. The block stores hits by 1,02
 sums the calorimeter towers of the same frame into a 16 x 16 map, finds clusters in that map, and
 sends on only the hits that fall inside a cluster's region in time and in module. It is one hardened
 level, ``ludvika_rtag``, in sky130hd, with a bunch-crossing clock ``clk_bx`` of 98.5 MHz, about
-35,000 standard cells and ten SRAM macros.
+30,000 standard cells and ten SRAM macros.
 
 Every rule that you can observe at the ports and registers is given in *Ludvika-RTAG interface*.
 This document describes how the block is built and derives its main sizes and margins.
@@ -588,6 +588,13 @@ The first synthesis decides ``REGION_SLOTS`` within 24 to 52, choosing the value
 and the planned size is corrected to the synthesized count. The design is neither padded nor cut to
 reach a size. More slots trade clusters per frame, never throughput.
 
+The first synthesis (run r01 in ``runs/``) gave 26,751 cells at 40 slots, about 166 cells a slot,
+so ``REGION_SLOTS`` is 52. At 52 slots the block synthesises to 29,583 cells (run r02), which is
+its corrected planned size. The cluster finder takes about 1,200 cells instead of 5,000, because it
+compares each arriving tower with its earlier neighbours instead of buffering whole windows, and
+the packer takes about 7,800 instead of 3,000, because its 16-word output FIFO holds every word
+that can be in flight when the drain is held.
+
 Latency
 -------
 
@@ -886,3 +893,6 @@ length on both sides, and the notch keeps its size. At 0.40 mm\ :sup:`2` of cell
 core is 6.95 mm\ :sup:`2`, the die 7.07 mm\ :sup:`2` and the bounding box 3,142 x 2,942 um. Because
 the first outline is close to the smallest L that holds the macro rows with their channels, a lower
 cell count keeps it. The recomputed outline becomes the goal on ``die_area_um2`` at RTL freeze.
+
+At 29,583 cells the first outline gives 45.02% at the floorplan and 46.53% after placement
+(run r02), so the outline is kept: 3,100 x 2,900 um less the 1,400 x 1,550 um notch.
