@@ -63,8 +63,9 @@ foreach sram [$block getInsts] {
         }
         set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_pin_drivers 0]] "sram_driver_${drivers}_a"]
         set second [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_pin_drivers 1]] "sram_driver_${drivers}_b"]
-        set middle [odb::dbNet_create $block "sram_driver_${drivers}_a"]
-        set output [odb::dbNet_create $block "sram_driver_${drivers}_b"]
+        # Name the nets apart from the cells: Verilog puts both in one name space
+        set middle [odb::dbNet_create $block "sram_drive_${drivers}_middle"]
+        set output [odb::dbNet_create $block "sram_drive_${drivers}_pin"]
         $iterm disconnect
         [$first findITerm A] connect $net
         [$first findITerm Y] connect $middle
