@@ -201,7 +201,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
             set open_low [expr {[[$pin getMTerm] getName] eq "CLK"}]
             set master [expr {$open_low ? $lockup_latch : [string map {dlxtn dlxtp} $lockup_latch]}]
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_lockup_$lockups"]
-            set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+            set latch_net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
             [$latch findITerm D] connect $input_net
             [$latch findITerm [expr {$open_low ? "GATE_N" : "GATE"}]] connect [$pin getNet]
             [$latch findITerm Q] connect $latch_net
