@@ -557,6 +557,27 @@ module ludvika_rtag_tb;
                      towers_before, model.towers_in));
   endtask
 
+  // Read HITS_IN twice, the second address phase in the last data phase cycle
+  // of the first. Each read takes its own snapshot, so under a hit in every
+  // crossing the second read must count more hits than the first.
+  task automatic check_counter_pair();
+    longint unsigned hits_before;
+    logic [31:0] first;
+    logic [31:0] second;
+    int first_status;
+    int second_status;
+    hits_before = model.hits_stored();
+    read_counter(EV_HITS_IN, first, first_status);
+    ahb.transfer(counter_address(EV_HITS_IN), 0, 32'h0, 3'd2, 1, second, second_status);
+    if (first_status != STATUS_OKAY || second_status != STATUS_OKAY)
+      fail($sformatf("HITS_IN reads in a row ended with status %0d and %0d", first_status, second_status));
+    else if (first + 8 < hits_before || second > model.hits_stored() || second <= first)
+      fail($sformatf("HITS_IN reads in a row gave %0d and %0d, expected rising counts from %0d to %0d", first,
+                     second, hits_before, model.hits_stored()));
+    else
+      note($sformatf("HITS_IN reads in a row: %0d, then %0d", first, second));
+  endtask
+
   // Stop traffic and wait until every frame with traffic has been sent and checked
   task automatic finish_run(int last_traffic_frame);
     int x;
@@ -683,6 +704,10 @@ module ludvika_rtag_tb;
     power_on_begin();
     config_write(ADDR_CTRL, 32'h1);
     power_on_end();
+    for (int f = 2; f <= 5; f++) begin
+      wait_point(f, 500);
+      check_counter_pair();
+    end
     wait_point(workload.last_frame + 1, 0);
     finish_run(workload.last_frame);
 
@@ -888,6 +913,28 @@ module ludvika_rtag_tb;
     modules_around(9, modules);
     modules_around(14, modules);
     plan_probes(4, 620, offsets, modules);
+
+    // Frame 4: deposits below 32, whose codes equal their energies
+    traffic.add_tower(4, 100, make_tower(1, 3, 20, 100));
+    for (int i = 1; i <= 9; i++)
+      traffic.add_tower(4, 100 + 2 * i, make_tower(1, 3, 10, 100 + 2 * i));
+    traffic.add_tower(4, 160, make_tower(14, 3, 15, 160));
+    for (int i = 1; i <= 6; i++)
+      traffic.add_tower(4, 160 + 2 * i, make_tower(14, 3, 16, 160 + 2 * i));
+    offsets = '{95, 96, 97, 98, 100, 102, 104, 105, 106, 107};
+    modules = '{70, 85, 100, 150, 175, 185};
+    plan_probes(4, 125, offsets, modules);
+    offsets = '{155, 156, 157, 158, 162, 164, 165, 166, 167};
+    plan_probes(4, 175, offsets, modules);
+
+    // Frame 4: the diagonal neighbour across the phi wrap, (eta - 1, 0) for a tower at phi 15
+    traffic.add_tower(4, 200, make_tower(8, 15, 496, 200));
+    traffic.add_tower(4, 204, make_tower(7, 0, 240, 204));
+    traffic.add_tower(4, 220, make_tower(2, 15, 300, 220));
+    traffic.add_tower(4, 224, make_tower(1, 0, 300, 224));
+    offsets = '{195, 196, 197, 200, 204, 205, 206, 208, 209, 215, 216, 217, 219, 220, 224, 228, 229};
+    modules = '{460, 470, 500, 20, 60, 70, 90};
+    plan_probes(4, 230, offsets, modules);
 
     // Frame 5: seeds at phi 0 and 15 with the wrapped map, and ties
     traffic.add_tower(5, 100, make_tower(1, 0, 800, 100));
@@ -1188,8 +1235,8 @@ module ludvika_rtag_tb;
     end
   endfunction
 
+  // Give every odd bin the edges of the columns on either side
   task automatic write_probe_config(int pass);
-    int column;
     plan_probe_modules(pass);
     config_write(ADDR_WINDOW, window_value(0, 0));
     for (int p = 0; p < PHI_BINS; p++) begin
@@ -1213,7 +1260,8 @@ module ludvika_rtag_tb;
       slot++;
     traffic.hit_plan[slot] = hit_word(module_id, offset);
     probes_planned++;
-    if (slot >= rtag_traffic::key(g + 1, 0) && (slot - rtag_traffic::key(g + 1, 0)) + CROSSINGS - offset > HIT_LATE_MAX)
+    if (slot >= rtag_traffic::key(g + 1, 0)
+        && (slot - rtag_traffic::key(g + 1, 0)) + CROSSINGS - offset > HIT_LATE_MAX)
       probes_too_late++;
   endfunction
 
@@ -1788,7 +1836,7 @@ module ludvika_rtag_tb;
       check_status(1, -1);
     end
 
-    // rst_n released while hresetn is held: frame 0 waits for the configuration
+    // Hold hresetn across an rst_n release, so that frame 0 waits for the configuration
     wait_point(0, 300);
     @(negedge clk_bx);
     rst_n = 1'b0;
