@@ -64,7 +64,7 @@ if {$overflow_markers > 0} {
 
 # Route in detail
 # Four threads, as the stage always runs.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
     -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set drc_markers 0
 if {[file exists $flow_dir/reports/route_drc.rpt]} {
