@@ -76,3 +76,9 @@ scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
 reason = "AHB reset, asserted asynchronously and released through its synchroniser"
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["u_hits.u_bank*.u_lane*.u_macro/addr*", "u_hits.u_bank*.u_lane*.u_macro/wmask0*",
+        "u_towers.u_sums.u_map*.u_macro/addr*", "u_towers.u_sums.u_map*.u_macro/wmask0*"]
+reason = "the macros' 0.04 ns input slew limit, which no sky130hd cell meets at ss: an inverter pair beside each pin reached 0.065 to 0.094 ns in the placed block (run r02) and 0.047 ns at best alone"
