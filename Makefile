@@ -4,8 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/ludvika_rtag.toml
-SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 JOBS ?= 4
+SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 RTL := rtl/ludvika_pkg.sv $(filter-out rtl/ludvika_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 TEST ?= workload

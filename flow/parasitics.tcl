@@ -10,11 +10,16 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+# A SPEF written from the same database in an earlier session is read
+# again instead of extracting twice.
+set spef_file $flow_dir/[file rootname [file tail $stage_input]]_$stage_corner.spef
+if {$routed && [file exists $spef_file] && [file mtime $spef_file] >= [file mtime $stage_input]} {
+    read_spef $spef_file
+    puts "parasitics: read $spef_file"
+} elseif {$routed} {
     set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max fast min} $stage_corner].calibre
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rc_rules
-    set spef_file $flow_dir/[file rootname [file tail $stage_input]]_$stage_corner.spef
     write_spef $spef_file
     read_spef $spef_file
     puts "parasitics: extracted with [file tail $rc_rules]"
