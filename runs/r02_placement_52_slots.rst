@@ -65,6 +65,17 @@ routing layers, eight chains) and failed, as it must, on its faulty case in
 passed lock, constrained, exceptions, sdc and the tap rule in both modes (41,441 timed endpoints,
 10 exceptions, longest bound 10 ns).
 
+After the SRAM driver nets and lockup latch nets were renamed apart from their cells (the
+netlist written from the first r02 database did not read back in Yosys), placement was run again
+with identical figures, and these sign-off checks were run on its netlist through a copy of the
+configuration that names ``build/flow/place.odb`` as the layout::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+        note: compared only with scan_en = 0, test_mode = 0
+  PASS  gatesim      24 of 24 items passed, 300 s
+
 Misses
 ------
 

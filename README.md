@@ -28,6 +28,7 @@ slow corner; clock trees, routing and the full sign-off run are the next work.
 | Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed | run r02 |
 | Static IR drop | 2.5% per rail | not yet measured | |
 | SRAM address and mask pin slew | 0.04 ns | missed: 0.094 ns worst at ss (176 pins) | run r02 |
+| Netlist equal to the RTL, gate-level bench, crossings, structure | pass | pass on the placed netlist | run r02 |
 | Standard cells | about 35,000 planned | 29,583 at 52 region slots (planned size corrected) | run r02 |
 | Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r02 |
 
