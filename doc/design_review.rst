@@ -93,7 +93,7 @@ marked not yet run has no result so far.
      - serious
      - A dedicated driver at each such pin. Only pins that no cell can meet are listed, with the
        best slew reached.
-     - sign-off electrical check (not yet run)
+     - placed timing report, run r02: still missed on 176 pins (0.094 ns worst); sign-off electrical check not yet run
    * - R11
      - 60 um channels gave 88 met3 tracks to the 150 nets of two bank rows, and ``dout1``'s 27.6 fF
        limit needs buffers inside the channel.
@@ -106,14 +106,14 @@ marked not yet run has no result so far.
      - moderate
      - The first synthesis sets ``REGION_SLOTS`` within 24 to 52 and corrects the planned size if
        52 slots fall short, with no padding and no cut.
-     - first synthesis (runs/)
+     - first synthesis, run r01 (26,751 cells at 40 slots, so 52 slots)
    * - R13
      - The 45% utilization left out taps and the core margin, which put the real figure at 46.6 to
        47.5%.
      - minor
      - Utilization counts cells, taps and macros over the L core, and the outline is recomputed from
        the first synthesis.
-     - utilization script on the placed floorplan
+     - floorplan check, run r02 (45.02% at the floorplan)
    * - R14
      - With the trees balanced at ss, the divided clocks arrive 0.2 to 0.3 ns earlier relative to
        ``clk_bx`` at ff, which makes ``clk_mem`` to ``clk_bx`` paths hold-critical as well.

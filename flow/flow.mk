@@ -157,13 +157,13 @@ $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/finish.inputs
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 
-$(VIEWS)/klayout_tech.lef: $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+$(FLOW)/klayout_tech.lef: $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(VIEWS)/klayout_tech.lef $(VIEW_FILES)
+$(FLOW)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(FLOW)/klayout_tech.lef $(VIEW_FILES)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
-		--lef-files $(VIEWS)/klayout_tech.lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		--lef-files $(FLOW)/klayout_tech.lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef) --reference-dir $(FLOW)
 	sed -i "s/'via.pin : 68\/58')/'via.pin : 68\/58';'met1.FILL : 68\/28';'met2.FILL : 69\/28';'met3.FILL : 70\/28';'met4.FILL : 71\/28';'met5.FILL : 72\/28')/" $@.new
 	grep -q "met1.FILL : 68/28" $@.new

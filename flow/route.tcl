@@ -66,6 +66,7 @@ if {$overflow_markers > 0} {
 # Four threads, as the stage always runs.
 detailed_route \
     -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $flow_dir/detail_route.odb
 set drc_markers 0
 if {[file exists $flow_dir/reports/route_drc.rpt]} {
     set file [open $flow_dir/reports/route_drc.rpt]
@@ -84,11 +85,12 @@ if {[file exists $antenna_report]} {
 }
 
 # Fill the rows
-# Decap cells first, then plain fill. Neither reaches above met1, where
+# Decap cells where they fit, plain fill in the rest. Neither reaches above met1, where
 # they carry only the rails, so they leave the routing clean.
+# Both go in one pass, because a decap-only pass leaves gaps narrower
+# than the smallest decap and stops.
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
 
