@@ -29,11 +29,11 @@ proc find_inst {pattern} {
 }
 
 # Add a clock buffer on a net
-# The buffer drives a new net of its own name; sinks are moved onto it by
-# the caller.
+# The buffer drives a new net named after it with _out, since Verilog keeps
+# cells and nets in one name space; the caller moves the sinks onto it.
 proc add_buffer {master name input x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output

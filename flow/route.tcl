@@ -88,21 +88,16 @@ if {[file exists $antenna_report]} {
 # Decap cells where they fit, plain fill in the rest. Neither reaches above met1, where
 # they carry only the rails, so they leave the routing clean.
 # Both go in one pass, because a decap-only pass leaves gaps narrower
-# than the smallest decap and stops.
+# than the smallest decap and stops. The conb_1 padding is dropped first:
+# antenna diodes placed during global routing may abut a tie cell, which
+# the padding check counts, while fill and diodes carry no poly there.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
 
 # Report the routing
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set wire_length [expr {$wire_length + [$wire getLength]}]
-    }
-}
 set logic 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -115,7 +110,6 @@ puts $report "congested gcells       $overflow_markers"
 puts $report "router DRC markers     $drc_markers"
 puts $report "antenna nets           $antenna_nets"
 puts $report "antenna diodes         $diodes"
-puts $report "signal wire            [format %.0f [expr {$wire_length / double($dbu)}]] um"
 puts $report "cells without fill     $logic"
 puts $report "utilization            [format %.2f [utilization $block]] %"
 close $report

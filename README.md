@@ -11,7 +11,9 @@ around the timing receiver, which owns the south-east notch.
 <img src="runs/images/r02_place.png" alt="placed layout of run r02" width="420">
 
 The block is **not signed off**. It is placed on its L floorplan with positive setup slack at the
-slow corner; clock trees, routing and the full sign-off run are the next work.
+slow corner (run r02). A first pass through clock trees, routing and GDS (run r03) routed clean
+but misses the clock insertion and skew targets, setup at ss by 0.9 ns, and hold in scan shift;
+its misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,12 +21,12 @@ slow corner; clock trees, routing and the full sign-off run are the next work.
 |---|---|---|---|
 | Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, `make bench` |
 | Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, `make bench` |
-| `clk_bx` period, setup at ss with OCV | 10.152 ns | +1.789 ns worst slack, placed, ideal clocks | run r02 |
+| `clk_bx` period, setup at ss with OCV | 10.152 ns | +1.789 ns placed (r02); -0.904 ns routed and extracted, 12 endpoints (r03) | runs r02, r03 |
 | `clk_mem` / `clk_out` setup at ss | 20.304 / 40.608 ns | +1.216 / +3.138 ns, placed, ideal clocks | run r02 |
-| Hold at ff | 50 ps uncertainty | not yet measured (no clock tree) | |
+| Hold at ff, func | 50 ps uncertainty | -0.051 ns, 3 endpoints | run r03 |
 | Uncertainty, port budgets, drivers, loads | as specified | constraints pass `signoff --early` | run r02 |
-| Insertion delay from the `clk_bx` pin | 3.5 ns `clk_bx`, 4.0 ns divided | not yet measured | |
-| Skew | 0.6 ns in a domain, 0.4 ns between `clk_bx` and a divided clock | not yet measured | |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: 5.11 ns `clk_bx`, 4.92 ns `clk_mem`, 5.20 ns `clk_out` | run r03 |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns between `clk_bx` and a divided clock | missed: 1.33 ns in `clk_mem`, 1.21 ns `clk_bx`/`clk_mem`; 0.36 ns `clk_bx`/`clk_out` | run r03 |
 | Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed | run r02 |
 | Static IR drop | 2.5% per rail | not yet measured | |
 | SRAM address and mask pin slew | 0.04 ns | missed: 0.094 ns worst at ss (176 pins) | run r02 |
@@ -80,6 +82,8 @@ The block is one hardened level, so no flat timing across a hierarchy is needed.
 
 ## Status
 
-RTL freeze has not been declared. Open work, in order: clock trees as designed trunks with the
-project's insertion and skew check, routing, GDS, the full sign-off run in both modes and at
-every corner, the SRAM pin slew, and the mutant bar (see `signoff/pending`).
+RTL freeze has not been declared. The routed pass r03 was run by hand from a database placed
+before the last flow fixes, and `make` does not yet reproduce it end to end. Open work, in order:
+shift-mode hold and removal repair, `repair_design` after the tree, shallower divided clock
+trees behind the clock gates, setup repair on the clk_bx to clk_mem write path, antenna repair
+(55 nets), the SRAM pin slew, then `make signoff` from a clean checkout with DRC and LVS.
