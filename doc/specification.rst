@@ -422,43 +422,44 @@ free area above the tower maps. The far ends of the arms stay free.
 
 Every macro is turned so that its read port (port 1) faces the central band. Of the two mirror
 images that do this, the one is used that brings the farther of its two clock pins closer to the
-dividers. Because ``clk0`` and ``clk1`` sit at opposite corners of each macro, this choice is what
-keeps every divided-clock pin within about 2.3 mm (Manhattan) of the dividers.
+dividers. Because ``clk0`` and ``clk1`` sit at opposite corners of each macro, the other pin of the
+far lanes lies farther: the write-port pin of bank 0, lane 0 is 2.75 mm from the dividers (run r03),
+beyond the 2.3 mm that the insertion budget assumes.
 
-.. list-table:: Macro placement in the first outline (lower-left corners, um)
+.. list-table:: Macro placement in the first outline (run r02, lower-left corners, um)
    :header-rows: 1
-   :widths: 26 18 12 16 28
+   :widths: 26 24 12 14 24
 
    * - Macros
      - Lower-left corners
      - Orientation
      - Port 1 faces
-     - Farther clock pin from the dividers
+     - Busier (port 1) clock pin from the dividers
    * - bank 0, lanes 0 and 1
-     - (70, 330), (903.1, 330)
-     - MY
+     - (69.9, 336.4), (812.8, 336.4)
+     - R0
      - north
-     - 2.32 mm (lane 0 ``clk1``)
+     - 1.67 mm, 0.93 mm
    * - bank 1, lanes 0 and 1
-     - (70, 900), (903.1, 900)
-     - MY
+     - (69.9, 881.5), (812.8, 881.5)
+     - R0
      - north
-     - 1.75 mm
-   * - tower maps, even and odd
-     - (150, 1,800), (780, 1,800)
+     - 1.13 mm, 0.39 mm
+   * - tower maps 0 and 1
+     - (523.9, 1,852.7), (1,063.5, 1,852.7)
+     - MX
+     - south
+     - 1.05 mm, 0.51 mm
+   * - bank 2, lanes 0 and 1
+     - (1,603.6, 1,854.4), (2,346.5, 1,854.4)
      - R180
      - south
-     - 1.78 mm
-   * - bank 2, lanes 0 and 1
-     - (1,350, 1,800), (2,183.1, 1,800)
-     - MX
-     - south
-     - 1.48 mm
+     - 0.39 mm, 1.08 mm
    * - bank 3, lanes 0 and 1
-     - (1,350, 2,366.5), (2,183.1, 2,366.5)
-     - MX
+     - (1,603.6, 2,399.5), (2,346.5, 2,399.5)
+     - R180
      - south
-     - 2.05 mm
+     - 0.94 mm, 1.63 mm
 
 The distances count from the dividers at about (1,660, 1,500). Macros sit on the manufacturing grid
 with a 10 um halo.
@@ -469,8 +470,9 @@ Channels
 A channel that a macro's data edge faces carries about 150 nets. Between the two rows of a bank
 pair, for example, the lower bank's read side meets the upper bank's write side. At the met3 pitch
 of 0.68 um, 150 nets need 102 um of tracks, and with about 70% of the tracks usable beside macro
-pins that is about 146 um, so these channels are 150 um. The vertical channel between the two lanes
-of a bank pair also carries the far bank's drain data past the near bank, and it is 150 um as well.
+pins that is about 146 um. The floorplan script (``flow/floorplan.tcl``) sizes each channel from
+the nets that actually cross it, with 80% of the tracks usable, and in run r02 the channels that a
+data edge faces came out at 128 um. Global routing of run r03 found no overflow in them.
 The channels on the outer side of the west arm and beside the notch face only address and control
 pins and are at least 60 um. The mouths of the channels carry soft placement blockages so that
 logic does not fill them.
@@ -513,17 +515,18 @@ The densest edge, the east edge of the upper arm, has about 9.9 um per pin.
 Power grid
 ----------
 
-The supply nets are ``VDD`` and ``VSS``. The cells' ``VPWR`` and ``VPB`` pins and the macros'
-``vccd1`` join ``VDD``, and ``VGND``, ``VNB`` and ``vssd1`` join ``VSS``. The grid has three levels:
+The supply nets are ``vccd1`` and ``vssd1``, the macros' own names. The cells' ``VPWR`` and
+``VPB`` pins join ``vccd1``, and ``VGND`` and ``VNB`` join ``vssd1``. The grid has three levels
+(``flow/pdn.tcl``):
 
 * met1 rails, 0.48 um wide, on every row of standard cells.
-* met4 straps, vertical, 1.6 um wide, a ``VDD`` and ``VSS`` pair every 50 um, so that every row
-  segment, including those in a 60 um channel, reaches a strap of each net.
-* met5 straps, horizontal, 3.2 um wide, a pair every 100 um.
+* met4 straps, vertical, 1.6 um wide, at a 27.14 um pitch, so that every row segment, including
+  those in a narrow channel, reaches a strap of each net.
+* met5 straps, horizontal, 1.6 um wide, at a 27.2 um pitch.
 
 The met5 straps are the block's supply pins, and the chip's met5 straps join them. Over each macro
-the met5 straps connect through via4 arrays to the macro's own met4 ring, about eight connections
-per net and macro. met4 straps stop at the macro halos. The grid leaves the notch empty.
+the met5 straps cross the macro's met4 supply bars and take them with vias. The grid leaves the
+notch empty.
 
 Routing
 -------
