@@ -13,7 +13,7 @@ SEED ?= 1
 
 include flow/flow.mk
 
-.PHONY: help lint sim bench mutants coverage ci ci-flow early docs signoff
+.PHONY: help lint sim bench mutants coverage ci ci-flow early docs signoff handoff
 
 help:
 	@echo "make lint        Verilator lint of the RTL"
@@ -22,7 +22,8 @@ help:
 	@echo "make mutants     sign-off: mutants"
 	@echo "make ci          what CI runs"
 	@echo "make place       synthesis to detailed placement"
-	@echo "make signoff     the whole flow and the full sign-off run"
+	@echo "make signoff     the whole flow, the clock check, hand-off views and the full sign-off run"
+	@echo "make handoff     LEF, Liberty, netlist, SPEF, SDC and GDS into build/handoff"
 
 # Simulation models of the kit, as run-time copies
 SIM_MODELS := build/sim/models
@@ -75,3 +76,20 @@ docs:
 ci-flow: place check check-bad early
 
 ci: bench mutants ci-flow
+
+# Hand-off views from the final database, one corner a session
+HANDOFF_DB ?= $(FLOW)/final.odb
+
+handoff: $(HANDOFF_DB)
+	HANDOFF_CORNER=slow HANDOFF_DB=$(HANDOFF_DB) openroad -no_init -threads 4 -exit flow/handoff.tcl
+	HANDOFF_CORNER=fast HANDOFF_DB=$(HANDOFF_DB) openroad -no_init -threads 4 -exit flow/handoff.tcl
+	cp $(dir $(HANDOFF_DB))final_slow.spef $(dir $(HANDOFF_DB))final_fast.spef build/handoff/
+	cp $(dir $(HANDOFF_DB))final.gds build/handoff/ludvika_rtag.gds
+	cp constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc build/handoff/
+
+# The whole flow, the project's own checks and the full sign-off run
+signoff: finish timing
+	$(MAKE) check-clocks CLOCK_DB=$(FLOW)/final.odb
+	$(MAKE) check-clocks-bad CLOCK_DB=$(FLOW)/final.odb
+	$(MAKE) handoff
+	signoff run $(CONFIG) -j $(JOBS)

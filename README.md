@@ -49,6 +49,12 @@ the floorplan and scan targets (`make check`, and `make check-bad`, which must f
 case), and runs the early sign-off on the placed database (`make early`). It takes about 25
 minutes on 15 cores.
 
+`make signoff` runs the whole flow to GDS, the project's clock insertion and skew check (and its
+failing case), writes the hand-off views with `make handoff` (LEF abstract, Liberty per corner,
+netlist, SPEF, SDC and GDS in `build/handoff/`), and runs the full sign-off. It has not yet been
+run end to end from a clean checkout. The LEF abstract is still a rectangle: the kit's technology
+LEF has no OVERLAP layer to describe the L.
+
 Other targets: `make lint`, `make sim TEST=name` (one bench run outside sign-off, quick), and
 `make synth`, `floorplan`, `pdn`, `scan`, `place`, `report` for single flow stages. Every result
 is rebuilt from committed files into `build/`. A stage runs again when the content of its inputs
