@@ -55,9 +55,21 @@ Sign-off on this database
   FAIL  electrical   slew at ss: 1,564 pins over (worst 4.48 ns on a region-slot clock-gate enable)
                      capacitance at ss: 135 pins over (worst 618 fF against 353 fF)
   FAIL  parasitics   203 nets without parasitics at ss, among them lockup latches, clock trunks and SRAM drivers
+  FAIL  antenna      55 nets after detailed routing
+  FAIL  clocks       clock-pin slew at tt 619.8 ps (limit 150), 627 of 8,856 pins; port-register
+                     skew at ss 0.531 ns for clk_bx (limit 0.5), 0.850 ns for hclk (limit 0.6),
+                     1.895 ns for scan_clk (limit 1.2); clk_bx drives two registers with no tree
   ERROR rtl, structure, crossings, power, ir: the written netlist declares no wire for nets that
         share their cell's name (fixed for the next run in flow/place.tcl, flow/scan_stitch.tcl
         and flow/cts.tcl)
+  PASS  macros, constrained, exceptions, sdc, routing (0 markers, no open, short or stray wire)
+
+``signoff run --only decks`` on its GDS::
+
+  PASS  lvs          11 of 11 items passed, 723 s
+  PASS  drc          3 of 3 items passed, 1404 s
+        note: black boxes, not checked inside: the kit's SRAM macros
+        note: density was not checked
 
 Causes and next fixes
 ---------------------

@@ -31,6 +31,7 @@ its misses stand in `signoff/pending`.
 | Static IR drop | 2.5% per rail | not yet measured | |
 | SRAM address and mask pin slew | 0.04 ns | missed: 0.094 ns worst at ss (176 pins) | run r02 |
 | Netlist equal to the RTL, gate-level bench, crossings, structure | pass | pass on the placed netlist | run r02 |
+| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r03 |
 | Standard cells | about 35,000 planned | 29,583 at 52 region slots (planned size corrected) | run r02 |
 | Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r02 |
 
