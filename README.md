@@ -47,8 +47,8 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench (`make bench`) and mutants (`make mutants`),
 takes the design from synthesis to detailed placement (`make place`), holds the placed design to
 the floorplan and scan targets (`make check`, and `make check-bad`, which must fail on a faulty
-case), and runs the early sign-off on the placed database (`make early`). It takes about 25
-minutes on 15 cores.
+case), and runs the early sign-off on the placed database (`make early`). It took about 21
+minutes on this machine, with four cores for each tool.
 
 `make signoff` runs the whole flow to GDS, the project's clock insertion and skew check (and its
 failing case), writes the hand-off views with `make handoff` (LEF abstract, Liberty per corner,
@@ -66,7 +66,7 @@ changes.
 - `signoff`, the sign-off command installed on the build machine, is the project's sign-off:
   `signoff run signoff/ludvika_rtag.toml`. Only `SIGNOFF PASS` is signed off. Its configuration is
   `signoff/ludvika_rtag.toml`, which includes the locked limits `signoff/ludvika_rtag.limits.toml`.
-  Open items stand in `signoff/pending` and `tb/pending`.
+  Open items stand in `signoff/pending`.
 - OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, Yosys with `read_slang`,
   Verilator 5, KLayout, and the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and the sky130 SRAM
   macros).
