@@ -88,8 +88,12 @@ handoff: $(HANDOFF_DB)
 	cp constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc build/handoff/
 
 # The whole flow, the project's own checks and the full sign-off run
+# Every check runs even when an earlier one fails, and the target fails
+# at the end if any did.
 signoff: finish timing
-	$(MAKE) check-clocks CLOCK_DB=$(FLOW)/final.odb
-	$(MAKE) check-clocks-bad CLOCK_DB=$(FLOW)/final.odb
-	$(MAKE) handoff
-	signoff run $(CONFIG) -j $(JOBS)
+	@failed=0; \
+	$(MAKE) check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=1; \
+	$(MAKE) check-clocks-bad CLOCK_DB=$(FLOW)/final.odb || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	signoff run $(CONFIG) -j $(JOBS) --record || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi
