@@ -36,15 +36,20 @@ proc add_buffer {master name input x y} {
     set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    [output_pin $inst] connect $output
     set width [[$inst getMaster] getWidth]
     $inst setLocation [expr {[um $x] - $width / 2}] [um $y]
     $inst setPlacementStatus PLACED
     return $inst
 }
 
+proc output_pin {inst} {
+    set pin [$inst findITerm X]
+    return [expr {$pin eq "NULL" ? [$inst findITerm Y] : $pin}]
+}
+
 proc output_net {inst} {
-    return [[$inst findITerm X] getNet]
+    return [[output_pin $inst] getNet]
 }
 
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
@@ -55,14 +60,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Strengthen the hub
+# Every divided clock starts with a divider's clock-to-output delay, so
+# the dividers take the strongest scan flop.
+foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
+    [find_inst $pattern] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
+}
+
 # Split clk_bx below the dividers
-# The dividers and the two hub clock muxes stay on the pin's own net. Every
-# other clk_bx sink moves behind a delay chain at the pin, which is later
-# set to the divider and mux delay, so that clk_bx and the divided clocks
-# arrive together at the crossing registers.
+# The dividers stay on the pin's own net. Every other clk_bx sink moves
+# behind a delay chain at the pin, which is later set to the divider and
+# mux delay, so that clk_bx and the divided clocks arrive together at the
+# crossing registers. The muxes' test inputs move behind the chain too, so
+# that in scan shift every tree starts from the same point.
 set bx_net [[$block findBTerm clk_bx] getNet]
 set hub_cells {}
-foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q* u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell} {
+foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
     lappend hub_cells [[find_inst $pattern] getName]
 }
 set bx_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
@@ -75,6 +88,10 @@ foreach iterm [$bx_net getITerms] {
     if {[$iterm isOutputSignal] || [$inst getName] in $hub_cells || $inst eq $bx_first} continue
     $iterm disconnect
     $iterm connect $bx_root
+}
+set bx_direct {}
+foreach pattern {u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell} {
+    lappend bx_direct [[find_inst $pattern] findITerm A1]
 }
 puts "clk_bx: [expr {[$bx_root getITermCount] - 1}] sinks behind the delay chain"
 
@@ -186,18 +203,156 @@ proc attach {start} {
     error "tap at $start can't reach the trunk"
 }
 
-# Build a clock's trunk
-# Sinks are grouped into taps on a square pitch, with the clock gates of
-# each square on a tap of their own, because the tree below a gate makes
-# its registers later than the plain ones beside it and only whole taps
-# can be balanced. The trunk runs from its
-# root through the channels to every tap, with a clkbuf_16 repeater every
-# trunk_spacing um of wire and one clkbuf_16 at each tap, which the tree
-# builder then drives its leaves from. At the slow corner a clkbuf_16 stage
-# costs about 0.3 ns before any load, so the repeaters stand far apart.
+# Split sinks into clusters of at most limit
+# Each list member is {iterm x y}. A group over the limit, or wider and
+# taller together than span um, is cut across its longer side into two
+# parts sized for whole clusters, so clusters stay compact and close to
+# the limit.
+proc split_sinks {members limit {span 1e9}} {
+    set count [expr {([llength $members] + $limit - 1) / $limit}]
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 && $width + $height > $span && [llength $members] > 1} {
+        set count 2
+    }
+    if {$count <= 1} {
+        return [list $members]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $members]
+    set cut [expr {round([llength $sorted] * ($count / 2) / double($count))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+        [split_sinks [lrange $sorted $cut end] $limit $span]]
+}
+
+proc centroid {members} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+proc move_sinks {members net} {
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc net_sinks {net} {
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend members [list $iterm {*}[pin_centre $iterm]]
+    }
+    return $members
+}
+
+# Split the clock gates
+# A gate drives its registers directly, so that a gated register sits
+# as many stages below its tap as a plain one below its leaf buffer. A
+# gate with more registers than one sdlclkp_4 drives within the clock-pin
+# slew limit is copied, each copy taking a compact group of them and the
+# same clock, enable and test-enable nets.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_sinks 16
+set gate_span 120.0
+set gate_copies 0
+foreach gate $clock_gates {
+    $gate swapMaster $gate_master
+    set gated [[$gate findITerm GCLK] getNet]
+    set clusters [split_sinks [net_sinks $gated] $gate_sinks $gate_span]
+    [$gate findITerm GCLK] disconnect
+    set count 0
+    foreach cluster $clusters {
+        set copy $gate
+        if {$count > 0} {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$count"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            incr gate_copies
+        }
+        set gclk [expr {$count == 0 ? $gated : [odb::dbNet_create $block "[$gate getName]_copy_${count}_gclk"]}]
+        $gclk setSigType CLOCK
+        [$copy findITerm GCLK] connect $gclk
+        move_sinks $cluster $gclk
+        lassign [centroid $cluster] x y
+        $copy setLocation [expr {[um $x] - [[$copy getMaster] getWidth] / 2}] [um $y]
+        $copy setPlacementStatus PLACED
+        incr count
+    }
+}
+puts "clock gates: [llength $clock_gates] in the netlist, $gate_copies copies added"
+
+# Drive the leaves
+# Plain sinks of each tap square are grouped into clusters, each driven
+# by a leaf buffer at its centre. Gates and the SRAM clock pins hang one
+# stage below the tap like a leaf buffer, the SRAM pins each through a
+# driver of their own.
 set tap_pitch 250.0
-set trunk_spacing 600.0
-set driver_wire 1000.0
+set leaf_sinks 24
+set leaf_span 160.0
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set small_leaf sky130_fd_sc_hd__clkbuf_8
+set small_cluster 8
+set macro_driver sky130_fd_sc_hd__clkbuf_8
+set leaf_count 0
+proc build_leaves {clock root_net} {
+    set squares {}
+    foreach member [net_sinks $root_net] {
+        set iterm [lindex $member 0]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {dlclkp} $master] || $iterm in $::bx_direct} continue
+        if {[[$inst getMaster] isBlock]} {
+            lassign [lrange $member 1 2] x y
+            set driver [add_buffer $::macro_driver ${clock}_leaf_$::leaf_count $root_net $x $y]
+            incr ::leaf_count
+            move_sinks [list $member] [output_net $driver]
+            continue
+        }
+        lassign [lrange $member 1 2] x y
+        dict lappend squares "[expr {int($x / $::tap_pitch)}],[expr {int($y / $::tap_pitch)}]" $member
+    }
+    dict for {square members} $squares {
+        foreach cluster [split_sinks $members $::leaf_sinks $::leaf_span] {
+            set master [expr {[llength $cluster] <= $::small_cluster ? $::small_leaf : $::leaf_buffer}]
+            set leaf [add_buffer $master ${clock}_leaf_$::leaf_count $root_net {*}[centroid $cluster]]
+            incr ::leaf_count
+            move_sinks $cluster [output_net $leaf]
+        }
+    }
+}
+
+# Build a clock's trunk
+# The first-level loads (leaf buffers, gates and SRAM drivers) are grouped
+# into taps on a square pitch, at most tap_loads to a tap. The trunk runs
+# from its root through the channels to every tap, with a clkbuf_16
+# repeater every trunk_spacing um of wire and one clkbuf_16 at each tap.
+# At the slow corner a clkbuf_16 stage costs about 0.3 ns before any load,
+# so the repeaters stand far apart.
+set tap_loads 16
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set tap_inverter sky130_fd_sc_hd__clkinv_8
+set trunk_spacing 800.0
+set trunk_load 0.20
+set step_load [expr {$grid_pitch * 0.000215}]
+
+proc input_load {master} {
+    set pin [get_lib_pins -quiet */$master/A]
+    if {[llength $pin] == 0} {
+        error "no input pin A on $master"
+    }
+    return [get_property [lindex $pin 0] capacitance]
+}
+
 proc build_trunk {clock root_net} {
     global tree children
     array unset tree
@@ -206,31 +361,21 @@ proc build_trunk {clock root_net} {
     set hub [free_cell $x $y]
     set tree($hub) ""
 
-    set groups {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [pin_centre $iterm] sx sy
-        set key "[expr {int($sx / $::tap_pitch)}],[expr {int($sy / $::tap_pitch)}]"
-        if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
-            append key ",gated"
-        }
-        dict lappend groups $key [list $iterm $sx $sy]
+    set squares {}
+    foreach member [net_sinks $root_net] {
+        if {[lindex $member 0] in $::bx_direct} continue
+        lassign [lrange $member 1 2] sx sy
+        dict lappend squares "[expr {int($sx / $::tap_pitch)}],[expr {int($sy / $::tap_pitch)}]" $member
     }
 
-    # Place the taps at their sinks' centroids, nearest first
+    # Place the taps at their loads' centroids, nearest first
     set taps {}
-    dict for {key members} $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach member $members {
-            set sum_x [expr {$sum_x + [lindex $member 1]}]
-            set sum_y [expr {$sum_y + [lindex $member 2]}]
+    dict for {square members} $squares {
+        foreach cluster [split_sinks $members $::tap_loads] {
+            set cell [free_cell {*}[centroid $cluster]]
+            lassign [cell_point $cell] px py
+            lappend taps [list [expr {abs($px - $x) + abs($py - $y)}] $cell $cluster]
         }
-        set cx [expr {$sum_x / [llength $members]}]
-        set cy [expr {$sum_y / [llength $members]}]
-        set cell [free_cell $cx $cy]
-        lassign [cell_point $cell] px py
-        lappend taps [list [expr {abs($px - $x) + abs($py - $y)}] $cell $members]
     }
     set taps [lsort -real -index 0 $taps]
     foreach tap $taps {
@@ -246,91 +391,65 @@ proc build_trunk {clock root_net} {
         dict lappend tap_at [lindex $tap 1] [lindex $tap 2]
     }
 
-    # Walk the trunk from the hub, placing repeaters and tap buffers
+    # Walk the trunk from the hub, placing repeaters and taps
+    # The repeaters are inverters, which switch faster than a two-stage
+    # buffer of the same drive. A repeater starts where the net so far
+    # (wire and pins) reaches trunk_load pF or the wire from the last one
+    # reaches trunk_spacing um. A tap behind an odd number of inverters is
+    # an inverter too, so that every leaf sees the clock's own polarity.
     set count 0
-    set root [add_buffer $::clock_buffer ${clock}_trunk_$count $root_net {*}[cell_point $hub]]
-    set stack [list [list $hub [output_net $root] 0.0]]
-    set wire [dict create [[output_net $root] getName] 0.0]
+    set root [add_buffer $::trunk_cell ${clock}_trunk_$count $root_net {*}[cell_point $hub]]
+    set stack [list [list $hub [output_net $root] 0.0 1]]
+    set load [dict create [[output_net $root] getName] 0.0]
     set tap_count 0
-    set tap_nets {}
     set tap_sinks {}
     while {[llength $stack]} {
-        lassign [lindex $stack end] cell net distance
+        lassign [lindex $stack end] cell net distance inverted
         set stack [lrange $stack 0 end-1]
         set kids [expr {[info exists children($cell)] ? $children($cell) : {}}]
-        dict set wire [$net getName] [expr {[dict get $wire [$net getName]] + $::grid_pitch}]
-        set loaded [expr {[dict get $wire [$net getName]] >= $::driver_wire && $distance >= $::trunk_spacing / 3}]
-        if {($distance >= $::trunk_spacing || $loaded) && [llength $kids]} {
+        dict set load [$net getName] [expr {[dict get $load [$net getName]] + $::step_load}]
+        if {([dict get $load [$net getName]] >= $::trunk_load || $distance >= $::trunk_spacing) && [llength $kids]} {
             incr count
-            set net [output_net [add_buffer $::clock_buffer ${clock}_trunk_$count $net {*}[cell_point $cell]]]
-            dict set wire [$net getName] 0.0
+            dict set load [$net getName] [expr {[dict get $load [$net getName]] + [input_load $::trunk_cell]}]
+            set net [output_net [add_buffer $::trunk_cell ${clock}_trunk_$count $net {*}[cell_point $cell]]]
+            dict set load [$net getName] 0.0
             set distance 0.0
+            set inverted [expr {!$inverted}]
         }
         if {[dict exists $tap_at $cell]} {
             foreach members [dict get $tap_at $cell] {
-                set tap [add_buffer $::clock_buffer ${clock}_tap_$tap_count $net {*}[cell_point $cell]]
+                set master [expr {$inverted ? $::tap_inverter : $::clock_buffer}]
+                dict set load [$net getName] [expr {[dict get $load [$net getName]] + [input_load $master]}]
+                set tap [add_buffer $master ${clock}_tap_$tap_count $net {*}[cell_point $cell]]
                 set tap_net [output_net $tap]
                 foreach member $members {
-                    set iterm [lindex $member 0]
-                    $iterm disconnect
-                    $iterm connect $tap_net
-                    dict set tap_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$tap getName]
+                    move_sinks [list $member] $tap_net
+                    dict set tap_sinks "[[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]" [$tap getName]
                 }
-                lappend tap_nets [$tap_net getName]
                 incr tap_count
             }
         }
         foreach kid $kids {
-            lappend stack [list $kid $net [expr {$distance + $::grid_pitch}]]
+            lappend stack [list $kid $net [expr {$distance + $::grid_pitch}] $inverted]
         }
     }
     puts "$clock: [llength [array names tree]] trunk cells, [expr {$count + 1}] repeaters, $tap_count taps"
-    return [list $tap_nets $tap_sinks]
+    return $tap_sinks
 }
 
-set tap_nets {}
 set tap_sinks {}
 set tap_clock {}
-foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell clk_bx ""} {
+foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell
+                         hclk u_clocks?u_host_mux?u_cell clk_bx ""} {
     set root_net [expr {$pattern eq "" ? $bx_root : [[[find_inst $pattern] findITerm X] getNet]}]
-    lassign [build_trunk $clock $root_net] nets sinks
-    lappend tap_nets {*}$nets
+    build_leaves $clock $root_net
+    set sinks [build_trunk $clock $root_net]
     set tap_sinks [dict merge $tap_sinks $sinks]
     foreach tap [lsort -unique [dict values $sinks]] {
         dict set tap_clock $tap $clock
     }
 }
-
-# Build the leaves
-# Only the listed nets get a tree: taps and gated clocks with more sinks
-# than a clkbuf_16 or an sdlclkp_4 drives within the slew limit, and hclk
-# from its mux. Smaller ones are driven directly, which saves the tree
-# builder's root and level buffers. The trunks are left as placed.
-set direct_sinks 32
-set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set host_net [[[find_inst u_clocks?u_host_mux?u_cell] findITerm X] getNet]
-set leaf_nets [list [$host_net getName]]
-set direct 0
-foreach name $tap_nets {
-    if {[[$block findNet $name] getITermCount] - 1 > $direct_sinks} {
-        lappend leaf_nets $name
-    } else {
-        incr direct
-    }
-}
-foreach gate $clock_gates {
-    $gate swapMaster $strong_gate
-    set gated [[$gate findITerm GCLK] getNet]
-    if {[$gated getITermCount] - 1 > $direct_sinks} {
-        lappend leaf_nets [$gated getName]
-    } else {
-        incr direct
-    }
-}
-puts "leaves: [llength $leaf_nets] nets for the tree builder, $direct driven directly"
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $clock_buffer \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -apply_ndr none
+puts "leaves: $leaf_count leaf buffers and SRAM drivers"
 
 # Propagate the clocks and set the port budgets on the tree
 set ::clock_tree_built 1
@@ -342,12 +461,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the taps
-# Within clk_bx and within the divided clocks together, each tap whose
+# Within clk_bx, hclk and the divided clocks together, each tap whose
 # mean sink latency lies more than one delay step below the latest tap
-# gets clkbuf_4 cells ahead of its buffer. The step is measured again
-# after each round.
+# gets clkbuf_4 cells ahead of it. The step is the delay of one clkbuf_4
+# driving another at the slow corner. It is rounded down, so that a tap
+# never overtakes the latest one, and the rounds close the rest.
 set delay_cell sky130_fd_sc_hd__clkbuf_4
-set delay_step 0.30
+set delay_step 0.22
 set delay_count 0
 proc tap_means {} {
     set sums {}
@@ -375,19 +495,10 @@ proc delay_ahead {inst count} {
     $input connect $net
 }
 
-set added {}
 for {set round 0} {$round < 3} {incr round} {
     set means [tap_means]
-    if {[dict size $added]} {
-        set shifts {}
-        dict for {tap count} $added {
-            lappend shifts [expr {([dict get $means $tap] - [dict get $previous $tap]) / $count}]
-        }
-        set delay_step [expr {max(0.1, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
-    }
-    set previous $means
-    set added {}
-    foreach group {{clk_mem clk_out} {clk_bx}} {
+    set added 0
+    foreach group {{clk_mem clk_out} {clk_bx} {hclk}} {
         set latest 0.0
         dict for {tap mean} $means {
             if {[dict get $tap_clock $tap] in $group} {
@@ -399,12 +510,12 @@ for {set round 0} {$round < 3} {incr round} {
             set count [expr {int(($latest - $mean) / $delay_step)}]
             if {$count > 0} {
                 delay_ahead [$block findInst $tap] $count
-                dict set added $tap $count
+                incr added $count
             }
         }
-        puts "balance round $round, [join $group {, }]: latest tap [format %.3f $latest] ns, step [format %.3f $delay_step] ns"
+        puts "balance round $round, [join $group {, }]: latest tap [format %.3f $latest] ns"
     }
-    if {![dict size $added]} break
+    if {$added == 0} break
     detailed_placement
     estimate_parasitics -placement
 }
@@ -440,8 +551,11 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
-# Repair setup at the slow corner
+# Repair slew, capacitance and fanout, then setup at the slow corner
 # Clock nets are left as built.
+repair_design
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
 check_placement -verbose
@@ -458,7 +572,10 @@ dict for {clock pins} $latencies {
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 puts $report ""
-puts $report "trunk and tap buffers  [llength [get_cells -quiet {clk_mem_t* clk_out_t*}]]"
+puts $report "trunk cells            [llength [get_cells -quiet *_trunk_*]]"
+puts $report "taps                   [llength [get_cells -quiet *_tap_*]]"
+puts $report "leaf buffers           $leaf_count"
+puts $report "clock gate copies      $gate_copies"
 puts $report "delay buffers          $delay_count"
 puts $report "setup WNS              [format %.3f [worst_slack -max]] ns"
 puts $report "setup TNS              [format %.3f [total_negative_slack -max]] ns"

@@ -138,10 +138,21 @@ finish: $(FLOW)/final.odb $(FLOW)/final.gds
 gds: $(FLOW)/final.gds
 timing: $(REPORTS)/timing_routed_func_slow.txt
 
-# Trunks and leaves, setup at the slow corner, then hold at the fast one
+# Trunks and leaves, setup at the slow corner, then hold in each mode
+# at each corner, one session each
+HOLD_PASSES := func:fast shift:fast func:slow shift:slow
+
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
-	set -o pipefail; $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log
+	@input=$(FLOW)/tree.odb; for pass in $(HOLD_PASSES); do \
+		mode=$${pass%:*}; corner=$${pass#*:}; output=$(FLOW)/hold_$${mode}_$$corner.odb; \
+		echo "hold: $$mode at $$corner"; \
+		image=; [ "$$pass" = "$(lastword $(HOLD_PASSES))" ] && image=STAGE_IMAGE=1; \
+		env HOLD_MODE=$$mode HOLD_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output $$image \
+			$(OPENROAD) flow/hold.tcl > $(LOGS)/hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/hold_$${mode}_$$corner.log; exit 1; }; \
+		cat $(REPORTS)/hold_$${mode}_$$corner.txt; \
+		input=$$output; \
+	done; cp $$input $@
 
 # Global route, judged for overflow, then antennas, detailed route and fill
 $(FLOW)/route.odb: $(FLOW)/route.inputs

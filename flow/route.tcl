@@ -32,6 +32,27 @@ if {[file exists $congestion_report]} {
 }
 puts "global route: $overflow_markers congested gcells"
 
+# Repair on the guides
+# Slew, capacitance and setup are repaired again with wire estimates from
+# the guides, and the guides are mended around the changed cells. Clock
+# nets are left as built.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set overflow_markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "global route after repair: $overflow_markers congested gcells"
+
 # Repair antennas on the guides
 # The SRAM LEF copies carry a gate area on every input, so nets into the
 # macros are seen too.
@@ -67,21 +88,41 @@ if {$overflow_markers > 0} {
 detailed_route \
     -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $flow_dir/detail_route.odb
+
+# Check antennas on the wires
+# Nets that still break the rule after routing get diodes on their wires
+# and are routed again, up to three rounds.
+proc count_antennas {report} {
+    file delete $report
+    check_antennas -report_file $report
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set nets [regexp -all -line {^Net:} [read $file]]
+    close $file
+    return $nets
+}
+
+set antenna_report $flow_dir/reports/antenna.rpt
+set antenna_nets [count_antennas $antenna_report]
+for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
+    puts "antenna round $round: $antenna_nets nets"
+    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} break
+    detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set antenna_nets [count_antennas $antenna_report]
+}
 set drc_markers 0
 if {[file exists $flow_dir/reports/route_drc.rpt]} {
     set file [open $flow_dir/reports/route_drc.rpt]
     set drc_markers [regexp -all -line {^violation type} [read $file]]
     close $file
 }
-
-# Check antennas on the wires
-set antenna_report $flow_dir/reports/antenna.rpt
-check_antennas -report_file $antenna_report
-set antenna_nets 0
-if {[file exists $antenna_report]} {
-    set file [open $antenna_report]
-    set antenna_nets [regexp -all -line {^Net:} [read $file]]
-    close $file
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        incr diodes
+    }
 }
 
 # Fill the rows
