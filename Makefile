@@ -20,6 +20,7 @@ help:
 	@echo "make sim TEST=x  one bench run in Verilator (quick, outside sign-off)"
 	@echo "make bench       sign-off: lock, design and bench"
 	@echo "make mutants     sign-off: mutants"
+	@echo "make coverage    sign-off: line and branch coverage"
 	@echo "make ci          what CI runs"
 	@echo "make place       synthesis to detailed placement"
 	@echo "make signoff     the whole flow, the clock check, hand-off views and the full sign-off run"
@@ -75,7 +76,7 @@ docs:
 
 ci-flow: place check check-bad early
 
-ci: bench mutants ci-flow
+ci: bench mutants coverage ci-flow
 
 # Hand-off views from the final database, one corner a session
 HANDOFF_DB ?= $(FLOW)/final.odb

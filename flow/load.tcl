@@ -19,6 +19,10 @@ read_db $stage_input
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells */$pattern]
+}
+
 read_sdc constraints/ludvika_rtag_func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 

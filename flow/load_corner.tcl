@@ -28,6 +28,10 @@ read_db $stage_input
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells */$pattern]
+}
+
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Read the constraints

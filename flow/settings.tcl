@@ -56,3 +56,8 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # Placement
 set place_density 0.60
+
+# Cells that repair must not use
+# The probe cells carry shapes on every layer, and the lpflow cells belong
+# to power domains that the block does not have.
+set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
