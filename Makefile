@@ -40,6 +40,9 @@ $(SIM_MODELS)/%.v: $(SRAM_KIT)/verilog/%.v
 	       /parameter VERBOSE = 1/ {sub(/VERBOSE = 1/, "VERBOSE = 0")} {print} \
 	       /output \[DATA_WIDTH-1:0\] dout1;/ {print "  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' $<; } > $@
 
+# Gate-level checks of the project's own
+include tb/scan_flush.mk
+
 VERILATOR_SIM := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
 

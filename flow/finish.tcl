@@ -1,7 +1,7 @@
 # Ludvika-RTAG final views
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set stage_input [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "$flow_dir/route.odb"}]
+set stage_input [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "$flow_dir/eco.odb"}]
 set stage_corner slow
 set ::clock_tree_built 1
 source flow/load_corner.tcl

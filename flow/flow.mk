@@ -119,7 +119,9 @@ LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/
 CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
 	constraints/ludvika_rtag_func.sdc $(LATE_COMMON)
 ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl $(FUNC_SDC) $(LATE_COMMON)
-FINISH_INPUTS := $(FLOW)/route.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
+ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/parasitics.tcl \
+	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
+FINISH_INPUTS := $(FLOW)/eco.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
 TIMING_INPUTS := $(FLOW)/final.odb flow/timing.tcl flow/parasitics.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 CLOCK_CHECK_INPUTS := flow/check_clocks.tcl flow/clock_sinks.tcl flow/parasitics.tcl \
@@ -127,13 +129,15 @@ CLOCK_CHECK_INPUTS := flow/check_clocks.tcl flow/clock_sinks.tcl flow/parasitics
 
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stamp,timing,$(TIMING_INPUTS)))
 
-.PHONY: cts route finish gds timing check-clocks check-clocks-bad
+.PHONY: cts route eco finish gds timing check-clocks check-clocks-bad
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 finish: $(FLOW)/final.odb $(FLOW)/final.gds
 gds: $(FLOW)/final.gds
 timing: $(REPORTS)/timing_routed_func_slow.txt
@@ -158,10 +162,26 @@ $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
+# Timing ECO on the routed database, each mode at each corner, on
+# extracted parasitics; a pass with nothing to repair changes nothing
+ECO_PASSES := func:fast shift:fast func:slow shift:slow
+
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
+	@input=$(FLOW)/route.odb; for pass in $(ECO_PASSES); do \
+		mode=$${pass%:*}; corner=$${pass#*:}; output=$(FLOW)/eco_$${mode}_$$corner.odb; \
+		echo "eco: $$mode at $$corner"; \
+		ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output \
+			$(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$${mode}_$$corner.log; exit 1; }; \
+		cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
+		input=$$output; \
+	done; cp $$input $@
+
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/finish.inputs
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
 # Stream the GDS with KLayout
+# KLayout takes the format from the file's extension, so the stream goes
+# to a .gds name of its own and is moved into place when it is complete.
 # The technology file is a run-time copy of the platform's. Its LEF paths
 # count from the DEF's folder, so it is written for build/flow, and it maps
 # the fill shapes of every metal to that metal's fill datatype.
@@ -182,11 +202,11 @@ $(FLOW)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(FLOW)/klayout_tech.lef $(VIE
 
 $(FLOW)/final.gds: $(FLOW)/final.def $(FLOW)/klayout.lyt $(STREAM_GDS)
 	set -o pipefail; klayout -zz -rd design_name=ludvika_rtag -rd in_def=$(FLOW)/final.def \
-		-rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW)/final_stream.gds \
 		-rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 	! grep -q "ERROR" $(LOGS)/gds.log
-	mv $@.new $@
+	mv $(FLOW)/final_stream.gds $@
 
 # Routed timing at both corners, in both modes, with extracted parasitics
 $(REPORTS)/timing_routed_func_slow.txt: $(FLOW)/timing.inputs

@@ -12,6 +12,28 @@ file mkdir $handoff_dir
 # Write the abstract once, from the slow session
 if {$stage_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/ludvika_rtag.lef
+
+    # Cut the notch out of the obstructions
+    # The abstract obstructs the whole bounding box on every layer. The
+    # block owns only the L, so each layer's rectangle becomes the west arm
+    # and the upper arm, and the notch stays free for the timing receiver.
+    # The kit's technology LEF has no OVERLAP layer, so SIZE remains the
+    # bounding box.
+    set notch_x [expr {$die_width - $notch_width}]
+    set whole [format "RECT  0 0 %g %g ;" $die_width $die_height]
+    set arms [format "RECT  0 0 %g %g ;\n     RECT  %g %g %g %g ;" $notch_x $die_height \
+        $notch_x $notch_height $die_width $die_height]
+    set file [open $handoff_dir/ludvika_rtag.lef]
+    set lef [read $file]
+    close $file
+    set cuts [regsub -all -- [string map {. \\.} $whole] $lef [subst $arms] lef]
+    if {$cuts == 0} {
+        error "handoff: no bounding-box obstruction found in the abstract"
+    }
+    set file [open $handoff_dir/ludvika_rtag.lef w]
+    puts -nonewline $file $lef
+    close $file
+    puts "handoff: notch cut from $cuts obstruction layers"
     write_verilog -remove_cells {*fill* *tap* *decap*} $handoff_dir/ludvika_rtag.v
     write_sdc -no_timestamp $handoff_dir/ludvika_rtag_func.sdc
 }

@@ -1,0 +1,110 @@
+# Ludvika-RTAG timing ECO on the routed database
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set stage_input $::env(STAGE_INPUT)
+set stage_output $::env(STAGE_OUTPUT)
+set stage_corner $::env(ECO_CORNER)
+set stage_mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+set stage_sdc_after_parasitics 1
+source flow/load_corner.tcl
+source flow/parasitics.tcl
+read_sdc $stage_sdc
+source flow/utilization.tcl
+
+# Decide the repair
+# The fast corner repairs hold, the slow corner setup and hold. A session
+# with nothing to repair writes the database unchanged.
+set hold_wns [worst_slack -min]
+set setup_wns [worst_slack -max]
+puts [format "eco: %s at %s, setup WNS %.3f ns, hold WNS %.3f ns" $stage_mode $stage_corner $setup_wns $hold_wns]
+set repair_hold [expr {$hold_wns < 0.0}]
+set repair_setup [expr {$stage_corner eq "slow" && $setup_wns < 0.0}]
+set report [open $flow_dir/reports/eco_${stage_mode}_$stage_corner.txt w]
+puts $report "ECO in $stage_mode at the $stage_corner corner, extracted parasitics"
+puts $report [format "before: setup WNS %.3f ns, hold WNS %.3f ns" $setup_wns $hold_wns]
+if {!$repair_hold && !$repair_setup} {
+    puts $report "nothing to repair"
+    close $report
+    write_db $stage_output
+    exit
+}
+
+# Note where every cell stands
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the extracted wires
+# Fill comes out first, so that new cells find room. Unchanged cells are
+# locked during legalisation, so only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+if {$repair_setup} {
+    repair_timing -setup -setup_margin 0.0
+}
+if {$repair_hold} {
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Reroute the nets of changed cells
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill again
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+set drc_markers 0
+set drc_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set drc_markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts $report "cells new, resized or moved  $changed"
+puts $report "nets rerouted                [dict size $touched]"
+puts $report "router DRC markers           $drc_markers"
+puts $report "utilization                  [format %.2f [utilization $block]] %"
+close $report
+puts [exec cat $flow_dir/reports/eco_${stage_mode}_$stage_corner.txt]
+write_db $stage_output
