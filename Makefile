@@ -42,6 +42,7 @@ $(SIM_MODELS)/%.v: $(SRAM_KIT)/verilog/%.v
 
 # Gate-level checks of the project's own
 include tb/scan_flush.mk
+include tb/xcheck.mk
 
 VERILATOR_SIM := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique

@@ -547,25 +547,26 @@ its data phase.
      - Wait states
    * - write to ``CTRL``, ``SEED``, ``WINDOW`` or ``PHI_MAP``
      - OKAY, register updated at the end of the data phase
-     - 0
+     - 1
    * - read of a configuration register, ``STATUS`` or ``INFO``
      - OKAY
-     - 0
-   * - read whose address phase falls in the data phase of a write
+     - 1
+   * - read whose address phase follows a write
      - OKAY, returns the value after that write
      - 1
    * - write to ``STATUS``, ``INFO`` or a counter
      - OKAY, ignored
-     - 0
+     - 1
    * - read of a counter
      - OKAY with the counter's value, or ERROR while the readout is in reset
      - at most 16
    * - ``hsize`` other than 2 (word), ``haddr[1:0]`` not 0, or an unmapped address
      - ERROR
-     - 0 before the two ERROR cycles
+     - 1 before the two ERROR cycles
 
-An ERROR response takes two cycles, the first with ``hresp`` 1 and ``hreadyout`` 0, the second with
-both at 1. ``hrdata`` carries no data with ERROR. The unmapped addresses are 0x014 to 0x03C and
+Every transfer has at least one wait state, because the slave registers the address phase and
+decodes it in the next ``hclk`` cycle, with ``hreadyout`` low. An ERROR response then takes two
+cycles, the first with ``hresp`` 1 and ``hreadyout`` 0, the second with both at 1. ``hrdata`` carries no data with ERROR. The unmapped addresses are 0x014 to 0x03C and
 0x0B0 to 0xFFC.
 
 
@@ -1032,8 +1033,8 @@ Where requests meet
    * - an AHB write to a register while that register is being applied at a frame boundary
      - the register reads the new value at once, the boundary applies the copy taken before the
        write, and the new value is in force one frame later
-   * - an AHB read in the data phase of a write to the same register
-     - one wait state, returns the new value
+   * - an AHB read right after a write to the same register
+     - one wait state, as every transfer, and returns the new value
    * - a counter read while that counter increments
      - the read returns the count at its snapshot edge, and an increment at that edge appears in the
        next read
