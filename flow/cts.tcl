@@ -67,20 +67,31 @@ foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
     [find_inst $pattern] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
 }
 
+# Buffer the pin
+# A buffer at the pin drives the dividers and the delay chain, so that no
+# register hangs on the port's own net.
+set pin_net [[$block findBTerm clk_bx] getNet]
+set bx_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
+set bx_x [expr {[microns [$bx_pin xMin]] - 30.0}]
+set bx_y [microns [$bx_pin yMin]]
+set hub_buffer [add_buffer sky130_fd_sc_hd__clkbuf_8 clk_bx_hub $pin_net [expr {$bx_x + 15.0}] $bx_y]
+set bx_net [output_net $hub_buffer]
+foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $hub_buffer} continue
+    $iterm disconnect
+    $iterm connect $bx_net
+}
+
 # Split clk_bx below the dividers
-# The dividers stay on the pin's own net. Every other clk_bx sink moves
-# behind a delay chain at the pin, which is later set to the divider and
-# mux delay, so that clk_bx and the divided clocks arrive together at the
-# crossing registers. The muxes' test inputs move behind the chain too, so
-# that in scan shift every tree starts from the same point.
-set bx_net [[$block findBTerm clk_bx] getNet]
+# The dividers stay on the hub buffer's net. Every other clk_bx sink moves
+# behind a delay chain, which is later set to the divider and mux delay,
+# so that clk_bx and the divided clocks arrive together at the crossing
+# registers. The muxes' test inputs move behind the chain too, so that in
+# scan shift every tree starts from the same point.
 set hub_cells {}
 foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
     lappend hub_cells [[find_inst $pattern] getName]
 }
-set bx_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
-set bx_x [expr {[microns [$bx_pin xMin]] - 30.0}]
-set bx_y [microns [$bx_pin yMin]]
 set bx_first [add_buffer $clock_buffer clk_bx_delay_0 $bx_net $bx_x $bx_y]
 set bx_root [output_net $bx_first]
 foreach iterm [$bx_net getITerms] {
