@@ -23,7 +23,9 @@ help:
 	@echo "make coverage    sign-off: line and branch coverage"
 	@echo "make ci          what CI runs"
 	@echo "make place       synthesis to detailed placement"
-	@echo "make signoff     the whole flow, the clock check, hand-off views and the full sign-off run"
+	@echo "make signoff     the whole flow, the project's own checks, hand-off views and the full sign-off run"
+	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
+	@echo "make xcheck      four-state reset check of the final netlist (xcheck-rtl: of the RTL)"
 	@echo "make handoff     LEF, Liberty, netlist, SPEF, SDC and GDS into build/handoff"
 
 # Simulation models of the kit, as run-time copies
@@ -97,6 +99,9 @@ handoff: $(HANDOFF_DB)
 # at the end if any did.
 signoff: finish timing
 	@failed=0; \
+	for check in check check-bad scan-flush scan-flush-bad xcheck-rtl xcheck xcheck-bad; do \
+		$(MAKE) $$check || failed=1; \
+	done; \
 	$(MAKE) check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=1; \
 	$(MAKE) check-clocks-bad CLOCK_DB=$(FLOW)/final.odb || failed=1; \
 	$(MAKE) handoff || failed=1; \

@@ -8,7 +8,13 @@ set stage_mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 set stage_sdc_after_parasitics 1
 source flow/load_corner.tcl
-source flow/parasitics.tcl
+
+# Read the parasitics that flow/extract.tcl wrote for this database
+set spef_file $flow_dir/[file rootname [file tail $stage_input]]_$stage_corner.spef
+if {![file exists $spef_file]} {
+    error "eco: no extracted parasitics in $spef_file"
+}
+read_spef $spef_file
 read_sdc $stage_sdc
 source flow/utilization.tcl
 
@@ -30,16 +36,29 @@ if {!$repair_hold && !$repair_setup} {
     exit
 }
 
+# Repair on the extracted wires
+# Fill and decap come out first, so that new cells find room. Unchanged
+# cells are locked during legalisation, so only new and resized cells move.
+set fill_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {__(decap|fill)_[0-9]+$} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill_cells
+    }
+}
+puts "eco: $fill_cells fill and decap cells removed"
+
 # Note where every cell stands
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the extracted wires
-# Fill comes out first, so that new cells find room. Unchanged cells are
-# locked during legalisation, so only new and resized cells move.
-remove_fillers
+# Repair, then legalise only what changed
+# The guides take the routing stage's layer adjustments.
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0
@@ -84,7 +103,11 @@ dict for {name net} $touched {
     }
 }
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
-global_route -end_incremental
+# Route the changed nets
+# The guides of the changed nets may cross a full gcell, which detailed
+# routing resolves, so congestion stops nothing here; the router's markers
+# are counted below.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill again

@@ -119,7 +119,7 @@ LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/
 CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
 	constraints/ludvika_rtag_func.sdc $(LATE_COMMON)
 ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl $(FUNC_SDC) $(LATE_COMMON)
-ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/parasitics.tcl \
+ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 FINISH_INPUTS := $(FLOW)/eco.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
 TIMING_INPUTS := $(FLOW)/final.odb flow/timing.tcl flow/parasitics.tcl \
@@ -170,6 +170,8 @@ $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	@input=$(FLOW)/route.odb; for pass in $(ECO_PASSES); do \
 		mode=$${pass%:*}; corner=$${pass#*:}; output=$(FLOW)/eco_$${mode}_$$corner.odb; \
 		echo "eco: $$mode at $$corner"; \
+		ECO_CORNER=$$corner STAGE_INPUT=$$input \
+			$(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/extract_$${mode}_$$corner.log; exit 1; }; \
 		ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output \
 			$(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$${mode}_$$corner.log; exit 1; }; \
 		cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
