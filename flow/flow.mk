@@ -119,7 +119,7 @@ LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/
 CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
 	constraints/ludvika_rtag_func.sdc $(LATE_COMMON)
 ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl $(FUNC_SDC) $(LATE_COMMON)
-ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/extract.tcl flow/parasitics.tcl \
+ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna.tcl flow/parasitics.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 FINISH_INPUTS := $(FLOW)/eco.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
 TIMING_INPUTS := $(FLOW)/final.odb flow/timing.tcl flow/parasitics.tcl \
@@ -163,7 +163,8 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Timing ECO on the routed database, each mode at each corner, on
-# extracted parasitics; a pass with nothing to repair changes nothing
+# extracted parasitics; a pass with nothing to repair changes nothing.
+# Diodes then go at any gate that still breaks an antenna rule.
 ECO_PASSES := func:fast shift:fast func:slow shift:slow
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
@@ -176,7 +177,10 @@ $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 			$(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$${mode}_$$corner.log; exit 1; }; \
 		cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
 		input=$$output; \
-	done; cp $$input $@
+	done; \
+	echo "eco: antennas"; \
+	STAGE_INPUT=$$input STAGE_OUTPUT=$@ $(OPENROAD) flow/antenna.tcl > $(LOGS)/antenna_eco.log 2>&1 || { tail -20 $(LOGS)/antenna_eco.log; exit 1; }; \
+	cat $(REPORTS)/antenna_eco.txt
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/finish.inputs
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
