@@ -64,15 +64,18 @@ proc repair_round {pins round} {
             odb::dbInst_destroy $inst
         }
     }
+    set status {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+        if {$inst in $added} continue
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
     detailed_placement
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
+        if {[dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $status [$inst getName]]
         }
     }
 

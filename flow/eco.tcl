@@ -55,76 +55,140 @@ foreach inst [$block getInsts] {
 }
 
 # Repair, then legalise only what changed
-# The guides take the routing stage's layer adjustments.
+# The guides take the routing stage's layer adjustments. Pin swaps, gate
+# clones and buffer removal are left out, because they move the pins of
+# cells that stay where they are, and those wires would not be rerouted.
 foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+set keep_wires {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 if {$repair_setup} {
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin 0.0 {*}$keep_wires
 }
 if {$repair_hold} {
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 {*}$keep_wires
 }
+
+# Lock every unchanged cell
+# New and resized cells get a site of padding on each side, so that they
+# never abut a pin of a cell that is already routed.
+set moving {}
+set moving_masters {}
+set status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        lappend moving $inst
+        dict set moving_masters [[$inst getMaster] getName] 1
+        continue
+    }
+    dict set status $name [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[dict size $moving_masters]} {
+    set_placement_padding -masters [dict keys $moving_masters] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+        $inst setPlacementStatus [dict get $status $name]
     }
 }
 
 # Reroute the nets of changed cells
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+proc net_names {insts} {
+    set names {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set names [$net getName] $net
+            }
+        }
+    }
+    return $names
+}
+
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed $inst
 }
-puts "eco: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
+set touched [net_names $changed]
+destroy_wires $touched
+puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets rerouted"
+
 # Route the changed nets
 # The guides of the changed nets may cross a full gcell, which detailed
 # routing resolves, so congestion stops nothing here; the router's markers
-# are counted below.
+# are counted below. If the router finds a pin without access (DRT-1231),
+# the nets of every cell within 5 um of a changed cell are routed again
+# too, which gives the router room around the new cells.
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
+    if {$attempt >= 2 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set reach [expr {round(5.0 * $dbu)}]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set near {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                lappend near $inst
+                break
+            }
+        }
+    }
+    set widened [net_names $near]
+    puts "eco: pin without access, rerouting [dict size $widened] nets around [llength $changed] changed cells"
+    global_route -start_incremental
+    destroy_wires $widened
+    global_route -end_incremental -allow_congestion
+    set touched [dict merge $touched $widened]
+}
 
 # Fill again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+if {[dict size $moving_masters]} {
+    set_placement_padding -masters [dict keys $moving_masters] -left 0 -right 0
+}
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
 
 set drc_markers 0
-set drc_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt
 if {[file exists $drc_report]} {
     set file [open $drc_report]
     set drc_markers [regexp -all -line {^violation type} [read $file]]
     close $file
 }
-puts $report "cells new, resized or moved  $changed"
+puts $report "cells new, resized or moved  [llength $changed]"
 puts $report "nets rerouted                [dict size $touched]"
 puts $report "router DRC markers           $drc_markers"
 puts $report "utilization                  [format %.2f [utilization $block]] %"

@@ -164,8 +164,10 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 
 # Timing ECO on the routed database, each mode at each corner, on
 # extracted parasitics; a pass with nothing to repair changes nothing.
+# Setup is repaired first, so that the hold buffers of the fast passes
+# are the last change.
 # Diodes then go at any gate that still breaks an antenna rule.
-ECO_PASSES := func:fast shift:fast func:slow shift:slow
+ECO_PASSES := func:slow shift:slow func:fast shift:fast
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	@input=$(FLOW)/route.odb; for pass in $(ECO_PASSES); do \
