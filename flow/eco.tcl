@@ -136,41 +136,10 @@ puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] 
 # Route the changed nets
 # The guides of the changed nets may cross a full gcell, which detailed
 # routing resolves, so congestion stops nothing here; the router's markers
-# are counted below. If the router finds a pin without access (DRT-1231),
-# the nets of every cell within 5 um of a changed cell are routed again
-# too, which gives the router room around the new cells.
+# are counted below.
 global_route -end_incremental -allow_congestion
 set drc_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt
-for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-    if {$attempt >= 2 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set reach [expr {round(5.0 * $dbu)}]
-    set boxes {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set near {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                lappend near $inst
-                break
-            }
-        }
-    }
-    set widened [net_names $near]
-    puts "eco: pin without access, rerouting [dict size $widened] nets around [llength $changed] changed cells"
-    global_route -start_incremental
-    destroy_wires $widened
-    global_route -end_incremental -allow_congestion
-    set touched [dict merge $touched $widened]
-}
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 # Fill again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

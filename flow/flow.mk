@@ -169,20 +169,38 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 # Diodes then go at any gate that still breaks an antenna rule.
 ECO_PASSES := func:slow shift:slow func:fast shift:fast
 
+# A pass whose routing fails leaves the database as it was, and the
+# stage's summary lists it, because the router can stop on a pin that it
+# finds no access to (DRT-1231) on a net that the pass did not touch.
+ECO_SUMMARY := $(REPORTS)/eco_summary.txt
+
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
-	@input=$(FLOW)/route.odb; for pass in $(ECO_PASSES); do \
+	@input=$(FLOW)/route.odb; echo "ECO passes on $(FLOW)/route.odb" > $(ECO_SUMMARY); \
+	for pass in $(ECO_PASSES); do \
 		mode=$${pass%:*}; corner=$${pass#*:}; output=$(FLOW)/eco_$${mode}_$$corner.odb; \
 		echo "eco: $$mode at $$corner"; \
 		ECO_CORNER=$$corner STAGE_INPUT=$$input \
 			$(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/extract_$${mode}_$$corner.log; exit 1; }; \
-		ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output \
-			$(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$${mode}_$$corner.log; exit 1; }; \
-		cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
-		input=$$output; \
+		if ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output \
+				$(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${mode}_$$corner.log 2>&1; then \
+			cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
+			echo "$$mode at $$corner: done" >> $(ECO_SUMMARY); \
+			input=$$output; \
+		else \
+			grep -E "^(eco:|\[ERROR)" $(LOGS)/eco_$${mode}_$$corner.log | tail -5; \
+			echo "$$mode at $$corner: FAILED, $$(grep -m1 -o 'ERROR [A-Z]*-[0-9]*.*' $(LOGS)/eco_$${mode}_$$corner.log), database kept" >> $(ECO_SUMMARY); \
+		fi; \
 	done; \
 	echo "eco: antennas"; \
-	STAGE_INPUT=$$input STAGE_OUTPUT=$@ $(OPENROAD) flow/antenna.tcl > $(LOGS)/antenna_eco.log 2>&1 || { tail -20 $(LOGS)/antenna_eco.log; exit 1; }; \
-	cat $(REPORTS)/antenna_eco.txt
+	if STAGE_INPUT=$$input STAGE_OUTPUT=$@ $(OPENROAD) flow/antenna.tcl > $(LOGS)/antenna_eco.log 2>&1; then \
+		cat $(REPORTS)/antenna_eco.txt; \
+		echo "antennas: done" >> $(ECO_SUMMARY); \
+	else \
+		grep -E "^(antenna|\[ERROR)" $(LOGS)/antenna_eco.log | tail -5; \
+		echo "antennas: FAILED, $$(grep -m1 -o 'ERROR [A-Z]*-[0-9]*.*' $(LOGS)/antenna_eco.log), database kept" >> $(ECO_SUMMARY); \
+		cp $$input $@; \
+	fi; \
+	cat $(ECO_SUMMARY)
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/finish.inputs
 	set -o pipefail; $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
