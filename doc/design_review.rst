@@ -4,8 +4,11 @@ Ludvika-RTAG design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults that they could show. Cases R1 to R14
-come from that review. Cases S1 to S6 come from a second review of the revised plan. Every
-fix below is part of *Ludvika-RTAG specification* and *Ludvika-RTAG interface*.
+come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases T1 to
+T9 come from a review of the clock trees as built and of the ECO stage on the routed database
+(``flow/cts.tcl``, ``flow/hold.tcl``, ``flow/eco.tcl``, ``flow/antenna.tcl``), by a reviewer who
+had no part in them. Every fix below is part of *Ludvika-RTAG specification*,
+*Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
 marked not yet run has no result so far.
@@ -161,3 +164,62 @@ marked not yet run has no result so far.
      - The divider clear comes from its own two-stage ``clk_bx`` synchroniser without asynchronous
        reset, which makes it synchronous at assertion and at release.
      - test=reset_readout, test=reset_both
+   * - T1
+     - The ECO rerouted only the nets of new, resized or moved cells, while ``repair_timing`` may
+       also swap pins, clone gates and remove buffers. A pin swap on a cell that stays in place
+       leaves its old wires on the other net's pin.
+     - serious
+     - The ECO's repairs run with ``-skip_pin_swap -skip_gate_cloning -skip_buffer_removal``.
+     - run r04
+   * - T2
+     - The ``hclk`` mux's test input hung from a ``clk_bx`` leaf, so in scan shift ``hclk``
+       registers arrived about 1.7 ns after ``clk_bx`` (6.05 ns against 4.30 ns mean at ss), and 620
+       of 686 shift hold misses at ff before repair were on the ``hclk`` side.
+     - moderate
+     - Not yet fixed: the hold passes repair these paths with buffers (302 in shift at ff). The mux
+       input joins the other two behind the delay chain in the next tree.
+     - run r04, hold figures
+   * - T3
+     - In scan shift the divided trees arrive about 0.58 ns after ``clk_bx``, because their mux
+       delay comes on top of the chain, and the shift hold repair also buffers functional
+       ``clk_bx`` to ``clk_mem`` paths.
+     - moderate
+     - Not yet fixed: the muxes' test inputs are to be taken from the chain one mux delay earlier.
+     - run r04, shift hold and setup figures
+   * - T4
+     - The slow-corner setup pass came after the fast-corner hold passes and could resize or remove
+       their buffers unseen.
+     - moderate
+     - Setup passes run first, hold passes last, and no pass removes buffers.
+     - run r04
+   * - T5
+     - The dividers sit on the pin buffer, 4 ns ahead of the ``clk_bx`` registers that follow them
+       in the scan chain, without a lockup latch. The path needs about 4 ns of hold buffers in shift.
+     - minor
+     - Not yet fixed: the dividers are to form a scan tree of their own, followed by a lockup latch.
+     - run r04, hold figures
+   * - T6
+     - The ECO and antenna stages set every locked cell to placed afterwards, the tap cells too.
+     - minor
+     - Each cell gets its previous placement status back.
+     - run r04
+   * - T7
+     - The tree stage's inputs left out the shift-mode SDC, which its hold passes read, so a change
+       to it would not rerun hold repair.
+     - minor
+     - Not yet fixed, to keep the r04 databases valid: the SDC joins the stage's inputs with the
+       next tree change.
+     - none yet
+   * - T8
+     - Several figures of the specification did not match the tree as built (fast-corner offset of
+       the divided clocks, the ``clk_bx`` column, the divider cell).
+     - minor
+     - The specification gives the figures measured in run r04.
+     - run r04
+   * - T9
+     - The tap balance could overshoot: a tap passed the latest one after a round, and the last
+       round was not measured again.
+     - minor
+     - Not yet fixed. The skew that results is measured by the project's clock check on the final
+       database.
+     - run r04, clock check

@@ -186,7 +186,8 @@ Clocking
 Dividers and clock muxes
 ------------------------
 
-Two toggle registers (``sky130_fd_sc_hd__dfxtp``) clocked by ``clk_bx`` make the divided clocks. The
+Two toggle registers clocked by ``clk_bx`` make the divided clocks (``sky130_fd_sc_hd__dfxtp`` in
+synthesis, ``sdfxtp_4`` after the scan swap and the tree stage). The
 2:1 register toggles on every edge. The 4:1 register toggles on the edges at which the 2:1 register
 was 0. Both therefore rise on the same ``clk_bx`` edge, and every ``clk_out`` rising edge is also a
 ``clk_mem`` rising edge. Both are placed beside the ``clk_bx`` pin. Because their clear is
@@ -194,7 +195,8 @@ synchronous to ``clk_bx``, a divided clock only ever changes on a ``clk_bx`` edg
 high phase shorter than one ``clk_bx`` period (the macros' typical view asks for 0.978 ns).
 
 Each divided clock then passes a clock mux (``rtag_clock_mux``, one ``sky130_fd_sc_hd__mux2`` cell)
-that selects the ``clk_bx`` pin when ``test_mode`` is 1. The generated clocks ``clk_mem`` and
+that selects ``clk_bx`` when ``test_mode`` is 1 (after the tree stage, from the end of the ``clk_bx``
+delay chain). The generated clocks ``clk_mem`` and
 ``clk_out`` are created on the mux outputs, and ``test_mode`` is held at 0 by case analysis in
 ``func``. ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
 the block runs on the ``clk_bx`` pin. ``out_clk`` is ``clk_out`` through a clock buffer
@@ -673,49 +675,99 @@ Clock insertion and skew
 
 The locked limits are 3.5 ns of insertion delay from the ``clk_bx`` pin for ``clk_bx`` and 4.0 ns
 for the divided clocks, 0.6 ns of skew within a domain and 0.4 ns between ``clk_bx`` and either
-divided clock at crossing registers.
+divided clock at crossing registers. The trees are built by the flow's own clock stage, not by a
+stock tree builder, in the following order.
 
-.. list-table:: Insertion budget at the slow corner (ns)
+#. A ``clkbuf_8`` at the ``clk_bx`` pin drives the two dividers (``sdfxtp_4``) and a delay chain.
+   The chain drives the ``clk_bx`` trunk and the test inputs of the ``clk_mem`` and ``clk_out``
+   muxes, so that in scan shift every tree starts from the same point.
+#. Each clock gate drives its registers directly. A gate with more than 16 registers, or with
+   registers spread over more than 120 um (width plus height), is copied, and every copy takes the
+   same clock, enable and test-enable nets.
+#. The other registers of each 250 um square are clustered, at most 24 within 160 um, each
+   cluster driven by a ``clkbuf_16`` (``clkbuf_8`` for 8 registers or fewer). Each SRAM clock
+   pin has a ``clkbuf_8`` of its own.
+#. These first-level loads are grouped into taps of at most 16 loads. A trunk from the mux
+   output (from the chain for ``clk_bx``) runs on a 20 um grid through the channels to every
+   tap, with a ``clkinv_16`` stage wherever the net reaches 0.2 pF or 800 um of wire. Each tap is
+   a ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters.
+#. Taps earlier than the latest tap of their domain by one ``clkbuf_4`` delay or more get
+   ``clkbuf_4`` cells ahead of them. ``clk_mem`` and ``clk_out`` are balanced together.
+#. The ``clk_bx`` delay chain then grows until the mean ``clk_bx`` latency reaches the mean of
+   the divided clocks' registers.
+
+``hclk`` gets the same structure from its mux. The balance uses placement estimates, and the
+routed figures come from the project's clock check on the final database.
+
+.. list-table:: Insertion at the slow corner, as built (ns)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 24 24
 
    * - Segment
      - ``clk_bx``
      - ``clk_mem``, ``clk_out``
-   * - pin to divider output (``dfxtp`` clock to Q)
+   * - pin buffer
+     - 0.2
+     - 0.2
+   * - divider clock to Q and clock mux
      - none
-     - about 0.7
-   * - clock mux
+     - 1.15
+   * - delay chain, matching the divider and mux
+     - about 1.1
      - none
-     - about 0.6
-   * - leaf buffer, local net and clock gate where present
-     - about 1.2
-     - about 1.2
-   * - left for the trunk
-     - 2.3
-     - 1.5
-   * - reach on ``clkbuf_16`` trunks at 0.52 to 0.66 ns/mm
-     - 3.5 to 4.4 mm
-     - 2.3 to 2.9 mm
+   * - trunk to the farthest tap (2.7 mm)
+     - about 2.2
+     - about 2.2
+   * - tap, then leaf buffer or clock gate
+     - 0.7 to 0.8
+     - 0.7 to 0.8
    * - limit
      - 3.5
      - 4.0
 
-The farthest divided-clock pin is ``clk1`` of bank 0 lane 0, at 2.32 mm. It is an SRAM pin without a
-gate, whose leaf takes about 0.5 ns (an estimate, because the pin's load comes from the macro's
-typical view). That leaves about 2.2 ns for its trunk and a reach of at least 3.3 mm. The
-gated register groups on the divided clocks lie within about 2.2 mm (the write registers of bank 0
-lane 0 sit at the foot of the channel between the lanes for this reason). The farthest ``clk_bx``
-registers, at the calorimeter pins, are about 2.2 mm from the pin. The divided trees are built as
-designed ``clkbuf_16`` trunks from the hub rather than left to a stock tree, because at the limit
-they reach only about 2.3 mm.
+The trunk reaches 2.7 mm because the write registers and clock pins of bank 0 lane 0 lie in the
+far corner of the west arm. At the slow corner a ``clkinv_16`` stage with 0.2 pF takes about
+0.35 ns and a ``clkbuf_16`` about 0.55 ns, so the trunk needs about 0.8 ns/mm, not the 0.52 to
+0.66 ns/mm that the plan assumed. Balancing lifts every tap to the latest one. Both insertion
+limits are therefore missed.
 
-The divided clocks start about 1.3 ns later than ``clk_bx`` (divider and mux). To meet the 0.4 ns
-skew at crossing registers, the ``clk_bx`` branches to those registers are delayed to match, which
-puts them at about 2.1 to 2.8 ns, within their 3.5 ns limit. Once the trees are balanced at the slow
-corner, the divided clocks arrive 0.2 to 0.3 ns earlier relative to ``clk_bx`` at the fast corner,
-because the divider and the mux speed up more than the buffers. Crossings in both directions are
-therefore hold-critical at the fast corner, and hold is fixed there for both.
+.. list-table:: Routed trees at the slow corner, func, run r04 (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree
+     - Earliest
+     - Latest
+     - Skew
+     - Limit
+   * - ``clk_bx``
+     - 4.09
+     - 4.68
+     - 0.59
+     - 3.5
+   * - ``clk_mem``
+     - 3.97
+     - 4.73
+     - 0.76
+     - 4.0
+   * - ``clk_out``
+     - 4.21
+     - 4.58
+     - 0.36
+     - 4.0
+   * - ``hclk``
+     - 1.59
+     - 1.97
+     - 0.38
+     - none
+
+The earliest ``clk_mem`` sinks are the SRAM clock pins behind their ``clkbuf_8`` drivers, about
+0.3 ns ahead of the registers, which puts the ``clk_mem`` skew and the 0.52 ns at the
+``clk_bx``/``clk_mem`` crossings over their limits. At the fast corner every tree is within
+0.37 ns and the crossings within 0.20 ns. There the divided clocks arrive within about 0.1 ns of
+``clk_bx`` (means of 1.58 to 1.66 ns in the tree as built), not the 0.2 to 0.3 ns earlier that the
+plan expected. Crossings in both directions are still repaired for hold at the fast corner, in
+both modes.
 
 Timing budget
 -------------
