@@ -134,5 +134,41 @@ scan flush (all 8 chains of 1,106 or 1,107 flops pass; the case with one chain a
 fails), the four-state reset check on the RTL and the netlist (no unknown control output) and its
 failing case, and the clock check and its failing case (as above).
 
+Sign-off
+--------
+
+``signoff run signoff/ludvika_rtag.toml`` ran every check in both modes at every corner on the
+final database, GDS and netlist. Its first run failed only on six pending rows left from r03
+(rtl, structure, crossings, power, ir, parasitics), which now pass; ``signoff/pending`` was then
+rewritten with the r04 figures and the command was run again on the same build::
+
+  PASS  design size equiv bench coverage corners placement routing grid constrained exceptions
+        sdc macros gatesim lvs mutants drc goals, and rtl structure crossings power ir parasitics
+  OPEN  slack        hold/shift: -0.091 ns at ff (83 endpoints), -0.110 ns at tt (41),
+                     -0.042 ns at ss (2), hwdata[4] to u_regs.g_phi[9].low_q[4]
+  OPEN  electrical   slew at ss: 2,042 pins over, worst 8.71 ns at the clock-gate copies' SCE
+                     (test_mode); capacitance at ss: 44 pins over, worst 434 fF (353 fF)
+  OPEN  antenna      2 nets: met1 ratio 681 at a gate copy's SCE, met2 ratio 410 at _22153_/B
+  OPEN  clocks       clock-pin slew at tt 205 ps (150) on 1,231 of 8,856 pins; scan_clk port
+                     skew at ss 1.65 ns (1.2)
+
+Equivalence passes with the 1,144 clock-gate copies, gate-level simulation passes on the routed
+netlist, and DRC and LVS pass on the GDS (the kit's SRAMs as black boxes). Setup slack 0.018 ns,
+cell area 459,412 um2, power 115.4 mW on the workload run, 3.0 m of wire.
+
+Causes and next fixes
+---------------------
+
+- Shift hold and the ``scan_clk`` port skew: the ``hclk`` mux's test input goes behind the
+  ``clk_bx`` delay chain with the other two (review case T2), and shift hold is repaired on the
+  guides before detailed routing, which needs no routed ECO.
+- Slew on ``test_mode``: ``repair_design`` skips the net because the SDC holds it by case
+  analysis, and the gate copies put 1,144 SCE pins on it. The tree stage is to buffer it with the
+  case analysis lifted, as the hold stage does for ``scan_en``.
+- Clock-pin slew at tt: the worst pins are on the ``hclk`` gate copies of ``cfg_hold``; leaf
+  clusters and gate copies need a tighter load for 150 ps at tt.
+- Insertion and ``clk_mem`` skew: the SRAM pin drivers are to take the leaf buffers' delay, and
+  the floorplan is to bring bank 0 lane 0's write registers and clock pins nearer the hub.
+
 .. image:: images/r04_route.png
    :width: 60%

@@ -37,7 +37,7 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 | Static IR drop | 2.5% per rail | see `runs/r04_clean_signoff.rst` | run r04 |
 | SRAM address and mask pin slew | 0.04 ns | listed as macro pins (no sky130hd cell meets it at ss) | run r02 |
 | Routing | no overflow, no marker | 0 congested gcells, 0 router markers; 2 antenna nets | run r04 |
-| DRC and LVS of the GDS | no marker, match | see `runs/r04_clean_signoff.rst` | run r04 |
+| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r04 |
 | Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r04 |
 | Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r04 |
 
