@@ -152,9 +152,14 @@ rewritten with the r04 figures and the command was run again on the same build::
   OPEN  clocks       clock-pin slew at tt 205 ps (150) on 1,231 of 8,856 pins; scan_clk port
                      skew at ss 1.65 ns (1.2)
 
+The second run ended::
+
+  SIGNOFF OPEN ludvika_rtag (not signed off): 24 passed; open: antenna, slack, clocks, electrical
+
 Equivalence passes with the 1,144 clock-gate copies, gate-level simulation passes on the routed
 netlist, and DRC and LVS pass on the GDS (the kit's SRAMs as black boxes). Setup slack 0.018 ns,
-cell area 459,412 um2, power 115.4 mW on the workload run, 3.0 m of wire.
+func hold at ff 0.063 ns, cell area 459,412 um2, power 115.4 mW on the workload run (71.7 mW in
+the macros), static IR drop 0.04% with each rail fed over its met5 supply pins, 3.0 m of wire.
 
 Causes and next fixes
 ---------------------

@@ -10,11 +10,13 @@ around the timing receiver, which owns the south-east notch.
 
 <img src="runs/images/r04_route.png" alt="routed layout of run r04" width="420">
 
-The block is **not signed off**. Run r04 is one `make signoff` from a clean checkout: synthesis,
+The block is **not signed off** (`SIGNOFF OPEN`: 24 checks pass; slack, electrical, antenna and
+clocks are open). Run r04 is one `make signoff` from a clean checkout: synthesis,
 scan, clock trees, routing, GDS, the project's own checks and the full sign-off run in both modes
 at both corners. Functional mode meets setup at ss and hold at ff on extracted parasitics. The
-misses that remain (scan-shift hold, clock insertion delay and skew, two antenna nets, and the
-ECO passes that the router stopped) stand in `signoff/pending` with their figures.
+misses that remain (scan-shift hold, slew on the test-enable net and at clock pins, clock
+insertion delay and skew, two antenna nets, and the ECO passes that the router stopped) stand in
+`signoff/pending` with their figures.
 
 RTL freeze: the RTL is frozen at commit `54c3129` ("Keep a five-bit-mantissa code of the largest
 tower deposit"), the last change to `rtl/`. Line and branch coverage pass in CI. A later change
@@ -27,14 +29,16 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 | Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r04 |
 | Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r04 |
 | Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.018 `clk_bx`, +0.117 `clk_mem`, +1.451 `clk_out`, +1.412 `hclk` | run r04 |
-| Hold at ff, func | 50 ps uncertainty | met: +0.066 ns | run r04 |
-| Hold in scan shift | 50 ps uncertainty | missed: -0.089 ns at ff (80 endpoints), -0.040 ns at ss (2) | run r04 |
+| Hold at ff, func | 50 ps uncertainty | met: +0.063 ns | run r04, sign-off |
+| Hold in scan shift | 50 ps uncertainty | missed: -0.091 ns at ff (83 endpoints), -0.110 ns at tt (41), -0.042 ns at ss (2) | run r04, sign-off |
+| Slew and capacitance | Liberty's and the SDC's | missed: 2,042 pins over slew at ss (worst 8.71 ns on `test_mode`), 44 over capacitance | run r04, sign-off |
+| Clock-pin slew at tt | 150 ps | missed: 205 ps, 1,231 of 8,856 pins | run r04, sign-off |
 | Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r04 |
 | Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: 4.68 ns `clk_bx`, 4.73 ns `clk_mem`, 4.58 ns `clk_out` | run r04, `make check-clocks` |
 | Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | `clk_bx` 0.59, `clk_out` 0.36, `clk_bx`/`clk_out` 0.34; missed: `clk_mem` 0.76, `clk_bx`/`clk_mem` 0.52 | run r04, `make check-clocks` |
 | Skew at ff | as at ss | met: 0.25 / 0.37 / 0.17 in the domains, 0.20 and 0.13 at crossings | run r04, `make check-clocks` |
 | Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 47.53% routed | run r04 |
-| Static IR drop | 2.5% per rail | see `runs/r04_clean_signoff.rst` | run r04 |
+| Static IR drop | 2.5% per rail | 0.04% (0.69 mV), each rail fed over its met5 supply pins, 115.4 mW on the workload run | run r04, sign-off |
 | SRAM address and mask pin slew | 0.04 ns | listed as macro pins (no sky130hd cell meets it at ss) | run r02 |
 | Routing | no overflow, no marker | 0 congested gcells, 0 router markers; 2 antenna nets | run r04 |
 | DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r04 |
@@ -114,6 +118,9 @@ Open work, in order, each with its cause in `runs/r04_clean_signoff.rst`:
   lists such passes as failed and keeps the database before them.
 - Scan-shift hold at ff (-0.089 ns): the `hclk` mux's test input hangs from a `clk_bx` leaf, so
   in shift the `hclk` registers clock about 1.7 ns after the others (review case T2).
+- Slew on `test_mode`: `repair_design` leaves the net alone under case analysis, and it reaches
+  the SCE pins of all 1,144 clock-gate copies (8.71 ns at ss).
+- Clock-pin slew at tt is 205 ps against 150 ps; leaf clusters and gate copies need lighter loads.
 - Clock insertion is about 0.7 ns over the divided limit and 1.2 ns over the `clk_bx` limit at ss;
   the trunk to the far corner of the west arm costs about 0.8 ns/mm. Skew in `clk_mem` and at the
   `clk_bx`/`clk_mem` crossings is over at ss, from the SRAM clock pins' drivers.
