@@ -59,7 +59,7 @@ coverage (`make coverage`), runs the four-state reset check on the RTL and its f
 (`make xcheck-rtl`, `make xcheck-bad`), takes the design from synthesis to detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets (`make check`, and
 `make check-bad`, which must fail on a faulty case), and runs the early sign-off on the placed
-database (`make early`). It took 919 s on this machine with another flow running beside it.
+database (`make early`). Its last run took 936 s on this machine, with another flow running beside it.
 
 `make signoff` rebuilds the whole flow to GDS (synthesis, floorplan, grid, scan, placement, clock
 trees and hold, routing, the timing ECO, final views), then runs the project's own checks and
