@@ -7,7 +7,7 @@ They worked concrete cases through it and reported the faults that they could sh
 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases T1 to
 T9 come from a review of the clock trees as built and of the ECO stage on the routed database
 (``flow/cts.tcl``, ``flow/hold.tcl``, ``flow/eco.tcl``, ``flow/antenna.tcl``), by a reviewer who
-had no part in them. Every fix below is part of *Ludvika-RTAG specification*,
+had no part in them. Cases T10 to T12 come from the reports of run r04. Every fix below is part of *Ludvika-RTAG specification*,
 *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -176,16 +176,17 @@ marked not yet run has no result so far.
        registers arrived about 1.7 ns after ``clk_bx`` (6.05 ns against 4.30 ns mean at ss), and 620
        of 686 shift hold misses at ff before repair were on the ``hclk`` side.
      - moderate
-     - Not yet fixed: the hold passes repair these paths with buffers (302 in shift at ff). The mux
-       input joins the other two behind the delay chain in the next tree.
-     - run r04, hold figures
+     - Each mux's test input has its own delay chain from the pin, set so that its tree arrives
+       in shift with the ``clk_bx`` registers.
+     - run r05, shift hold and port skew
    * - T3
      - In scan shift the divided trees arrive about 0.58 ns after ``clk_bx``, because their mux
        delay comes on top of the chain, and the shift hold repair also buffers functional
        ``clk_bx`` to ``clk_mem`` paths.
      - moderate
-     - Not yet fixed: the muxes' test inputs are to be taken from the chain one mux delay earlier.
-     - run r04, shift hold and setup figures
+     - The same chains take the divided muxes' test inputs, each set to the arrival at the mux's
+       functional input.
+     - run r05, shift hold and setup figures
    * - T4
      - The slow-corner setup pass came after the fast-corner hold passes and could resize or remove
        their buffers unseen.
@@ -196,8 +197,9 @@ marked not yet run has no result so far.
      - The dividers sit on the pin buffer, 4 ns ahead of the ``clk_bx`` registers that follow them
        in the scan chain, without a lockup latch. The path needs about 4 ns of hold buffers in shift.
      - minor
-     - Not yet fixed: the dividers are to form a scan tree of their own, followed by a lockup latch.
-     - run r04, hold figures
+     - The dividers form a scan tree of their own inside a chain, beside the nearest ``clk_bx``
+       register, and the lockup latch after them stays on the pin's net with them.
+     - run r05, hold figures
    * - T6
      - The ECO and antenna stages set every locked cell to placed afterwards, the tap cells too.
      - minor
@@ -207,9 +209,8 @@ marked not yet run has no result so far.
      - The tree stage's inputs left out the shift-mode SDC, which its hold passes read, so a change
        to it would not rerun hold repair.
      - minor
-     - Not yet fixed, to keep the r04 databases valid: the SDC joins the stage's inputs with the
-       next tree change.
-     - none yet
+     - The shift-mode SDC is one of the tree stage's inputs.
+     - run r05
    * - T8
      - Several figures of the specification did not match the tree as built (fast-corner offset of
        the divided clocks, the ``clk_bx`` column, the divider cell).
@@ -220,6 +221,28 @@ marked not yet run has no result so far.
      - The tap balance could overshoot: a tap passed the latest one after a round, and the last
        round was not measured again.
      - minor
-     - Not yet fixed. The skew that results is measured by the project's clock check on the final
-       database.
-     - run r04, clock check
+     - A fourth round only measures and logs the spread that remains, and the project's clock
+       check measures the skew on the final database.
+     - run r05, clock check
+   * - T10
+     - Clock-gate copies with up to 16 registers over 120 um gave 205 ps of slew at 1,231 clock
+       pins at the typical corner, against 150 ps.
+     - moderate
+     - A copy takes at most 10 registers within 70 um.
+     - run r05, sign-off clocks
+   * - T11
+     - The gate copies multiplied the loads of ``test_mode``, and ``repair_design`` leaves nets
+       under case analysis alone, so 1,247 test-enable pins of the copies had up to 8.7 ns of slew
+       at ss.
+     - moderate
+     - The tree and routing stages free ``test_mode`` and ``scan_en`` for ``repair_design`` and hold
+       them again afterwards.
+     - run r05, sign-off electrical
+   * - T12
+     - Side branches loaded the trunk nets toward the farthest taps, so those taps sat six to eight
+       ``clkinv_16`` stages deep, 4.45 ns at ss, and balancing lifted every tap to them.
+     - moderate
+     - Long side branches that are shorter than the main branch start with a ``clkbuf_16`` of their
+       own, and a trunk stage drives at most 0.12 pF or 500 um. The insertion limits are still
+       missed (see the specification's clock section).
+     - run r05, clock check

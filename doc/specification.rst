@@ -678,23 +678,30 @@ for the divided clocks, 0.6 ns of skew within a domain and 0.4 ns between ``clk_
 divided clock at crossing registers. The trees are built by the flow's own clock stage, not by a
 stock tree builder, in the following order.
 
-#. A ``clkbuf_8`` at the ``clk_bx`` pin drives the two dividers (``sdfxtp_4``) and a delay chain.
-   The chain drives the ``clk_bx`` trunk and the test inputs of the ``clk_mem`` and ``clk_out``
-   muxes, so that in scan shift every tree starts from the same point.
-#. Each clock gate drives its registers directly. A gate with more than 16 registers, or with
-   registers spread over more than 120 um (width plus height), is copied, and every copy takes the
-   same clock, enable and test-enable nets.
+#. The ``clk_bx`` pin drives the two dividers (``sdfxtp_4``), the lockup latch that follows
+   them in their scan chain, and a delay chain that drives the ``clk_bx`` trunk.
+#. Each clock gate drives its registers directly. A gate with more than 10 registers, or with
+   registers spread over more than 70 um (width plus height), is copied, and every copy takes the
+   same clock, enable and test-enable nets. This keeps the slew at the gated clock pins under
+   150 ps at the typical corner.
 #. The other registers of each 250 um square are clustered, at most 24 within 160 um, each
    cluster driven by a ``clkbuf_16`` (``clkbuf_8`` for 8 registers or fewer). Each SRAM clock
    pin has a ``clkbuf_8`` of its own.
-#. These first-level loads are grouped into taps of at most 16 loads. A trunk from the mux
+#. These first-level loads are grouped into taps of at most 12 loads. A trunk from the mux
    output (from the chain for ``clk_bx``) runs on a 20 um grid through the channels to every
-   tap, with a ``clkinv_16`` stage wherever the net reaches 0.2 pF or 800 um of wire. Each tap is
-   a ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters.
+   tap, with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. A side
+   branch of 200 um or more that is shorter than the main branch by at least 500 um starts with
+   a ``clkbuf_16`` of its own, so that its wire does not load the path to the farthest taps. Each
+   tap is a ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters.
 #. Taps earlier than the latest tap of their domain by one ``clkbuf_4`` delay or more get
-   ``clkbuf_4`` cells ahead of them. ``clk_mem`` and ``clk_out`` are balanced together.
+   ``clkbuf_4`` cells ahead of them, in three rounds. ``clk_mem`` and ``clk_out`` are balanced
+   together. A fourth measurement only reports the spread that remains.
 #. The ``clk_bx`` delay chain then grows until the mean ``clk_bx`` latency reaches the mean of
    the divided clocks' registers.
+#. Each clock mux's test input gets its own chain of ``clkbuf_4`` cells from the pin, through a
+   ``clkbuf_16`` at the pin where the mux lies more than 300 um away. The chain is set so that, in
+   scan shift, the mux's tree arrives with the ``clk_bx`` registers: the test input's arrival
+   equals the functional input's arrival plus the ``clk_bx`` mean less the tree's own mean.
 
 ``hclk`` gets the same structure from its mux. The balance uses placement estimates, and the
 routed figures come from the project's clock check on the final database.

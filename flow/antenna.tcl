@@ -6,6 +6,7 @@ set stage_output $::env(STAGE_OUTPUT)
 set stage_corner slow
 set ::clock_tree_built 1
 source flow/load_corner.tcl
+source flow/reroute.tcl
 
 # Find the gates that still break a rule
 # Nets that the routing stage's rounds left get diodes placed right at the
@@ -91,7 +92,7 @@ proc repair_round {pins round} {
         }
     }
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $flow_dir/reports/antenna_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_changes $flow_dir/reports/antenna_eco_drc.rpt
 
     # Fill again
     filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -10,8 +10,19 @@ proc db_name {sta_name} {
 # Return {clock {pin latency}} for every register and SRAM clock pin, in ns
 # at the session's one corner. Each latency is the mean of its early and
 # late arrival, measured from the clock's source pin, so a divided clock
-# counts from the clk_bx pin. The dividers themselves are left out.
+# counts from the clk_bx pin. The dividers themselves are left out, with
+# the lockup latch that follows them in their scan chain, because both
+# hang on the pin's own net as the root of the divided trees.
 proc sink_latencies {} {
+    set hub {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^u_clocks.div_(mem|out)_q} [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [regexp {dlx} [[[$iterm getInst] getMaster] getName]]} {
+                lappend hub [[$iterm getInst] getName]
+            }
+        }
+    }
     set found [::clock_arrival::latencies {}]
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -25,7 +36,8 @@ proc sink_latencies {} {
     set result {}
     dict for {clock pins} $found {
         dict for {pin corners} $pins {
-            if {[regexp {^u_clocks.div_(mem|out)_q} [sta::get_full_name $pin]]} continue
+            set name [sta::get_full_name $pin]
+            if {[regexp {^u_clocks.div_(mem|out)_q} $name] || [string range $name 0 [expr {[string last / $name] - 1}]] in $hub} continue
             dict set result $clock [db_name [sta::get_full_name $pin]] [expr {[lindex [dict values $corners] 0] * 1e9}]
         }
     }

@@ -67,30 +67,25 @@ foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
     [find_inst $pattern] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
 }
 
-# Buffer the pin
-# A buffer at the pin drives the dividers and the delay chain, so that no
-# register hangs on the port's own net.
-set pin_net [[$block findBTerm clk_bx] getNet]
+# Split clk_bx below the dividers
+# The dividers stay on the pin's own net, beside the pin, with the lockup
+# latch that follows them in their scan chain. Every other clk_bx sink
+# moves behind a delay chain, which is later set to the divider and mux
+# delay, so that clk_bx and the divided clocks arrive together at the
+# crossing registers.
+set bx_net [[$block findBTerm clk_bx] getNet]
 set bx_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
 set bx_x [expr {[microns [$bx_pin xMin]] - 30.0}]
 set bx_y [microns [$bx_pin yMin]]
-set hub_buffer [add_buffer sky130_fd_sc_hd__clkbuf_8 clk_bx_hub $pin_net [expr {$bx_x + 15.0}] $bx_y]
-set bx_net [output_net $hub_buffer]
-foreach iterm [$pin_net getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getInst] eq $hub_buffer} continue
-    $iterm disconnect
-    $iterm connect $bx_net
-}
-
-# Split clk_bx below the dividers
-# The dividers stay on the hub buffer's net. Every other clk_bx sink moves
-# behind a delay chain, which is later set to the divider and mux delay,
-# so that clk_bx and the divided clocks arrive together at the crossing
-# registers. The muxes' test inputs move behind the chain too, so that in
-# scan shift every tree starts from the same point.
 set hub_cells {}
 foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
-    lappend hub_cells [[find_inst $pattern] getName]
+    set divider [find_inst $pattern]
+    lappend hub_cells [$divider getName]
+    foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [regexp {dlx} [[[$iterm getInst] getMaster] getName]]} {
+            lappend hub_cells [[$iterm getInst] getName]
+        }
+    }
 }
 set bx_first [add_buffer $clock_buffer clk_bx_delay_0 $bx_net $bx_x $bx_y]
 set bx_root [output_net $bx_first]
@@ -100,9 +95,12 @@ foreach iterm [$bx_net getITerms] {
     $iterm disconnect
     $iterm connect $bx_root
 }
-set bx_direct {}
-foreach pattern {u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell} {
-    lappend bx_direct [[find_inst $pattern] findITerm A1]
+
+# Free the muxes' test inputs
+# They are fed later by chains of their own, and until then their wires
+# would load the clk_bx root and upset the balance.
+foreach pattern {u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell u_clocks?u_host_mux?u_cell} {
+    [[find_inst $pattern] findITerm A1] disconnect
 }
 puts "clk_bx: [expr {[$bx_root getITermCount] - 1}] sinks behind the delay chain"
 
@@ -270,10 +268,11 @@ proc net_sinks {net} {
 # as many stages below its tap as a plain one below its leaf buffer. A
 # gate with more registers than one sdlclkp_4 drives within the clock-pin
 # slew limit is copied, each copy taking a compact group of them and the
-# same clock, enable and test-enable nets.
+# same clock, enable and test-enable nets. Up to ten registers within
+# 70 um keep the slew at the typical corner under its 150 ps limit.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gate_sinks 16
-set gate_span 120.0
+set gate_sinks 10
+set gate_span 70.0
 set gate_copies 0
 foreach gate $clock_gates {
     $gate swapMaster $gate_master
@@ -321,7 +320,7 @@ proc build_leaves {clock root_net} {
         set iterm [lindex $member 0]
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {dlclkp} $master] || $iterm in $::bx_direct} continue
+        if {[regexp {dlclkp} $master]} continue
         if {[[$inst getMaster] isBlock]} {
             lassign [lrange $member 1 2] x y
             set driver [add_buffer $::macro_driver ${clock}_leaf_$::leaf_count $root_net $x $y]
@@ -345,15 +344,19 @@ proc build_leaves {clock root_net} {
 # Build a clock's trunk
 # The first-level loads (leaf buffers, gates and SRAM drivers) are grouped
 # into taps on a square pitch, at most tap_loads to a tap. The trunk runs
-# from its root through the channels to every tap, with a clkbuf_16
-# repeater every trunk_spacing um of wire and one clkbuf_16 at each tap.
-# At the slow corner a clkbuf_16 stage costs about 0.3 ns before any load,
-# so the repeaters stand far apart.
-set tap_loads 16
+# from its root through the channels to every tap, with a clkinv_16
+# repeater wherever the net reaches trunk_load pF or trunk_spacing um of
+# wire, and one clkbuf_16 or clkinv_8 at each tap. A side branch longer
+# than branch_steps grid cells, but shorter than the main branch, starts
+# with a clkbuf_16 of its own, so that its wire does not load the path to
+# the farthest taps, which sets the insertion delay of the whole tree.
+set tap_loads 12
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set tap_inverter sky130_fd_sc_hd__clkinv_8
-set trunk_spacing 800.0
-set trunk_load 0.20
+set trunk_spacing 500.0
+set trunk_load 0.12
+set branch_steps 10
+set branch_cell sky130_fd_sc_hd__clkbuf_16
 set step_load [expr {$grid_pitch * 0.000215}]
 
 proc input_load {master} {
@@ -365,16 +368,17 @@ proc input_load {master} {
 }
 
 proc build_trunk {clock root_net} {
-    global tree children
+    global tree children below reach
     array unset tree
     array unset children
+    array unset below
+    array unset reach
     lassign [pin_centre [$root_net getFirstOutput]] x y
     set hub [free_cell $x $y]
     set tree($hub) ""
 
     set squares {}
     foreach member [net_sinks $root_net] {
-        if {[lindex $member 0] in $::bx_direct} continue
         lassign [lrange $member 1 2] sx sy
         dict lappend squares "[expr {int($sx / $::tap_pitch)}],[expr {int($sy / $::tap_pitch)}]" $member
     }
@@ -396,6 +400,27 @@ proc build_trunk {clock root_net} {
         if {$tree($cell) ne ""} {
             lappend children($tree($cell)) $cell
         }
+    }
+
+    # Measure each subtree
+    # below is the trunk length under a cell and reach its longest path
+    # down, both in grid cells.
+    set order [list $hub]
+    for {set i 0} {$i < [llength $order]} {incr i} {
+        set cell [lindex $order $i]
+        if {[info exists children($cell)]} {
+            lappend order {*}$children($cell)
+        }
+    }
+    foreach cell [lreverse $order] {
+        set below($cell) 0
+        set reach($cell) 0
+        if {![info exists children($cell)]} continue
+        foreach kid $children($cell) {
+            set below($cell) [expr {$below($cell) + $below($kid) + 1}]
+            set reach($cell) [expr {max($reach($cell), $reach($kid) + 1)}]
+        }
+        set children($cell) [lsort -command {apply {{a b} {expr {$::reach($b) - $::reach($a)}}}} $children($cell)]
     }
     set tap_at {}
     foreach tap $taps {
@@ -440,8 +465,24 @@ proc build_trunk {clock root_net} {
                 incr tap_count
             }
         }
+        # Continue the longest branch on this net, and drive long side
+        # branches through a repeater placed here, if they are shorter
+        # than the longest by a repeater spacing, so that the repeater's
+        # delay does not make them the latest
+        set first 1
+        set spacing_steps [expr {$::trunk_spacing / $::grid_pitch}]
         foreach kid $kids {
-            lappend stack [list $kid $net [expr {$distance + $::grid_pitch}] $inverted]
+            if {!$first && $below($kid) + 1 >= $::branch_steps && \
+                    $reach($kid) + $spacing_steps <= $reach([lindex $kids 0])} {
+                incr count
+                dict set load [$net getName] [expr {[dict get $load [$net getName]] + [input_load $::branch_cell]}]
+                set side [output_net [add_buffer $::branch_cell ${clock}_trunk_$count $net {*}[cell_point $cell]]]
+                dict set load [$side getName] 0.0
+                lappend stack [list $kid $side $::grid_pitch $inverted]
+            } else {
+                lappend stack [list $kid $net [expr {$distance + $::grid_pitch}] $inverted]
+            }
+            set first 0
         }
     }
     puts "$clock: [llength [array names tree]] trunk cells, [expr {$count + 1}] repeaters, $tap_count taps"
@@ -494,7 +535,10 @@ proc tap_means {} {
 }
 
 proc delay_ahead {inst count} {
-    set input [$inst findITerm A]
+    delay_pin [$inst findITerm A] $count
+}
+
+proc delay_pin {input count} {
     set net [$input getNet]
     lassign [pin_centre $input] x y
     $input disconnect
@@ -506,16 +550,22 @@ proc delay_ahead {inst count} {
     $input connect $net
 }
 
-for {set round 0} {$round < 3} {incr round} {
+# Each round measures every tap and pads the early ones. The last round
+# only measures, so that the log shows the spread that stays.
+for {set round 0} {$round <= 3} {incr round} {
     set means [tap_means]
     set added 0
     foreach group {{clk_mem clk_out} {clk_bx} {hclk}} {
         set latest 0.0
+        set earliest 1e9
         dict for {tap mean} $means {
             if {[dict get $tap_clock $tap] in $group} {
                 set latest [expr {max($latest, $mean)}]
+                set earliest [expr {min($earliest, $mean)}]
             }
         }
+        puts "balance round $round, [join $group {, }]: taps from [format %.3f $earliest] to [format %.3f $latest] ns"
+        if {$round == 3} continue
         dict for {tap mean} $means {
             if {[dict get $tap_clock $tap] ni $group} continue
             set count [expr {int(($latest - $mean) / $delay_step)}]
@@ -524,7 +574,6 @@ for {set round 0} {$round < 3} {incr round} {
                 incr added $count
             }
         }
-        puts "balance round $round, [join $group {, }]: latest tap [format %.3f $latest] ns"
     }
     if {$added == 0} break
     detailed_placement
@@ -562,9 +611,72 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# Feed the test clocks
+# In scan shift each clock mux passes the clk_bx pin from its test input.
+# Each test input gets a chain of delay cells of its own from the pin,
+# placed at its mux, so that in shift its tree arrives with the clk_bx
+# registers. A mux far from the pin is reached through a clkbuf_16 at the
+# pin first. The input's target is the mux's functional input arrival
+# plus the difference between the clk_bx mean and its own tree's mean.
+proc pin_arrival {iterm} {
+    set vertex [lindex [[get_pins [db_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set time [$path arrival]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [expr {$latest * 1e9}]
+}
+
+set test_clocks {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell hclk u_clocks?u_host_mux?u_cell}
+set test_reach 300.0
+foreach {clock pattern} $test_clocks {
+    set input [[find_inst $pattern] findITerm A1]
+    lassign [pin_centre $input] x y
+    if {abs($x - $bx_x) + abs($y - $bx_y) > $test_reach} {
+        set drive [add_buffer $clock_buffer ${clock}_test_drive $bx_net $bx_x [expr {$bx_y + 10.0}]]
+        $input connect [output_net $drive]
+    } else {
+        $input connect $bx_net
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+    set latencies [sink_latencies]
+    set bx_mean [domain_mean $latencies clk_bx]
+    set added 0
+    foreach {clock pattern} $test_clocks {
+        set mux [find_inst $pattern]
+        set target [expr {[pin_arrival [$mux findITerm A0]] + $bx_mean - [domain_mean $latencies $clock]}]
+        set arrival [pin_arrival [$mux findITerm A1]]
+        puts "test clock for $clock, round $round: A1 at [format %.3f $arrival] ns, target [format %.3f $target] ns"
+        set count [expr {int(($target - $arrival) / $delay_step)}]
+        if {$count > 0} {
+            delay_pin [$mux findITerm A1] $count
+            incr added $count
+        }
+    }
+    if {$added == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair slew, capacitance and fanout, then setup at the slow corner
-# Clock nets are left as built.
+# Clock nets are left as built. The test inputs are freed first, because
+# nets held by case analysis are not repaired, and the clock-gate copies
+# have just multiplied the loads of test_mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100

@@ -19,17 +19,24 @@ read_sdc $stage_sdc
 source flow/utilization.tcl
 
 # Decide the repair
-# The fast corner repairs hold, the slow corner setup and hold. A session
-# with nothing to repair writes the database unchanged.
+# The fast corner repairs hold, the slow corner setup and hold. The
+# functional pass at the slow corner also repairs slew and capacitance,
+# which the extracted wires can raise over the estimates of the routing
+# stage. A session with nothing to repair writes the database unchanged.
 set hold_wns [worst_slack -min]
 set setup_wns [worst_slack -max]
-puts [format "eco: %s at %s, setup WNS %.3f ns, hold WNS %.3f ns" $stage_mode $stage_corner $setup_wns $hold_wns]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "eco: %s at %s, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
+    $stage_mode $stage_corner $setup_wns $hold_wns $slew_misses $cap_misses]
 set repair_hold [expr {$hold_wns < 0.0}]
 set repair_setup [expr {$stage_corner eq "slow" && $setup_wns < 0.0}]
+set repair_electrical [expr {$stage_corner eq "slow" && $stage_mode eq "func" && $slew_misses + $cap_misses > 0}]
 set report [open $flow_dir/reports/eco_${stage_mode}_$stage_corner.txt w]
 puts $report "ECO in $stage_mode at the $stage_corner corner, extracted parasitics"
-puts $report [format "before: setup WNS %.3f ns, hold WNS %.3f ns" $setup_wns $hold_wns]
-if {!$repair_hold && !$repair_setup} {
+puts $report [format "before: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
+    $setup_wns $hold_wns $slew_misses $cap_misses]
+if {!$repair_hold && !$repair_setup && !$repair_electrical} {
     puts $report "nothing to repair"
     close $report
     write_db $stage_output
@@ -62,6 +69,11 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+if {$repair_electrical} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 set keep_wires {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 {*}$keep_wires
@@ -139,7 +151,8 @@ puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] 
 # are counted below.
 global_route -end_incremental -allow_congestion
 set drc_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+source flow/reroute.tcl
+route_changes $drc_report
 
 # Fill again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

@@ -35,10 +35,13 @@ puts "global route: $overflow_markers congested gcells"
 # Repair on the guides
 # Slew, capacitance and setup are repaired again with wire estimates from
 # the guides, and the guides are mended around the changed cells. Clock
-# nets are left as built.
+# nets are left as built. The test inputs are freed for repair_design,
+# which leaves nets under case analysis alone.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing

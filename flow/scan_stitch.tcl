@@ -42,12 +42,17 @@ proc centre {inst} {
 }
 
 # Sort the scan flops by clock tree
+# The dividers stay on the clk_bx pin's buffer after the tree is built,
+# ahead of every other clk_bx register, so they form a tree of their own.
 set domains {}
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
     set pin [clock_pin $inst]
     set domain "[clock_root [$pin getNet]]/[[$pin getMTerm] getName]"
+    if {[regexp {^u_clocks.div_(mem|out)_q} [$inst getName]]} {
+        set domain dividers
+    }
     dict lappend domains $domain $inst
     dict set flops $inst $domain
 }
@@ -105,6 +110,7 @@ set order {}
 foreach domain [lsort -command {apply {{a b} {
     expr {[llength [dict get $::domains $b]] - [llength [dict get $::domains $a]]}
 }}} [dict keys $domains]] {
+    if {$domain eq "dividers"} continue
     set units {}
     foreach inst [dict get $domains $domain] {
         if {[dict exists $led $inst]} continue
@@ -120,6 +126,26 @@ foreach domain [lsort -command {apply {{a b} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $units]] {
         lappend order [lindex $entry 2]
     }
+}
+
+# Put the dividers inside a chain
+# They go after the unit nearest to them, so that no chain starts or ends
+# on a register that clocks about 4 ns ahead of the rest.
+if {[dict exists $domains dividers]} {
+    lassign [centre [lindex [dict get $domains dividers] 0]] divider_x divider_y
+    set nearest 0
+    set best ""
+    set index 0
+    foreach unit $order {
+        lassign [centre [lindex $unit end]] x y
+        set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+        incr index
+    }
+    set order [linsert $order [expr {$nearest + 1}] [dict get $domains dividers]]
 }
 
 # Cut the order into balanced chains
@@ -186,7 +212,9 @@ proc drive_port {port net} {
 
 # Stitch the chains
 # A lockup latch, open while the launching clock is low, goes where a chain
-# passes from one tree to another.
+# passes from one tree to another. The dividers clock ahead of every tree,
+# so the chain enters them without one, which would otherwise make a
+# half-period path into them in the functional mode.
 set lockups 0
 set chain_report {}
 for {set c 0} {$c < $scan_chains} {incr c} {
@@ -196,7 +224,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     set trees {}
     foreach inst $chain {
         set domain [dict get $flops $inst]
-        if {$previous ne "" && [dict get $flops $previous] ne $domain} {
+        if {$previous ne "" && [dict get $flops $previous] ne $domain && $domain ne "dividers"} {
             set pin [clock_pin $previous]
             set open_low [expr {[[$pin getMTerm] getName] eq "CLK"}]
             set master [expr {$open_low ? $lockup_latch : [string map {dlxtn dlxtp} $lockup_latch]}]
