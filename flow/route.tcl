@@ -61,6 +61,20 @@ puts "global route after repair: $overflow_markers congested gcells"
 # macros are seen too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# Repair setup again
+# Diodes load and jumpers lengthen the nets that they protect, so setup is
+# repaired once more on the guides before detailed routing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set overflow_markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
 set diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
