@@ -7,6 +7,7 @@ set stage_corner slow
 set ::clock_tree_built 1
 source flow/load_corner.tcl
 source flow/reroute.tcl
+set access_file $flow_dir/reports/antenna_eco_access.txt
 
 # Find the gates that still break a rule
 # Nets that the routing stage's rounds left get diodes placed right at the
@@ -85,6 +86,7 @@ proc repair_round {pins round} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
+    set nets [dict merge $nets [access_nets $::access_file]]
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -92,7 +94,7 @@ proc repair_round {pins round} {
         }
     }
     global_route -end_incremental -allow_congestion
-    route_changes $flow_dir/reports/antenna_eco_drc.rpt
+    route_changes $flow_dir/reports/antenna_eco_drc.rpt $::access_file
 
     # Fill again
     filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -142,6 +142,9 @@ foreach inst [$block getInsts] {
     lappend changed $inst
 }
 set touched [net_names $changed]
+source flow/reroute.tcl
+set access_file $flow_dir/reports/eco_${stage_mode}_${stage_corner}_access.txt
+set touched [dict merge $touched [access_nets $access_file]]
 destroy_wires $touched
 puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets rerouted"
 
@@ -151,8 +154,7 @@ puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] 
 # are counted below.
 global_route -end_incremental -allow_congestion
 set drc_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_drc.rpt
-source flow/reroute.tcl
-route_changes $drc_report
+route_changes $drc_report $access_file
 
 # Fill again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

@@ -169,10 +169,20 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 # Diodes then go at any gate that still breaks an antenna rule.
 ECO_PASSES := func:slow shift:slow func:fast shift:fast
 
-# A pass whose routing fails leaves the database as it was, and the
-# stage's summary lists it, because the router can stop on a pin that it
-# finds no access to (DRT-1231) on a net that the pass did not touch.
+# The router can stop on a pin that it finds no access to (DRT-1231), on a
+# net that the pass did not touch. The session then notes the pin and
+# exits with code 3 (flow/reroute.tcl), and the pass runs again in a new
+# session, up to four times. A pass that still fails leaves the database
+# as it was, and the stage's summary lists it.
 ECO_SUMMARY := $(REPORTS)/eco_summary.txt
+
+# Run a pass until it ends other than with code 3. Arguments: script,
+# log, access file.
+eco_attempts = rm -f $(3); for attempt in 1 2 3 4; do \
+		$(OPENROAD) $(1) > $(2) 2>&1; status=$$?; \
+		[ $$status -eq 3 ] || break; \
+		echo "eco: $(1) noted pins without access in $(3), attempt $$attempt"; \
+	done; [ $$status -eq 0 ]
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	@input=$(FLOW)/route.odb; echo "ECO passes on $(FLOW)/route.odb" > $(ECO_SUMMARY); \
@@ -181,25 +191,29 @@ $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 		echo "eco: $$mode at $$corner"; \
 		ECO_CORNER=$$corner STAGE_INPUT=$$input \
 			$(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/extract_$${mode}_$$corner.log; exit 1; }; \
-		if ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output \
-				$(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${mode}_$$corner.log 2>&1; then \
+		if export ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output; \
+				$(call eco_attempts,flow/eco.tcl,$(LOGS)/eco_$${mode}_$$corner.log,$(REPORTS)/eco_$${mode}_$${corner}_access.txt); then \
 			cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
 			echo "$$mode at $$corner: done" >> $(ECO_SUMMARY); \
 			input=$$output; \
 		else \
-			grep -E "^(eco:|\[ERROR)" $(LOGS)/eco_$${mode}_$$corner.log | tail -5; \
+			grep -E "^(eco:|reroute:|\[ERROR)" $(LOGS)/eco_$${mode}_$$corner.log | tail -5; \
 			echo "$$mode at $$corner: FAILED, $$(grep -m1 -o 'ERROR [A-Z]*-[0-9]*.*' $(LOGS)/eco_$${mode}_$$corner.log), database kept" >> $(ECO_SUMMARY); \
 		fi; \
 	done; \
 	echo "eco: antennas"; \
-	if STAGE_INPUT=$$input STAGE_OUTPUT=$@ $(OPENROAD) flow/antenna.tcl > $(LOGS)/antenna_eco.log 2>&1; then \
+	if export STAGE_INPUT=$$input STAGE_OUTPUT=$@; \
+			$(call eco_attempts,flow/antenna.tcl,$(LOGS)/antenna_eco.log,$(REPORTS)/antenna_eco_access.txt); then \
 		cat $(REPORTS)/antenna_eco.txt; \
 		echo "antennas: done" >> $(ECO_SUMMARY); \
 	else \
-		grep -E "^(antenna|\[ERROR)" $(LOGS)/antenna_eco.log | tail -5; \
+		grep -E "^(antenna|reroute:|\[ERROR)" $(LOGS)/antenna_eco.log | tail -5; \
 		echo "antennas: FAILED, $$(grep -m1 -o 'ERROR [A-Z]*-[0-9]*.*' $(LOGS)/antenna_eco.log), database kept" >> $(ECO_SUMMARY); \
 		cp $$input $@; \
 	fi; \
+	for file in $(REPORTS)/*_access.txt; do \
+		[ -f $$file ] && echo "$$(basename $$file .txt): $$(wc -l < $$file) pins rerouted for access" >> $(ECO_SUMMARY); \
+	done; \
 	cat $(ECO_SUMMARY)
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/finish.inputs
