@@ -118,7 +118,7 @@ check-bad: $(FLOW)/place.odb
 LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/layout_image.py $(VIEW_FILES)
 CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
-ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl $(FUNC_SDC) $(LATE_COMMON)
+ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl flow/routing_map.py $(FUNC_SDC) $(LATE_COMMON)
 ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna.tcl flow/reroute.tcl flow/parasitics.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 FINISH_INPUTS := $(FLOW)/eco.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)

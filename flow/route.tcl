@@ -177,3 +177,7 @@ write_db $flow_dir/route.odb
 write_def $flow_dir/route.def
 exec klayout -zz -rd layout=$flow_dir/route.def -rd image=$flow_dir/images/route.png \
     -r flow/layout_image.py
+
+# Map the routed track use
+exec klayout -zz -rd layout=$flow_dir/route.def -rd image=$flow_dir/images/routing_map.png \
+    -rd report=$flow_dir/reports/routing_map.txt -r flow/routing_map.py
