@@ -119,7 +119,8 @@ LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/
 CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl flow/routing_map.py $(FUNC_SDC) $(LATE_COMMON)
-ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna.tcl flow/reroute.tcl flow/parasitics.tcl \
+ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/antenna.tcl flow/reroute.tcl \
+	flow/parasitics.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 FINISH_INPUTS := $(FLOW)/eco.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
 TIMING_INPUTS := $(FLOW)/final.odb flow/timing.tcl flow/parasitics.tcl \
@@ -188,14 +189,19 @@ $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	@input=$(FLOW)/route.odb; echo "ECO passes on $(FLOW)/route.odb" > $(ECO_SUMMARY); \
 	for pass in $(ECO_PASSES); do \
 		mode=$${pass%:*}; corner=$${pass#*:}; output=$(FLOW)/eco_$${mode}_$$corner.odb; \
-		echo "eco: $$mode at $$corner"; \
+		echo "eco: $$mode at $$corner"; rm -f $(LOGS)/eco_check_$${mode}_$$corner.log; \
 		ECO_CORNER=$$corner STAGE_INPUT=$$input \
 			$(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/extract_$${mode}_$$corner.log; exit 1; }; \
 		if export ECO_MODE=$$mode ECO_CORNER=$$corner STAGE_INPUT=$$input STAGE_OUTPUT=$$output; \
-				$(call eco_attempts,flow/eco.tcl,$(LOGS)/eco_$${mode}_$$corner.log,$(REPORTS)/eco_$${mode}_$${corner}_access.txt); then \
+				$(call eco_attempts,flow/eco.tcl,$(LOGS)/eco_$${mode}_$$corner.log,$(REPORTS)/eco_$${mode}_$${corner}_access.txt) && \
+				{ grep -q "nothing to repair" $(REPORTS)/eco_$${mode}_$$corner.txt || \
+				$(OPENROAD) flow/eco_check.tcl > $(LOGS)/eco_check_$${mode}_$$corner.log 2>&1; }; then \
 			cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
 			echo "$$mode at $$corner: done" >> $(ECO_SUMMARY); \
 			input=$$output; \
+		elif grep -q "^eco check: the pass made timing worse" $(LOGS)/eco_check_$${mode}_$$corner.log 2>/dev/null; then \
+			cat $(REPORTS)/eco_$${mode}_$$corner.txt; \
+			echo "$$mode at $$corner: FAILED, the pass made timing worse, database kept" >> $(ECO_SUMMARY); \
 		else \
 			grep -E "^(eco:|reroute:|\[ERROR)" $(LOGS)/eco_$${mode}_$$corner.log | tail -5; \
 			echo "$$mode at $$corner: FAILED, $$(grep -m1 -o 'ERROR [A-Z]*-[0-9]*.*' $(LOGS)/eco_$${mode}_$$corner.log), database kept" >> $(ECO_SUMMARY); \
