@@ -68,9 +68,10 @@ foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
 }
 
 # Split clk_bx below the dividers
-# The dividers stay on the pin's own net, beside the pin, with the lockup
-# latch that follows them in their scan chain. Every other clk_bx sink
-# moves behind a delay chain, which is later set to the divider and mux
+# The dividers and the lockup latch that follows them in their scan chain
+# hang on a clkbuf_8 beside the pin, since sign-off wants a tree between a
+# clock port and its registers. Every other clk_bx sink moves behind a
+# delay chain from the pin, which is later set to the divider and mux
 # delay, so that clk_bx and the divided clocks arrive together at the
 # crossing registers.
 set bx_net [[$block findBTerm clk_bx] getNet]
@@ -87,13 +88,14 @@ foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
         }
     }
 }
+set hub_buffer [add_buffer sky130_fd_sc_hd__clkbuf_8 clk_bx_hub $bx_net [expr {$bx_x + 15.0}] $bx_y]
 set bx_first [add_buffer $clock_buffer clk_bx_delay_0 $bx_net $bx_x $bx_y]
 set bx_root [output_net $bx_first]
 foreach iterm [$bx_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [$inst getName] in $hub_cells || $inst eq $bx_first} continue
+    if {[$iterm isOutputSignal] || $inst eq $bx_first || $inst eq $hub_buffer} continue
     $iterm disconnect
-    $iterm connect $bx_root
+    $iterm connect [expr {[$inst getName] in $hub_cells ? [output_net $hub_buffer] : $bx_root}]
 }
 
 # Free the muxes' test inputs
