@@ -177,7 +177,8 @@ marked not yet run has no result so far.
        of 686 shift hold misses at ff before repair were on the ``hclk`` side.
      - moderate
      - Each mux's test input has its own delay chain from the pin, set so that its tree arrives
-       in shift with the ``clk_bx`` registers.
+       in shift with the ``clk_bx`` registers. Routed, the ``hclk`` tree still arrives 0.6 to
+       1.0 ns late at ss, because the wire to its mux is slower than estimated.
      - run r05, shift hold and port skew
    * - T3
      - In scan shift the divided trees arrive about 0.58 ns after ``clk_bx``, because their mux
@@ -198,7 +199,8 @@ marked not yet run has no result so far.
        in the scan chain, without a lockup latch. The path needs about 4 ns of hold buffers in shift.
      - minor
      - The dividers form a scan tree of their own inside a chain, beside the nearest ``clk_bx``
-       register, and the lockup latch after them stays on the pin's net with them.
+       register. The chain enters them without a latch, since they clock first, and the lockup
+       latch after them stays on the pin's net with them.
      - run r05, hold figures
    * - T6
      - The ECO and antenna stages set every locked cell to placed afterwards, the tap cells too.

@@ -195,8 +195,8 @@ synchronous to ``clk_bx``, a divided clock only ever changes on a ``clk_bx`` edg
 high phase shorter than one ``clk_bx`` period (the macros' typical view asks for 0.978 ns).
 
 Each divided clock then passes a clock mux (``rtag_clock_mux``, one ``sky130_fd_sc_hd__mux2`` cell)
-that selects ``clk_bx`` when ``test_mode`` is 1 (after the tree stage, from the end of the ``clk_bx``
-delay chain). The generated clocks ``clk_mem`` and
+that selects ``clk_bx`` when ``test_mode`` is 1 (after the tree stage, from a delay chain of its
+own that starts at the ``clk_bx`` pin). The generated clocks ``clk_mem`` and
 ``clk_out`` are created on the mux outputs, and ``test_mode`` is held at 0 by case analysis in
 ``func``. ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
 the block runs on the ``clk_bx`` pin. ``out_clk`` is ``clk_out`` through a clock buffer
@@ -349,7 +349,10 @@ the gate's ``SCE`` input.
 
 The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties ``scan_out`` to 0. The flow swaps
 the registers for scan flops and stitches eight chains of about equal length. A chain stays inside
-one clock tree where it can and takes a lockup latch where it passes to another.
+one clock tree where it can and takes a lockup latch where it passes to another. The two dividers
+clock from the ``clk_bx`` pin, about 3.5 ns ahead of every tree at ss, so they sit inside a chain
+beside the nearest ``clk_bx`` register: the chain enters them without a latch and leaves them
+through a lockup latch that clocks with them.
 
 Clock gates (``rtag_clock_gate``, ``sky130_fd_sc_hd__sdlclkp``) sit on each region slot, on the bank
 write registers, on the sum pipeline, on the packer's word registers and on the register file. The
@@ -678,8 +681,9 @@ for the divided clocks, 0.6 ns of skew within a domain and 0.4 ns between ``clk_
 divided clock at crossing registers. The trees are built by the flow's own clock stage, not by a
 stock tree builder, in the following order.
 
-#. The ``clk_bx`` pin drives the two dividers (``sdfxtp_4``), the lockup latch that follows
-   them in their scan chain, and a delay chain that drives the ``clk_bx`` trunk.
+#. A ``clkbuf_8`` at the ``clk_bx`` pin drives the two dividers (``sdfxtp_4``) and the lockup
+   latch that follows them in their scan chain. The pin also drives a delay chain, which drives the
+   ``clk_bx`` trunk, and the test clock chains (last step).
 #. Each clock gate drives its registers directly. A gate with more than 10 registers, or with
    registers spread over more than 70 um (width plus height), is copied, and every copy takes the
    same clock, enable and test-enable nets. This keeps the slew at the gated clock pins under
@@ -706,39 +710,18 @@ stock tree builder, in the following order.
 ``hclk`` gets the same structure from its mux. The balance uses placement estimates, and the
 routed figures come from the project's clock check on the final database.
 
-.. list-table:: Insertion at the slow corner, as built (ns)
-   :header-rows: 1
-   :widths: 52 24 24
+In run r05, at ss on the routed layout, the divider and the mux take 1.14 ns from the pin, a
+``clkinv_16`` trunk stage about 0.2 ns at 0.12 pF, and a tap with its leaf buffer or clock gate
+0.65 to 0.7 ns. The farthest divided taps (bank 3's write side in the north-east corner and bank
+0's in the south-west) sit eight stages from the mux, 1.55 ns, and the divided clocks reach 3.9 to
+4.1 ns. Nearer taps get up to ten ``clkbuf_4`` cells (about 2.1 ns) to match them. The ``clk_bx``
+chain (0.79 ns from the pin to the trunk) then lifts ``clk_bx`` to the divided mean, since the two
+must meet within 0.4 ns at the crossings, so ``clk_bx`` cannot reach 3.5 ns on this floorplan and
+tree. Run r05 had no buffer between the pin and the dividers, which sign-off's clock check
+rejects. The buffer is back after r05 and adds about 0.2 ns to the divided trees, which the
+``clk_bx`` chain then follows.
 
-   * - Segment
-     - ``clk_bx``
-     - ``clk_mem``, ``clk_out``
-   * - pin buffer
-     - 0.2
-     - 0.2
-   * - divider clock to Q and clock mux
-     - none
-     - 1.15
-   * - delay chain, matching the divider and mux
-     - about 1.1
-     - none
-   * - trunk to the farthest tap (2.7 mm)
-     - about 2.2
-     - about 2.2
-   * - tap, then leaf buffer or clock gate
-     - 0.7 to 0.8
-     - 0.7 to 0.8
-   * - limit
-     - 3.5
-     - 4.0
-
-The trunk reaches 2.7 mm because the write registers and clock pins of bank 0 lane 0 lie in the
-far corner of the west arm. At the slow corner a ``clkinv_16`` stage with 0.2 pF takes about
-0.35 ns and a ``clkbuf_16`` about 0.55 ns, so the trunk needs about 0.8 ns/mm, not the 0.52 to
-0.66 ns/mm that the plan assumed. Balancing lifts every tap to the latest one. Both insertion
-limits are therefore missed.
-
-.. list-table:: Routed trees at the slow corner, func, run r04 (ns)
+.. list-table:: Routed trees at the slow corner, func, run r05 (ns)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -748,33 +731,33 @@ limits are therefore missed.
      - Skew
      - Limit
    * - ``clk_bx``
-     - 4.09
-     - 4.68
-     - 0.59
+     - 3.58
+     - 4.01
+     - 0.43
      - 3.5
    * - ``clk_mem``
-     - 3.97
-     - 4.73
-     - 0.76
+     - 3.55
+     - 3.94
+     - 0.39
      - 4.0
    * - ``clk_out``
-     - 4.21
-     - 4.58
-     - 0.36
+     - 3.89
+     - 4.14
+     - 0.26
      - 4.0
    * - ``hclk``
-     - 1.59
-     - 1.97
-     - 0.38
+     - 1.78
+     - 2.20
+     - 0.42
      - none
 
-The earliest ``clk_mem`` sinks are the SRAM clock pins behind their ``clkbuf_8`` drivers, about
-0.3 ns ahead of the registers, which puts the ``clk_mem`` skew and the 0.52 ns at the
-``clk_bx``/``clk_mem`` crossings over their limits. At the fast corner every tree is within
-0.37 ns and the crossings within 0.20 ns. There the divided clocks arrive within about 0.1 ns of
-``clk_bx`` (means of 1.58 to 1.66 ns in the tree as built), not the 0.2 to 0.3 ns earlier that the
-plan expected. Crossings in both directions are still repaired for hold at the fast corner, in
-both modes.
+At the crossings the skew is 0.37 ns between ``clk_bx`` and ``clk_mem`` and 0.45 ns between
+``clk_bx`` and ``clk_out`` (limit 0.4). At the fast corner every tree is within 0.24 ns and the
+crossings within 0.21 ns, and the divided clocks arrive within about 0.1 ns of ``clk_bx``, not the
+0.2 to 0.3 ns earlier that the plan expected. Crossings in both directions are still repaired for
+hold at the fast corner, in both modes. In scan shift the routed ``hclk`` tree arrives 0.6 to
+1.0 ns after ``clk_bx`` at ss (4.58 to 4.97 ns), because the wire from the pin to the ``hclk``
+mux is slower once routed than its estimate.
 
 Timing budget
 -------------

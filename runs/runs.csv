@@ -3,3 +3,4 @@ r01,r01_first_synthesis.rst,first full-size synthesis,detailed placement,40,2675
 r02,r02_placement_52_slots.rst,52 slots; peak code; no isolation cells,detailed placement,52,29583,46.53,1.216,0.000,not run,not run,not run,455606
 r03,r03_first_routed_pass.rst,clock trunks; route; fill; GDS,routed and streamed,52,29583,47.48,-0.904,-3.844,-0.051 (func); -1.925 (shift at ss),0,0 router markers; 55 antenna nets,not recorded
 r04,r04_clean_signoff.rst,inverter trunks; split clock gates; hold in both modes; ECO stage; clean make signoff,full sign-off run,52,29573,47.53,0.018,0.000,0.066 (func); -0.091 (shift),0,0 router markers; 2 antenna nets,459412
+r05,r05_clean_signoff.rst,test clock chains; dividers in chain 0; gates of 10; side branches driven; ECO reruns on DRT-1231; clean make signoff,full sign-off run,52,29573,48.01,-0.774,-2.671,0.036 (func); -0.020 (shift at tt),0,0 router markers; 0 antenna nets,492122

@@ -8,15 +8,18 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r04_route.png" alt="routed layout of run r04" width="420">
+<img src="runs/images/r05_route.png" alt="routed layout of run r05" width="420">
 
-The block is **not signed off** (`SIGNOFF OPEN`: 24 checks pass; slack, electrical, antenna and
-clocks are open). Run r04 is one `make signoff` from a clean checkout: synthesis,
-scan, clock trees, routing, GDS, the project's own checks and the full sign-off run in both modes
-at both corners. Functional mode meets setup at ss and hold at ff on extracted parasitics. The
-misses that remain (scan-shift hold, slew on the test-enable net and at clock pins, clock
-insertion delay and skew, two antenna nets, and the ECO passes that the router stopped) stand in
-`signoff/pending` with their figures.
+The block is **not signed off**. Run r05 is one `make signoff` from a clean checkout, with
+rebuilt clock trees: synthesis, scan, clock trees, routing, the ECO stage, GDS, the project's own
+checks and the full sign-off run in both modes at all three corners. It ended
+`SIGNOFF FAIL` with 24 checks passed. The one failed check is antenna: the layout passed it, and
+it failed only on the pending row left from r04, which had nothing under it and has been removed.
+The open items are functional setup at ss (-0.776 ns, which the ECO stage itself caused), scan-shift
+hold at tt (-0.020 ns), slew and capacitance on a few hundred pins, and a clock-port net that
+drives the dividers with no tree between. Clock insertion at ss is still over its limits. Each
+miss stands in `signoff/pending` with its figure; the scripts were changed after r05 to fix the
+ECO fault and the clock-port net, and those changes have not yet been through a full run.
 
 RTL freeze: the RTL is frozen at commit `54c3129` ("Keep a five-bit-mantissa code of the largest
 tower deposit"), the last change to `rtl/`. Line and branch coverage pass in CI. A later change
@@ -26,24 +29,25 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Made by |
 |---|---|---|---|
-| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r04 |
-| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r04 |
-| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.018 `clk_bx`, +0.117 `clk_mem`, +1.451 `clk_out`, +1.412 `hclk` | run r04 |
-| Hold at ff, func | 50 ps uncertainty | met: +0.063 ns | run r04, sign-off |
-| Hold in scan shift | 50 ps uncertainty | missed: -0.091 ns at ff (83 endpoints), -0.110 ns at tt (41), -0.042 ns at ss (2) | run r04, sign-off |
-| Slew and capacitance | Liberty's and the SDC's | missed: 2,042 pins over slew at ss (worst 8.71 ns on `test_mode`), 44 over capacitance | run r04, sign-off |
-| Clock-pin slew at tt | 150 ps | missed: 205 ps, 1,231 of 8,856 pins | run r04, sign-off |
-| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r04 |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: 4.68 ns `clk_bx`, 4.73 ns `clk_mem`, 4.58 ns `clk_out` | run r04, `make check-clocks` |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | `clk_bx` 0.59, `clk_out` 0.36, `clk_bx`/`clk_out` 0.34; missed: `clk_mem` 0.76, `clk_bx`/`clk_mem` 0.52 | run r04, `make check-clocks` |
-| Skew at ff | as at ss | met: 0.25 / 0.37 / 0.17 in the domains, 0.20 and 0.13 at crossings | run r04, `make check-clocks` |
-| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 47.53% routed | run r04 |
-| Static IR drop | 2.5% per rail | 0.04% (0.69 mV), each rail fed over its met5 supply pins, 115.4 mW on the workload run | run r04, sign-off |
+| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r05 |
+| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r05 |
+| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | missed: -0.776 `clk_mem` (7 endpoints, from the ECO stage); +0.075 `clk_bx`, +2.337 `clk_out`, +3.717 `hclk` | run r05, sign-off |
+| Hold at ff, func | 50 ps uncertainty | met: +0.036 ns | run r05, sign-off |
+| Hold in scan shift | 50 ps uncertainty | met at ss (+0.060) and ff (+0.035); missed at tt: -0.020 ns (6 endpoints) | run r05, sign-off |
+| Slew and capacitance | Liberty's and the SDC's | missed: 271 pins over slew at ss (worst 5.24 ns), 19 over capacitance | run r05, sign-off |
+| Clock-pin slew at tt | 150 ps | met: 128 ps | run r05, sign-off |
+| Port skew in shift at ss | 1.2 ns | met: 1.03 ns | run r05, sign-off |
+| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r05 |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | `clk_mem` 3.94; missed: 4.01 `clk_bx`, 4.14 `clk_out` | run r05, `make check-clocks` |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | `clk_bx` 0.43, `clk_mem` 0.39, `clk_out` 0.26, `clk_bx`/`clk_mem` 0.37; missed: `clk_bx`/`clk_out` 0.45 | run r05, `make check-clocks` |
+| Skew at ff | as at ss | met: 0.20 / 0.23 / 0.12 in the domains, 0.21 and 0.09 at crossings | run r05, `make check-clocks` |
+| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 48.01% routed | run r05 |
+| Static IR drop | 2.5% per rail | 0.04% (0.69 mV), each rail fed over its met5 supply pins, 125.8 mW on the workload run | run r05, sign-off |
 | SRAM address and mask pin slew | 0.04 ns | listed as macro pins (no sky130hd cell meets it at ss) | run r02 |
-| Routing | no overflow, no marker | 0 congested gcells, 0 router markers; 2 antenna nets | run r04 |
-| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r04 |
-| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r04 |
-| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r04 |
+| Routing | no overflow, no marker | 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | run r05 |
+| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r05 |
+| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r05 |
+| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r05 |
 
 Runs are described in `runs/`, with their report excerpts and pictures; `runs/runs.csv` is the
 table of all of them and `runs/signoff.csv` holds the figures of the last full sign-off run.
@@ -111,20 +115,20 @@ The block is one hardened level, so no flat timing across a hierarchy is needed.
 
 ## Status
 
-Open work, in order, each with its cause in `runs/r04_clean_signoff.rst`:
+Open work, in order, each with its cause in `runs/r05_clean_signoff.rst`:
 
-- The ECO stage's detailed routing stops on a flop's `RESET_B` without an access point
-  (DRT-1231) in every pass that changes a cell, so the r04 database carries no ECO. The stage
-  lists such passes as failed and keeps the database before them.
-- Scan-shift hold at ff (-0.089 ns): the `hclk` mux's test input hangs from a `clk_bx` leaf, so
-  in shift the `hclk` registers clock about 1.7 ns after the others (review case T2).
-- Slew on `test_mode`: `repair_design` leaves the net alone under case analysis, and it reaches
-  the SCE pins of all 1,144 clock-gate copies (8.71 ns at ss).
-- Clock-pin slew at tt is 205 ps against 150 ps; leaf clusters and gate copies need lighter loads.
-- Clock insertion is about 0.7 ns over the divided limit and 1.2 ns over the `clk_bx` limit at ss;
-  the trunk to the far corner of the west arm costs about 0.8 ns/mm. Skew in `clk_mem` and at the
-  `clk_bx`/`clk_mem` crossings is over at ss, from the SRAM clock pins' drivers.
-- Review cases T2, T3, T5, T7 and T9 are open (see *Ludvika-RTAG design review*).
+- A full run of the scripts as they now stand. After r05 the ECO stage gives `repair_design`
+  wire estimates and drops any pass that makes timing worse, and a `clkbuf_8` is back between the
+  `clk_bx` pin and the dividers. Both were checked on r05's databases and at placement only.
+- Scan-shift hold at tt (-0.020 ns, 6 endpoints from AHB inputs to `u_regs`): in shift the routed
+  `hclk` tree arrives 0.6 to 1.0 ns after `clk_bx` at ss, since the wire from the pin to the
+  `hclk` mux is slower once routed than estimated, and no ECO pass runs at tt.
+- Slew and capacitance: 271 pins over slew at ss (5.24 ns worst) and 19 over capacitance, most of
+  them on the nets of the ECO's badly sized buffers.
+- Clock insertion at ss: `clk_bx` 4.01 ns (3.5), `clk_out` 4.14 ns (4.0), and 0.45 ns at the
+  `clk_bx`/`clk_out` crossings (0.4). The farthest divided taps sit eight trunk stages from the
+  mux on this floorplan; a further cut needs the banks' write sides nearer the hub or a faster
+  trunk than the balanced tree gives.
 
 Weaknesses found and kept in view:
 
@@ -138,3 +142,7 @@ Weaknesses found and kept in view:
   OKAY, as the interface states.
 - The bench does not count AHB wait states; the reset check showed one on every transfer, and the
   interface was corrected to state it.
+- The hold passes of the tree stage run at ff and ss only, and the ECO passes too, so hold at tt
+  is seen first by sign-off.
+- OpenROAD reads a running script from its file as it goes: a flow script edited while a stage
+  runs it stops that stage (STA-0341). Runs use a clone of their own.
