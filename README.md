@@ -63,11 +63,13 @@ coverage (`make coverage`), runs the four-state reset check on the RTL and its f
 (`make xcheck-rtl`, `make xcheck-bad`), takes the design from synthesis to detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets (`make check`, and
 `make check-bad`, which must fail on a faulty case), and runs the early sign-off on the placed
-database (`make early`). Its last run took 936 s on this machine, with another flow running beside it.
+database (`make early`). Its last run took 1,373 s on this machine, with a sign-off run beside it.
 
 `make signoff` rebuilds the whole flow to GDS (synthesis, floorplan, grid, scan, placement, clock
 trees and hold, routing, the timing ECO, final views), then runs the project's own checks and
-the full sign-off:
+the full sign-off. The routing stage also draws a map of routed track use
+(`build/flow/images/routing_map.png`). The ECO stage extracts and times each pass again, and keeps
+the database from before a pass that leaves timing worse:
 
 | Check | Target | What it does |
 |---|---|---|
