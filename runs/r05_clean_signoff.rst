@@ -111,7 +111,12 @@ it, and each pass that changes the database is extracted and timed again (``flow
 A pass that leaves setup or hold below zero and below its figure from before is dropped, and the
 stage keeps the database from before it. On this run's functional pass the check reports setup
 ``0.020 to -0.758 ns`` and fails; on its shift pass it reports hold ``-0.706 to 0.060 ns`` and
-passes. Neither change has been through a full run yet.
+passes. The revised functional pass was then run by hand on this run's routed database, with the
+check after it. On placement estimates ``repair_design`` found only 4 slew and 3 capacitance
+misses, against 896 and 42 on the extracted wires, so it repaired little: 8 cells and 16 nets, in
+two attempts (the same pin without access), with 0 markers, and setup and hold unchanged at
++0.020 and +0.258 ns. The electrical misses that only extraction shows still need a repair that
+sizes new nets on real wires. The changes have not been through a full run yet.
 
 Timing and trees
 ----------------

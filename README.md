@@ -121,7 +121,9 @@ Open work, in order, each with its cause in `runs/r05_clean_signoff.rst`:
 
 - A full run of the scripts as they now stand. After r05 the ECO stage gives `repair_design`
   wire estimates and drops any pass that makes timing worse, and a `clkbuf_8` is back between the
-  `clk_bx` pin and the dividers. Both were checked on r05's databases and at placement only.
+  `clk_bx` pin and the dividers. Both were checked on r05's databases and at placement only. On
+  placement estimates the ECO's `repair_design` sees 4 of the 896 slew misses that extraction
+  shows, so the electrical misses need a repair that sizes new nets on real wires.
 - Scan-shift hold at tt (-0.020 ns, 6 endpoints from AHB inputs to `u_regs`): in shift the routed
   `hclk` tree arrives 0.6 to 1.0 ns after `clk_bx` at ss, since the wire from the pin to the
   `hclk` mux is slower once routed than estimated, and no ECO pass runs at tt.
