@@ -69,20 +69,14 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# A SPEF gives no wires to the nets that repair_design creates, which it
-# then sizes as if they had none (EST-0027): in r05 a clkbuf_1 so placed
-# drove 0.28 pF and cost 0.8 ns of setup. It works on placement estimates
-# instead, and the extracted wires are read again afterwards.
 if {$repair_electrical} {
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_design
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    read_spef $spef_file
+    source flow/eco_electrical.tcl
 }
 set keep_wires {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+# Setup is repaired by sizing alone, since a buffer's new net would be
+# timed without wires.
 if {$repair_setup} {
-    repair_timing -setup -setup_margin 0.0 {*}$keep_wires
+    repair_timing -setup -setup_margin 0.0 -skip_buffering {*}$keep_wires
 }
 if {$repair_hold} {
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 {*}$keep_wires

@@ -26,7 +26,8 @@ if {![regexp {before: setup WNS (-?[0-9.]+) ns, hold WNS (-?[0-9.]+) ns} $text -
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 set file [open $report_file a]
-puts $file [format "after: setup WNS %.3f ns, hold WNS %.3f ns" $setup_after $hold_after]
+puts $file [format "after: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
+    $setup_after $hold_after [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $file
 puts [format "eco check: %s at %s, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
     $stage_mode $stage_corner $setup_before $setup_after $hold_before $hold_after]

@@ -119,7 +119,7 @@ LATE_COMMON := flow/settings.tcl flow/load_corner.tcl flow/utilization.tcl flow/
 CTS_INPUTS := $(FLOW)/place.odb flow/cts.tcl flow/hold.tcl flow/clock_sinks.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 ROUTE_INPUTS := $(FLOW)/cts.odb flow/route.tcl flow/routing_map.py $(FUNC_SDC) $(LATE_COMMON)
-ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/antenna.tcl flow/reroute.tcl \
+ECO_INPUTS := $(FLOW)/route.odb flow/eco.tcl flow/eco_electrical.tcl flow/eco_check.tcl flow/extract.tcl flow/antenna.tcl flow/reroute.tcl \
 	flow/parasitics.tcl \
 	constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(LATE_COMMON)
 FINISH_INPUTS := $(FLOW)/eco.odb flow/finish.tcl $(FUNC_SDC) $(LATE_COMMON)
@@ -165,10 +165,12 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 
 # Timing ECO on the routed database, each mode at each corner, on
 # extracted parasitics; a pass with nothing to repair changes nothing.
-# Setup is repaired first, so that the hold buffers of the fast passes
-# are the last change.
+# Setup is repaired first, so that the hold buffers of the typical and
+# fast passes are the last change. Sign-off also times hold at the typical
+# corner, where a path that the clock reaches through a long test wire can
+# miss while both other corners hold (r05, shift).
 # Diodes then go at any gate that still breaks an antenna rule.
-ECO_PASSES := func:slow shift:slow func:fast shift:fast
+ECO_PASSES := func:slow shift:slow func:typical shift:typical func:fast shift:fast
 
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
 # net that the pass did not touch. The session then notes the pin and

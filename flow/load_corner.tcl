@@ -17,7 +17,8 @@ file mkdir $flow_dir/reports $flow_dir/images
 
 # Read the corner
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $stage_corner]
+set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__tt_025C_1v80.lib
+    fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $stage_corner]
 define_corners $stage_corner
 foreach lib [list $cell_libs/$corner_lib {*}[glob build/flow/views/*.lib]] {
     read_liberty $lib

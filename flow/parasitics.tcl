@@ -1,8 +1,8 @@
 # Parasitics for the session's corner
 
-# Extract the routed wires with the kit's rules, max RC at the slow corner
-# and min RC at the fast one. A database without routed wires gets the
-# placement estimate instead.
+# Extract the routed wires with the kit's rules, max RC at the slow corner,
+# nominal at the typical one and min RC at the fast one. A database
+# without routed wires gets the placement estimate instead.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -17,7 +17,7 @@ if {$routed && [file exists $spef_file] && [file mtime $spef_file] >= [file mtim
     read_spef $spef_file
     puts "parasitics: read $spef_file"
 } elseif {$routed} {
-    set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max fast min} $stage_corner].calibre
+    set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max typical nom fast min} $stage_corner].calibre
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rc_rules
     write_spef $spef_file

@@ -37,10 +37,15 @@ puts "global route: $overflow_markers congested gcells"
 # the guides, and the guides are mended around the changed cells. Clock
 # nets are left as built. The test inputs are freed for repair_design,
 # which leaves nets under case analysis alone.
+# The guides underestimate the routed wires. On the 68 nets over the slew
+# limit after r05's detailed routing, the guide estimate of the worst slew
+# was 0.62 to 1.20 times the extracted one, 0.79 or more on nine in ten of
+# them, so repair_design works to limits 20% below the Liberty's.
+set electrical_margin 20
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -62,11 +67,14 @@ puts "global route after repair: $overflow_markers congested gcells"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Repair setup again
-# Diodes load and jumpers lengthen the nets that they protect, so setup is
-# repaired once more on the guides before detailed routing.
+# Repair slew, capacitance and setup again
+# Diodes load and jumpers lengthen the nets that they protect, so the
+# nets are repaired once more on the guides before detailed routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -1,0 +1,107 @@
+# Ludvika-RTAG slew and capacitance repair on extracted wires
+
+# Resizing keeps every net, and so the wires that the SPEF gives it, while
+# repair_design's buffers make nets that the SPEF does not hold and that it
+# then sizes as if they had none (EST-0027). In run r05 a clkbuf_1 so
+# placed drove 0.28 pF and cost 0.8 ns of setup. This repair therefore
+# upsizes drivers, and buffers only a net that no size of its driver can
+# drive, at the driver's pin.
+
+# Find the nets over a limit, with their drivers
+# Each violating pin in the check's report is traced to its net and to the
+# net's driver, which is "port" for an input port.
+proc electrical_drivers {report_file} {
+    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set file [open $report_file]
+    set text [read $file]
+    close $file
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "eco: can't find the violating pin $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            dict set drivers [get_full_name $net] port
+        } else {
+            dict set drivers [get_full_name $net] [get_full_name [lindex $driver 0]]
+        }
+    }
+    if {[dict size $drivers] == 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+        error "eco: the check counts violations that its report does not list"
+    }
+    return $drivers
+}
+
+# Free the test inputs
+# Under case analysis the test nets would not be checked, while each
+# sign-off mode checks its own.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Upsize the drivers
+# Each round raises every listed driver one size within its family, up to
+# four rounds. A driver that is a macro, a port or already the largest of
+# its family is set aside.
+set electrical_report $flow_dir/reports/eco_electrical.rpt
+set set_aside {}
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+    set drivers [electrical_drivers $electrical_report]
+    set resized 0
+    dict for {net driver} $drivers {
+        if {[dict exists $set_aside $net] || $driver eq "port"} {
+            dict set set_aside $net $driver
+            continue
+        }
+        set inst [get_cells -of_objects [get_pins $driver]]
+        set master [get_property $inst ref_name]
+        set larger {}
+        if {[regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+            foreach cell [get_lib_cells -quiet */${family}_*] {
+                if {[regexp "^${family}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size} {
+                    lappend larger [list $other [get_name $cell]]
+                }
+            }
+        }
+        if {[llength $larger] == 0} {
+            dict set set_aside $net $driver
+            continue
+        }
+        replace_cell $inst [lindex [lsort -integer -index 0 $larger] 0 1]
+        incr resized
+    }
+    puts "eco: electrical round $round, [dict size $drivers] nets over a limit, $resized drivers upsized"
+    incr upsized $resized
+    if {$resized == 0} break
+}
+
+# Buffer what sizing can't repair
+# A macro, flop or gate that no size can drive gets a buffer at its pin,
+# which takes every load, so that the driver sees only the short new net.
+# A net that already has the largest buffer and is still over is limited
+# by its own wire, and the report lists it.
+set buffered 0
+dict for {net driver} $set_aside {
+    if {$driver eq "port"} continue
+    set master [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
+    if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $driver]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "eco: no shape on $driver"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_$buffered
+    incr buffered
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts "eco: $upsized drivers upsized, $buffered nets buffered at their driver"
+puts $report "drivers upsized              $upsized"
+puts $report "nets buffered at the driver  $buffered"
