@@ -618,8 +618,12 @@ for {set round 0} {$round < 3} {incr round} {
 # Each test input gets a chain of delay cells of its own from the pin,
 # placed at its mux, so that in shift its tree arrives with the clk_bx
 # registers. A mux far from the pin is reached through a clkbuf_16 at the
-# pin first. The input's target is the mux's functional input arrival
-# plus the difference between the clk_bx mean and its own tree's mean.
+# pin and one more every trunk_spacing um along the line to the mux, moved
+# off the macros. With a single clkbuf_16 for the 1.9 mm to the hclk mux,
+# run r05 had 1.7 ns of slew at ss on that wire, and in shift the routed
+# hclk tree arrived 0.6 to 1.0 ns after clk_bx. The input's target is the
+# mux's functional input arrival plus the difference between the clk_bx
+# mean and its own tree's mean.
 proc pin_arrival {iterm} {
     set vertex [lindex [[get_pins [db_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] vertices] 0]
     set latest ""
@@ -643,8 +647,16 @@ set test_reach 300.0
 foreach {clock pattern} $test_clocks {
     set input [[find_inst $pattern] findITerm A1]
     lassign [pin_centre $input] x y
-    if {abs($x - $bx_x) + abs($y - $bx_y) > $test_reach} {
+    set distance [expr {abs($x - $bx_x) + abs($y - $bx_y)}]
+    if {$distance > $test_reach} {
         set drive [add_buffer $clock_buffer ${clock}_test_drive $bx_net $bx_x [expr {$bx_y + 10.0}]]
+        set stages [expr {int(ceil($distance / $trunk_spacing))}]
+        for {set stage 1} {$stage < $stages} {incr stage} {
+            set fraction [expr {double($stage) / $stages}]
+            set point [cell_point [free_cell [expr {$bx_x + ($x - $bx_x) * $fraction}] \
+                [expr {$bx_y + ($y - $bx_y) * $fraction}]]]
+            set drive [add_buffer $clock_buffer ${clock}_test_drive_$stage [output_net $drive] {*}$point]
+        }
         $input connect [output_net $drive]
     } else {
         $input connect $bx_net
