@@ -7,7 +7,8 @@ They worked concrete cases through it and reported the faults that they could sh
 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases T1 to
 T9 come from a review of the clock trees as built and of the ECO stage on the routed database
 (``flow/cts.tcl``, ``flow/hold.tcl``, ``flow/eco.tcl``, ``flow/antenna.tcl``), by a reviewer who
-had no part in them. Cases T10 to T12 come from the reports of run r04. Every fix below is part of *Ludvika-RTAG specification*,
+had no part in them. Cases T10 to T12 come from the reports of run r04,
+and cases T13 to T16 from those of run r05. Every fix below is part of *Ludvika-RTAG specification*,
 *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -248,3 +249,32 @@ marked not yet run has no result so far.
        own, and a trunk stage drives at most 0.12 pF or 500 um. The insertion limits are still
        missed (see the specification's clock section).
      - run r05, clock check
+   * - T13
+     - The ECO stage ran ``repair_design`` on extracted parasitics, which hold no wires for the
+       nets of new buffers. It sized them as if unloaded: a ``clkbuf_1`` drove 0.28 pF, with
+       5.24 ns of slew behind it and -0.776 ns of setup at ss.
+     - serious
+     - The ECO upsizes the drivers of violating nets, which keeps every net and its extracted
+       wires, and buffers only a flop or gate output that no size can drive. Setup is repaired by
+       sizing alone.
+     - run r07, sign-off slack and electrical
+   * - T14
+     - The routing stage repaired slew and capacitance on guide estimates, which came to 0.62 to
+       1.20 times the extracted slew, and before the antenna diodes loaded the nets. Routed, 896
+       pins were over slew and 42 over capacitance.
+     - moderate
+     - The routing stage repairs to limits 20% below the Liberty's, again after the diodes.
+     - run r07, ECO stage's figures before repair
+   * - T15
+     - No hold pass ran at the typical corner, which sign-off also times: scan-shift hold was
+       -0.020 ns at tt while ss and ff were met.
+     - moderate
+     - The ECO stage has hold passes at tt in both modes.
+     - run r07, sign-off slack
+   * - T16
+     - One ``clkbuf_16`` at the pin drove the 1.9 mm test wire to the ``hclk`` mux, with 30
+       antenna diodes on it: 1.7 ns of slew at ss, and the routed ``hclk`` tree arrived 0.6 to
+       1.0 ns late in shift.
+     - moderate
+     - A long test wire is repeated every 500 um like a trunk.
+     - run r08, sign-off electrical and the clock check in shift

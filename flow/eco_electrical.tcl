@@ -82,16 +82,19 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Buffer what sizing can't repair
-# A macro, flop or gate that no size can drive gets a buffer at its pin,
-# which takes every load, so that the driver sees only the short new net.
-# A net that already has the largest buffer and is still over is limited
-# by its own wire, and the report lists it.
+# A flop or gate that no size can drive gets a buffer at its pin, which
+# takes every load, so that the driver sees only the short new net. A
+# macro output is left as it is: a buffer beside bank 1's read pins was
+# reached only over a 600 um detour through the full channel (about
+# 90 fF, over three times the pin's limit). A net that already has the
+# largest buffer and is still over is limited by its own wire. The pass
+# check counts what stays over after extraction.
 set buffered 0
 dict for {net driver} $set_aside {
     if {$driver eq "port"} continue
-    set master [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
-    if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master]} continue
     set iterm [sta::sta_to_db_pin [get_pins $driver]]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName]]} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
         error "eco: no shape on $driver"
