@@ -7,23 +7,30 @@
 # upsizes drivers, and buffers only a net that no size of its driver can
 # drive, at the driver's pin.
 
-# Find the nets over a limit, with their drivers
-# Each violating pin in the check's report is traced to its net and to the
-# net's driver, which is "port" for an input port.
+# Find the nets near or over a limit, with their drivers
+# The worst pins by slack are read from the check's report, and those
+# within electrical_margin of their limit are traced to their net and to
+# the net's driver, which is "port" for an input port. The margin covers
+# what later passes and the antenna stage's reroutes add: in run r08 a
+# nand3_1 that this pass saw under its limit ended 0.45 fF over it.
+set electrical_margin 0.05
 proc electrical_drivers {report_file} {
-    report_check_types -max_slew -max_capacitance -violators > $report_file
+    report_check_types -max_slew -max_capacitance -max_count 5000 -digits 5 > $report_file
     set file [open $report_file]
     set text [read $file]
     close $file
     set drivers {}
+    set lines 0
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name limit slack]} continue
+        incr lines
+        if {$slack >= $limit * $::electrical_margin} continue
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             set pin [get_ports -quiet $name]
         }
         if {$pin eq ""} {
-            error "eco: can't find the violating pin $name"
+            error "eco: can't find the pin $name"
         }
         set net [get_nets -quiet -of_objects $pin]
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -33,8 +40,8 @@ proc electrical_drivers {report_file} {
             dict set drivers [get_full_name $net] [get_full_name [lindex $driver 0]]
         }
     }
-    if {[dict size $drivers] == 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-        error "eco: the check counts violations that its report does not list"
+    if {$lines == 0} {
+        error "eco: no pin in the check's report $report_file"
     }
     return $drivers
 }
