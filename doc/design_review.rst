@@ -276,5 +276,7 @@ marked not yet run has no result so far.
        antenna diodes on it: 1.7 ns of slew at ss, and the routed ``hclk`` tree arrived 0.6 to
        1.0 ns late in shift.
      - moderate
-     - A long test wire is repeated every 500 um like a trunk.
-     - run r08, sign-off electrical and the clock check in shift
+     - A long test wire is repeated every 500 um like a trunk. Drawn straight in r08, it took the
+       channel of the ``clk_mem`` trunk to bank 3, whose registers then clocked 0.17 ns later, so
+       it now follows a grid path that does not run beside a trunk.
+     - run r08 (repeaters), run r10 (path)

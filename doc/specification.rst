@@ -704,7 +704,8 @@ stock tree builder, in the following order.
    the divided clocks' registers.
 #. Each clock mux's test input gets its own chain of ``clkbuf_4`` cells from the pin. Where the
    mux lies more than 300 um away, the wire to it starts at a ``clkbuf_16`` at the pin and is
-   repeated by one more ``clkbuf_16`` every 500 um. The chain is set so that, in
+   repeated by one more ``clkbuf_16`` every 500 um, along a path on the trunks' grid that
+   crosses the trunks but does not run beside them. The chain is set so that, in
    scan shift, the mux's tree arrives with the ``clk_bx`` registers: the test input's arrival
    equals the functional input's arrival plus the ``clk_bx`` mean less the tree's own mean.
 
