@@ -4,3 +4,6 @@ r02,r02_placement_52_slots.rst,52 slots; peak code; no isolation cells,detailed 
 r03,r03_first_routed_pass.rst,clock trunks; route; fill; GDS,routed and streamed,52,29583,47.48,-0.904,-3.844,-0.051 (func); -1.925 (shift at ss),0,0 router markers; 55 antenna nets,not recorded
 r04,r04_clean_signoff.rst,inverter trunks; split clock gates; hold in both modes; ECO stage; clean make signoff,full sign-off run,52,29573,47.53,0.018,0.000,0.066 (func); -0.091 (shift),0,0 router markers; 2 antenna nets,459412
 r05,r05_clean_signoff.rst,test clock chains; dividers in chain 0; gates of 10; side branches driven; ECO reruns on DRT-1231; clean make signoff,full sign-off run,52,29573,48.01,-0.774,-2.671,0.036 (func); -0.020 (shift at tt),0,0 router markers; 0 antenna nets,492122
+r06,r06_clean_signoff.rst,hub buffer at the dividers; ECO repair_design on placement estimates with a pass check; clean make signoff,full sign-off run,52,29573,48.02,0.176,0.000,0.041 (func); -0.050 (shift at tt),0,0 router markers; 0 antenna nets,492430
+r07,r07_electrical_repair.rst,guide repair with 20% margin and after diodes; ECO upsizing on extracted wires; hold passes at tt,full sign-off run,52,29573,48.06,0.081,0.000,0.041 (func); 0.018 (shift at tt),0,0 router markers; 0 antenna nets,495420
+r08,r08_test_wire_repeaters.rst,test clock wire repeated every 500 um,full sign-off run,52,29573,48.07,0.127,0.000,0.043 (func); 0.033 (shift at ff),0,0 router markers; 0 antenna nets,495300
