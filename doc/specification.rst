@@ -720,8 +720,10 @@ In run r05, at ss on the routed layout, the divider and the mux take 1.14 ns fro
 chain (0.79 ns from the pin to the trunk) then lifts ``clk_bx`` to the divided mean, since the two
 must meet within 0.4 ns at the crossings, so ``clk_bx`` cannot reach 3.5 ns on this floorplan and
 tree. Run r05 had no buffer between the pin and the dividers, which sign-off's clock check
-rejects. The buffer is back after r05 and adds about 0.2 ns to the divided trees, which the
-``clk_bx`` chain then follows.
+rejects. The buffer is back since run r06 and adds about 0.2 ns to the divided trees, which the
+``clk_bx`` chain then follows. In run r07 the routed trees at ss reach 3.79 to 4.21 ns for
+``clk_bx``, 3.80 to 4.22 ns for ``clk_mem`` and 4.01 to 4.18 ns for ``clk_out``, with 0.38 and
+0.27 ns at the crossings.
 
 .. list-table:: Routed trees at the slow corner, func, run r05 (ns)
    :header-rows: 1

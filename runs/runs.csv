@@ -7,3 +7,4 @@ r05,r05_clean_signoff.rst,test clock chains; dividers in chain 0; gates of 10; s
 r06,r06_clean_signoff.rst,hub buffer at the dividers; ECO repair_design on placement estimates with a pass check; clean make signoff,full sign-off run,52,29573,48.02,0.176,0.000,0.041 (func); -0.050 (shift at tt),0,0 router markers; 0 antenna nets,492430
 r07,r07_electrical_repair.rst,guide repair with 20% margin and after diodes; ECO upsizing on extracted wires; hold passes at tt,full sign-off run,52,29573,48.06,0.081,0.000,0.041 (func); 0.018 (shift at tt),0,0 router markers; 0 antenna nets,495420
 r08,r08_test_wire_repeaters.rst,test clock wire repeated every 500 um,full sign-off run,52,29573,48.07,0.127,0.000,0.043 (func); 0.033 (shift at ff),0,0 router markers; 0 antenna nets,495300
+r09,r09_eco_margin.rst,ECO electrical repair to 5% inside the limits; from r08 routed database,full sign-off run (SIGNOFF PASS),52,29573,48.07,0.117,0.000,0.043 (func); 0.033 (shift at ff),0,0 router markers; 0 antenna nets,495328

@@ -8,18 +8,17 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r05_route.png" alt="routed layout of run r05" width="420">
+<img src="runs/images/r09_route.png" alt="routed layout of run r09" width="420">
 
-The block is **not signed off**. Run r05 is one `make signoff` from a clean checkout, with
-rebuilt clock trees: synthesis, scan, clock trees, routing, the ECO stage, GDS, the project's own
-checks and the full sign-off run in both modes at all three corners. It ended
-`SIGNOFF FAIL` with 24 checks passed. The one failed check is antenna: the layout passed it, and
-it failed only on the pending row left from r04, which had nothing under it and has been removed.
-The open items are functional setup at ss (-0.776 ns, which the ECO stage itself caused), scan-shift
-hold at tt (-0.020 ns), slew and capacitance on a few hundred pins, and a clock-port net that
-drives the dividers with no tree between. Clock insertion at ss is still over its limits. Each
-miss stands in `signoff/pending` with its figure; the scripts were changed after r05 to fix the
-ECO fault and the clock-port net, and those changes have not yet been through a full run.
+The block is **not signed off**. The sign-off command passes: run r09 ended `SIGNOFF PASS` with
+28 checks passed, in both modes at ss, tt and ff, on the database that `make signoff` builds
+from the committed scripts (r09 took its routing from r08, which ran every stage from the clock
+trees on). The project's own clock check still fails. The clock insertion delay from the
+`clk_bx` pin is over its limits at ss (4.19 ns for `clk_bx` against 3.5 ns, 4.37 ns for the
+divided clocks against 4.0 ns), and in r08 and r09 the skew at the crossing registers is over
+0.4 ns as well. That item stands in `signoff/pending` with its figures. A change made after r09
+routes the test clock wire away from the trunks, which brought the crossing skew over the limit
+in r08, and has not been through a complete run yet (run r10, see Status).
 
 RTL freeze: the RTL is frozen at commit `54c3129` ("Keep a five-bit-mantissa code of the largest
 tower deposit"), the last change to `rtl/`. Line and branch coverage pass in CI. A later change
@@ -29,25 +28,25 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Made by |
 |---|---|---|---|
-| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r05 |
-| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r05 |
-| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | missed: -0.776 `clk_mem` (7 endpoints, from the ECO stage); +0.075 `clk_bx`, +2.337 `clk_out`, +3.717 `hclk` | run r05, sign-off |
-| Hold at ff, func | 50 ps uncertainty | met: +0.036 ns | run r05, sign-off |
-| Hold in scan shift | 50 ps uncertainty | met at ss (+0.060) and ff (+0.035); missed at tt: -0.020 ns (6 endpoints) | run r05, sign-off |
-| Slew and capacitance | Liberty's and the SDC's | missed: 271 pins over slew at ss (worst 5.24 ns), 19 over capacitance | run r05, sign-off |
-| Clock-pin slew at tt | 150 ps | met: 128 ps | run r05, sign-off |
-| Port skew in shift at ss | 1.2 ns | met: 1.03 ns | run r05, sign-off |
-| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r05 |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | `clk_mem` 3.94; missed: 4.01 `clk_bx`, 4.14 `clk_out` | run r05, `make check-clocks` |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | `clk_bx` 0.43, `clk_mem` 0.39, `clk_out` 0.26, `clk_bx`/`clk_mem` 0.37; missed: `clk_bx`/`clk_out` 0.45 | run r05, `make check-clocks` |
-| Skew at ff | as at ss | met: 0.20 / 0.23 / 0.12 in the domains, 0.21 and 0.09 at crossings | run r05, `make check-clocks` |
-| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 48.01% routed | run r05 |
-| Static IR drop | 2.5% per rail | 0.04% (0.69 mV), each rail fed over its met5 supply pins, 125.8 mW on the workload run | run r05, sign-off |
+| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r09 |
+| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r09 |
+| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.117 ns | run r09, sign-off |
+| Hold, func | 50 ps uncertainty | met: +0.184 ss, +0.088 tt, +0.043 ff | run r09, sign-off |
+| Hold in scan shift | 50 ps uncertainty | met: +0.174 ss, +0.074 tt, +0.033 ff | run r09, sign-off |
+| Slew and capacitance | Liberty's and the SDC's | met at every corner in both modes (worst 25.15 fF against 27.56 fF) | run r09, sign-off |
+| Clock-pin slew at tt | 150 ps | met: 127.96 ps | run r09, sign-off |
+| Port skew in shift at ss | 1.2 ns | met: 0.428 ns | run r09, sign-off |
+| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r09 |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: `clk_bx` 4.19, `clk_mem` 4.37, `clk_out` 4.36 (r07: 4.21, 4.22, 4.18) | runs r09 and r07, `make check-clocks` |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | domains met (0.43, 0.56, 0.21); crossings missed: 0.545 `clk_mem`, 0.461 `clk_out` (r07: met, 0.382 and 0.273) | runs r09 and r07, `make check-clocks` |
+| Skew at ff | as at ss | met: 0.20 / 0.31 / 0.11 in the domains, 0.175 and 0.119 at the crossings | run r09, `make check-clocks` |
+| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 48.07% routed | run r09 |
+| Static IR drop | 2.5% per rail | 0.038% (0.69 mV), each rail fed over its met5 supply pins, 126.1 mW on the workload run | run r09, sign-off |
 | SRAM address and mask pin slew | 0.04 ns | listed as macro pins (no sky130hd cell meets it at ss) | run r02 |
-| Routing | no overflow, no marker | 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | run r05 |
-| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r05 |
-| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r05 |
-| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r05 |
+| Routing | no overflow, no marker | 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | run r09 |
+| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r09 |
+| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r09 |
+| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r09 |
 
 Runs are described in `runs/`, with their report excerpts and pictures; `runs/runs.csv` is the
 table of all of them and `runs/signoff.csv` holds the figures of the last full sign-off run.
@@ -63,13 +62,16 @@ coverage (`make coverage`), runs the four-state reset check on the RTL and its f
 (`make xcheck-rtl`, `make xcheck-bad`), takes the design from synthesis to detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets (`make check`, and
 `make check-bad`, which must fail on a faulty case), and runs the early sign-off on the placed
-database (`make early`). Its last run took 1,373 s on this machine, with a sign-off run beside it.
+database (`make early`). Its last run, at commit `256c862`, passed all ten steps in 944 s of steps
+(16 minutes in all) on this machine, with flow and sign-off runs beside it.
 
 `make signoff` rebuilds the whole flow to GDS (synthesis, floorplan, grid, scan, placement, clock
 trees and hold, routing, the timing ECO, final views), then runs the project's own checks and
 the full sign-off. The routing stage also draws a map of routed track use
-(`build/flow/images/routing_map.png`). The ECO stage extracts and times each pass again, and keeps
-the database from before a pass that leaves timing worse:
+(`build/flow/images/routing_map.png`). The ECO stage works on extracted wires at ss, tt and ff in
+both modes. It repairs slew and capacitance by upsizing drivers, so that every net keeps its
+extracted wires, repairs setup by sizing and hold with buffers, then extracts and times each pass
+again and keeps the database from before a pass that leaves timing worse:
 
 | Check | Target | What it does |
 |---|---|---|
@@ -117,22 +119,23 @@ The block is one hardened level, so no flat timing across a hierarchy is needed.
 
 ## Status
 
-Open work, in order, each with its cause in `runs/r05_clean_signoff.rst`:
+Open work, in order:
 
-- A full run of the scripts as they now stand. After r05 the ECO stage gives `repair_design`
-  wire estimates and drops any pass that makes timing worse, and a `clkbuf_8` is back between the
-  `clk_bx` pin and the dividers. Both were checked on r05's databases and at placement only. On
-  placement estimates the ECO's `repair_design` sees 4 of the 896 slew misses that extraction
-  shows, so the electrical misses need a repair that sizes new nets on real wires.
-- Scan-shift hold at tt (-0.020 ns, 6 endpoints from AHB inputs to `u_regs`): in shift the routed
-  `hclk` tree arrives 0.6 to 1.0 ns after `clk_bx` at ss, since the wire from the pin to the
-  `hclk` mux is slower once routed than estimated, and no ECO pass runs at tt.
-- Slew and capacitance: 271 pins over slew at ss (5.24 ns worst) and 19 over capacitance, most of
-  them on the nets of the ECO's badly sized buffers.
-- Clock insertion at ss: `clk_bx` 4.01 ns (3.5), `clk_out` 4.14 ns (4.0), and 0.45 ns at the
-  `clk_bx`/`clk_out` crossings (0.4). The farthest divided taps sit eight trunk stages from the
-  mux on this floorplan; a further cut needs the banks' write sides nearer the hub or a faster
-  trunk than the balanced tree gives.
+- Run r10, a complete run of the scripts as they now stand. The test clock wire to the `hclk`
+  mux, drawn straight in r08 and r09, took the channel of the `clk_mem` trunk to bank 3, whose
+  registers then clocked 0.17 ns later than in r07, and the crossing skew went from 0.382 to
+  0.545 ns (run record r08). The wire now follows a grid path that crosses
+  the trunks but does not run beside them. On the same placement it takes the channel between
+  the two tower maps.
+- Clock insertion at ss. Three designs of the trees have missed it: the first trunks (r04, 4.58
+  to 4.73 ns), the rebuilt trees with split gates, driven side branches and shorter trunk stages
+  (r05, 3.94 to 4.14 ns without the hub buffer that sign-off requires), and the same trees with
+  that buffer (r07, 4.18 to 4.22 ns, crossings met). The divider and the mux take 1.14 ns from
+  the pin and the hub buffer about 0.2 ns, the farthest divided taps sit eight trunk stages
+  (1.55 ns) from the mux, and `clk_bx` must follow the divided clocks to within 0.4 ns at the
+  crossings, so it cannot reach 3.5 ns on this floorplan. The item stays listed with its best
+  figures, and a further cut needs the banks' write sides nearer the hub, which is a floorplan
+  change (*Ludvika-RTAG specification*, section Clock insertion and skew).
 
 Weaknesses found and kept in view:
 
@@ -146,7 +149,10 @@ Weaknesses found and kept in view:
   OKAY, as the interface states.
 - The bench does not count AHB wait states; the reset check showed one on every transfer, and the
   interface was corrected to state it.
-- The hold passes of the tree stage run at ff and ss only, and the ECO passes too, so hold at tt
-  is seen first by sign-off.
+- The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired
+  only by the ECO stage, on extracted wires.
+- The ECO's electrical repair leaves a macro output over its limit unbuffered, since a buffer
+  beside a bank's read pin was reached only over a 600 um detour (about 90 fF). A net whose
+  driver is already the largest buffer is also left as it is. Either stays in the sign-off figures.
 - OpenROAD reads a running script from its file as it goes: a flow script edited while a stage
   runs it stops that stage (STA-0341). Runs use a clone of their own.
