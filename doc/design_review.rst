@@ -256,8 +256,9 @@ marked not yet run has no result so far.
      - serious
      - The ECO upsizes the drivers of violating nets, which keeps every net and its extracted
        wires, and buffers only a flop or gate output that no size can drive. Setup is repaired by
-       sizing alone.
-     - run r07, sign-off slack and electrical
+       sizing alone. The repair takes every pin within 5% of its limit, since later reroutes left
+       one pin 0.45 fF over in r08.
+     - runs r07 to r09, sign-off slack and electrical
    * - T14
      - The routing stage repaired slew and capacitance on guide estimates, which came to 0.62 to
        1.20 times the extracted slew, and before the antenna diodes loaded the nets. Routed, 896
