@@ -721,9 +721,9 @@ chain (0.79 ns from the pin to the trunk) then lifts ``clk_bx`` to the divided m
 must meet within 0.4 ns at the crossings, so ``clk_bx`` cannot reach 3.5 ns on this floorplan and
 tree. Run r05 had no buffer between the pin and the dividers, which sign-off's clock check
 rejects. The buffer is back since run r06 and adds about 0.2 ns to the divided trees, which the
-``clk_bx`` chain then follows. In run r07 the routed trees at ss reach 3.79 to 4.21 ns for
-``clk_bx``, 3.80 to 4.22 ns for ``clk_mem`` and 4.01 to 4.18 ns for ``clk_out``, with 0.38 and
-0.27 ns at the crossings.
+``clk_bx`` chain then follows. In run r10 the routed trees at ss reach 3.75 to 4.23 ns for
+``clk_bx``, 3.75 to 4.15 ns for ``clk_mem`` and 4.03 to 4.22 ns for ``clk_out``, with 0.33 and
+0.31 ns at the crossings.
 
 .. list-table:: Routed trees at the slow corner, func, run r05 (ns)
    :header-rows: 1
@@ -759,9 +759,9 @@ At the crossings the skew is 0.37 ns between ``clk_bx`` and ``clk_mem`` and 0.45
 ``clk_bx`` and ``clk_out`` (limit 0.4). At the fast corner every tree is within 0.24 ns and the
 crossings within 0.21 ns, and the divided clocks arrive within about 0.1 ns of ``clk_bx``, not the
 0.2 to 0.3 ns earlier that the plan expected. Crossings in both directions are still repaired for
-hold at the fast corner, in both modes. In scan shift the routed ``hclk`` tree arrives 0.6 to
-1.0 ns after ``clk_bx`` at ss (4.58 to 4.97 ns), because the wire from the pin to the ``hclk``
-mux is slower once routed than its estimate.
+hold at the fast corner, in both modes. These figures are from run r05. In scan shift the
+routed ``hclk`` tree of run r10 arrives at 4.18 to 4.56 ns at ss, about 0.3 to 0.4 ns after
+``clk_bx``, because its test wire takes the longer path that keeps off the trunks.
 
 Timing budget
 -------------

@@ -8,3 +8,4 @@ r06,r06_clean_signoff.rst,hub buffer at the dividers; ECO repair_design on place
 r07,r07_electrical_repair.rst,guide repair with 20% margin and after diodes; ECO upsizing on extracted wires; hold passes at tt,full sign-off run,52,29573,48.06,0.081,0.000,0.041 (func); 0.018 (shift at tt),0,0 router markers; 0 antenna nets,495420
 r08,r08_test_wire_repeaters.rst,test clock wire repeated every 500 um,full sign-off run,52,29573,48.07,0.127,0.000,0.043 (func); 0.033 (shift at ff),0,0 router markers; 0 antenna nets,495300
 r09,r09_eco_margin.rst,ECO electrical repair to 5% inside the limits; from r08 routed database,full sign-off run (SIGNOFF PASS),52,29573,48.07,0.117,0.000,0.043 (func); 0.033 (shift at ff),0,0 router markers; 0 antenna nets,495328
+r10,r10_test_wire_path.rst,test clock wire on a grid path that does not run beside the trunks; clean make signoff from the tree stage,full sign-off run (SIGNOFF PASS),52,29573,48.05,0.200,0.000,0.046 (func); 0.011 (shift at ff),0,0 router markers; 0 antenna nets,493922

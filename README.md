@@ -8,17 +8,15 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r09_route.png" alt="routed layout of run r09" width="420">
+<img src="runs/images/r10_route.png" alt="routed layout of run r10" width="420">
 
-The block is **not signed off**. The sign-off command passes: run r09 ended `SIGNOFF PASS` with
-28 checks passed, in both modes at ss, tt and ff, on the database that `make signoff` builds
-from the committed scripts (r09 took its routing from r08, which ran every stage from the clock
-trees on). The project's own clock check still fails. The clock insertion delay from the
-`clk_bx` pin is over its limits at ss (4.19 ns for `clk_bx` against 3.5 ns, 4.37 ns for the
-divided clocks against 4.0 ns), and in r08 and r09 the skew at the crossing registers is over
-0.4 ns as well. That item stands in `signoff/pending` with its figures. A change made after r09
-routes the test clock wire away from the trunks, which brought the crossing skew over the limit
-in r08, and has not been through a complete run yet (run r10, see Status).
+The block is **not signed off**. The sign-off command passes: run r10, a `make signoff` of the
+scripts as they stand from the clock trees on (its synthesis and placement are those of run r06,
+whose inputs are the same), ended `SIGNOFF PASS` with 28 checks passed, in both modes at ss, tt
+and ff. The project's own clock check still fails on the clock insertion delay from the `clk_bx`
+pin at ss: 4.23 ns for `clk_bx` against 3.5 ns, and 4.15 and 4.22 ns for `clk_mem` and `clk_out`
+against 4.0 ns. Skew within each tree and at the crossing registers is within its limits. That
+item stands in `signoff/pending` with its figures and cause.
 
 RTL freeze: the RTL is frozen at commit `54c3129` ("Keep a five-bit-mantissa code of the largest
 tower deposit"), the last change to `rtl/`. Line and branch coverage pass in CI. A later change
@@ -28,25 +26,25 @@ to `rtl/` needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Made by |
 |---|---|---|---|
-| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r09 |
-| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r09 |
-| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.117 ns | run r09, sign-off |
-| Hold, func | 50 ps uncertainty | met: +0.184 ss, +0.088 tt, +0.043 ff | run r09, sign-off |
-| Hold in scan shift | 50 ps uncertainty | met: +0.174 ss, +0.074 tt, +0.033 ff | run r09, sign-off |
-| Slew and capacitance | Liberty's and the SDC's | met at every corner in both modes (worst 25.15 fF against 27.56 fF) | run r09, sign-off |
-| Clock-pin slew at tt | 150 ps | met: 127.96 ps | run r09, sign-off |
-| Port skew in shift at ss | 1.2 ns | met: 0.428 ns | run r09, sign-off |
-| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r09 |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: `clk_bx` 4.19, `clk_mem` 4.37, `clk_out` 4.36 (r07: 4.21, 4.22, 4.18) | runs r09 and r07, `make check-clocks` |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | domains met (0.43, 0.56, 0.21); crossings missed: 0.545 `clk_mem`, 0.461 `clk_out` (r07: met, 0.382 and 0.273) | runs r09 and r07, `make check-clocks` |
-| Skew at ff | as at ss | met: 0.20 / 0.31 / 0.11 in the domains, 0.175 and 0.119 at the crossings | run r09, `make check-clocks` |
-| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 48.07% routed | run r09 |
-| Static IR drop | 2.5% per rail | 0.038% (0.69 mV), each rail fed over its met5 supply pins, 126.1 mW on the workload run | run r09, sign-off |
+| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r10 |
+| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r10 |
+| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.200 ns | run r10, sign-off |
+| Hold, func | 50 ps uncertainty | met: +0.311 ss, +0.150 tt, +0.046 ff | run r10, sign-off |
+| Hold in scan shift | 50 ps uncertainty | met: +0.076 ss, +0.021 tt, +0.011 ff | run r10, sign-off |
+| Slew and capacitance | Liberty's and the SDC's | met at every corner in both modes (worst 26.15 fF against 29.31 fF) | run r10, sign-off |
+| Clock-pin slew at tt | 150 ps | met: 125.78 ps | run r10, sign-off |
+| Port skew in shift at ss | 1.2 ns | met: 0.464 ns | run r10, sign-off |
+| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r10 |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: `clk_bx` 4.23, `clk_mem` 4.15, `clk_out` 4.22 | run r10, `make check-clocks` |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: 0.48 / 0.40 / 0.19 in the domains, 0.334 `clk_mem` and 0.307 `clk_out` at the crossings | run r10, `make check-clocks` |
+| Skew at ff | as at ss | met: 0.21 / 0.24 / 0.06 in the domains, 0.218 and 0.095 at the crossings | run r10, `make check-clocks` |
+| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 48.05% routed | run r10 |
+| Static IR drop | 2.5% per rail | 0.038% (0.69 mV), each rail fed over its met5 supply pins, 125.9 mW on the workload run | run r10, sign-off |
 | SRAM address and mask pin slew | 0.04 ns | listed as macro pins (no sky130hd cell meets it at ss) | run r02 |
-| Routing | no overflow, no marker | 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | run r09 |
-| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r09 |
-| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r09 |
-| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r09 |
+| Routing | no overflow, no marker | 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | run r10 |
+| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r10 |
+| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r10 |
+| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r10 |
 
 Runs are described in `runs/`, with their report excerpts and pictures; `runs/runs.csv` is the
 table of all of them and `runs/signoff.csv` holds the figures of the last full sign-off run.
@@ -119,23 +117,18 @@ The block is one hardened level, so no flat timing across a hierarchy is needed.
 
 ## Status
 
-Open work, in order:
+Open work:
 
-- Run r10, a complete run of the scripts as they now stand. The test clock wire to the `hclk`
-  mux, drawn straight in r08 and r09, took the channel of the `clk_mem` trunk to bank 3, whose
-  registers then clocked 0.17 ns later than in r07, and the crossing skew went from 0.382 to
-  0.545 ns (run record r08). The wire now follows a grid path that crosses
-  the trunks but does not run beside them. On the same placement it takes the channel between
-  the two tower maps.
 - Clock insertion at ss. Three designs of the trees have missed it: the first trunks (r04, 4.58
   to 4.73 ns), the rebuilt trees with split gates, driven side branches and shorter trunk stages
   (r05, 3.94 to 4.14 ns without the hub buffer that sign-off requires), and the same trees with
-  that buffer (r07, 4.18 to 4.22 ns, crossings met). The divider and the mux take 1.14 ns from
-  the pin and the hub buffer about 0.2 ns, the farthest divided taps sit eight trunk stages
-  (1.55 ns) from the mux, and `clk_bx` must follow the divided clocks to within 0.4 ns at the
-  crossings, so it cannot reach 3.5 ns on this floorplan. The item stays listed with its best
-  figures, and a further cut needs the banks' write sides nearer the hub, which is a floorplan
-  change (*Ludvika-RTAG specification*, section Clock insertion and skew).
+  that buffer and a test clock wire that keeps off the trunks (r10, 4.15 to 4.23 ns, crossings
+  met). The divider and the mux take 1.14 ns from the pin and the hub buffer about 0.2 ns, the
+  farthest divided taps sit eight trunk stages (1.55 ns) from the mux, and `clk_bx` must follow
+  the divided clocks to within 0.4 ns at the crossings, so it cannot reach 3.5 ns on this
+  floorplan. The item stays listed with its best figures, and a further cut needs the banks'
+  write sides nearer the hub, which is a floorplan change (*Ludvika-RTAG specification*,
+  section Clock insertion and skew).
 
 Weaknesses found and kept in view:
 
@@ -154,5 +147,8 @@ Weaknesses found and kept in view:
 - The ECO's electrical repair leaves a macro output over its limit unbuffered, since a buffer
   beside a bank's read pin was reached only over a 600 um detour (about 90 fF). A net whose
   driver is already the largest buffer is also left as it is. Either stays in the sign-off figures.
+- In scan shift the `hclk` tree arrives about 0.3 to 0.4 ns after `clk_bx` at ss, since the test
+  wire to its mux now takes the longer path that keeps off the trunks. The smallest hold margin
+  of run r10 is there, +0.011 ns at ff on AHB inputs into `u_regs`.
 - OpenROAD reads a running script from its file as it goes: a flow script edited while a stage
   runs it stops that stage (STA-0341). Runs use a clone of their own.
