@@ -80,7 +80,7 @@ the taps after it, ``clk_bx chain round 1`` for the divided mean).
      - 4.056
 
 No rule lowers the latest divided tap by more than 0.03 ns (trial B). In trial B the latest taps
-before balancing lie in four directions within 0.23 ns of each other: bank 2's east end
+before balancing lie in four directions within 0.19 ns of each other: bank 2's east end
 (3.954 ns), the tower-sum registers (3.797 ns), bank 3's north-east corner (3.791 ns) and bank 0's
 south-west corner (3.766 ns). A rule that saves a stage on one of these paths adds one on
 another, since every path that leaves the hub shares the root net and its load budget.

@@ -126,7 +126,7 @@ Open work:
   met). Six further trunk repeater rules, tried at the tree stage in r11, left the latest divided
   tap within 0.03 ns of r10's. The divider and the mux take 1.14 ns from the pin and the hub
   buffer about 0.2 ns, the far divided taps in four directions (banks 0, 2 and 3 and the tower
-  sums) lie within 0.23 ns of each other, and `clk_bx` must follow the divided clocks to within
+  sums) lie within 0.19 ns of each other, and `clk_bx` must follow the divided clocks to within
   0.4 ns at the crossings, so it cannot reach 3.5 ns on this floorplan. The item stays listed
   with its best figures, and a further cut needs a shorter path ahead of the trunks and the banks'
   write sides nearer the hub together, which is a floorplan change (*Ludvika-RTAG
