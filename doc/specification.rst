@@ -723,8 +723,8 @@ tree. Run r05 had no buffer between the pin and the dividers, which sign-off's c
 rejects. The buffer is back since run r06 and adds about 0.2 ns to the divided trees, which the
 ``clk_bx`` chain then follows. In run r10 the routed trees at ss reach 3.75 to 4.23 ns for
 ``clk_bx``, 3.75 to 4.15 ns for ``clk_mem`` and 4.03 to 4.22 ns for ``clk_out``, with 0.33 and
-0.31 ns at the crossings. Other repeater rules (heavier stages, inverters on side branches, the
-longest branch walked first) lowered the latest divided tap by at most 0.03 ns on estimated wires
+0.31 ns at the crossings. Other trunk rules (heavier stages, inverters on side branches, the
+longest branch walked first, far taps on a trunk of their own) lowered the latest divided tap by at most 0.03 ns on estimated wires
 (run r11), because the far taps of banks 0, 2 and 3 and of the tower sums lie within 0.19 ns of
 each other and share the root net.
 

@@ -2,7 +2,7 @@
 Run r11: trunk repeater rules, tree stage
 ==========================================
 
-Run r11 is a set of six trials of the clock stage alone (``flow/cts.tcl``) on run r06's placement,
+Run r11 is a set of seven trials of the clock stage alone (``flow/cts.tcl``) on run r06's placement,
 which is also the placement of run r10, at commit ``795108b`` with the trunk rules changed as
 listed below. Each trial is judged at the slow corner with estimated wires, by the latest tap
 before balancing, because the balance lifts every other tap to it. No trial was routed or signed
@@ -78,8 +78,17 @@ the taps after it, ``clk_bx chain round 1`` for the divided mean).
      - 4.200
      - 3.972 to 4.186
      - 4.056
+   * - G: taps farther than 1,000 um from the hub on a trunk of their own, with its own root
+       inverter, and the nearer taps on another
+     - 39
+     - 4.321
+     - 4.147 to 4.366
+     - 4.208
 
-No rule lowers the latest divided tap by more than 0.03 ns (trial B). In trial B the latest taps
+No rule lowers the latest divided tap by more than 0.03 ns (trial B). Trial G brings the latest
+``clk_bx`` tap before balancing from 3.472 to 3.040 ns, but its far ``clk_mem`` trunk reaches
+banks 0 and 1 through more stages (4.29 ns at bank 1), and ``clk_bx`` then follows the divided
+mean. In trial B the latest taps
 before balancing lie in four directions within 0.19 ns of each other: bank 2's east end
 (3.954 ns), the tower-sum registers (3.797 ns), bank 3's north-east corner (3.791 ns) and bank 0's
 south-west corner (3.766 ns). A rule that saves a stage on one of these paths adds one on

@@ -123,7 +123,7 @@ Open work:
   to 4.73 ns), the rebuilt trees with split gates, driven side branches and shorter trunk stages
   (r05, 3.94 to 4.14 ns without the hub buffer that sign-off requires), and the same trees with
   that buffer and a test clock wire that keeps off the trunks (r10, 4.15 to 4.23 ns, crossings
-  met). Six further trunk repeater rules, tried at the tree stage in r11, lowered the latest
+  met). Seven further trunk rules, tried at the tree stage in r11, lowered the latest
   divided tap by at most 0.03 ns. The divider and the mux take 1.14 ns from the pin and the hub
   buffer about 0.2 ns, the far divided taps in four directions (banks 0, 2 and 3 and the tower
   sums) lie within 0.19 ns of each other, and `clk_bx` must follow the divided clocks to within
