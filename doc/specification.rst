@@ -504,18 +504,21 @@ Pins
    * - north
      - ``calo_valid``, ``calo_data[31:0]``, ``hclk``, ``hresetn`` and the AHB-Lite signals
      - 128
-     - met2, AHB-Lite from x 200 to 900 um, calorimeter from x 900 to 1,300 um
+     - met2, calorimeter from x 620 to 1,036 um, AHB-Lite from x 1,140 to 1,516 um
    * - east, upper arm
      - ``out_clk``, ``out_valid``, ``out_data[127:0]``, ``out_mask[3:0]``, ``out_last``,
        ``out_ready``
      - 136
-     - met3, spread over the arm, ``out_clk`` in the middle of the group
+     - met3, from y 1,570 to 1,840 um, ``out_clk`` between the control signals and
+       ``out_data``
    * - south, west arm
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met2
 
-The densest edge, the east edge of the upper arm, has about 9.9 um per pin.
+The densest group, the output bus on the east edge, has its pins 1.36 um (two met3 tracks) apart
+and about 2 um apart on average, level with the packer. Run r10's abstract gives these positions,
+and the integration notes list the order.
 
 Power grid
 ----------
