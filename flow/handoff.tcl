@@ -47,10 +47,10 @@ read_spef [file join [file dirname $stage_input] final_$stage_corner.spef]
 read_sdc $stage_sdc
 
 # Report the output bus at its pins
-# The timing model relates a path only to a clock defined on a port. The
+# The model writer relates a path only to a clock defined on a port. The
 # bus is launched and captured by clk_out, which is defined on its clock
-# mux, so the model has no arcs for it, and its timing against out_clk at
-# the pin is reported here instead.
+# mux, so the writer leaves it out. Its timing against out_clk at the pin
+# is reported here, and its arcs are added to the model below.
 set bus_outputs [get_ports {out_valid out_data[*] out_mask[*] out_last}]
 set bus_report $handoff_dir/ludvika_rtag_bus_$stage_corner.txt
 set file [open $bus_report w]
