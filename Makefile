@@ -93,6 +93,7 @@ handoff: $(HANDOFF_DB)
 	cp $(dir $(HANDOFF_DB))final_slow.spef $(dir $(HANDOFF_DB))final_fast.spef build/handoff/
 	cp $(dir $(HANDOFF_DB))final.gds build/handoff/ludvika_rtag.gds
 	cp constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc build/handoff/
+	cp $(dir $(HANDOFF_DB))scan_chains.txt build/handoff/ludvika_rtag_scan_chains.txt
 
 # The whole flow, the project's own checks and the full sign-off run
 # Every check runs even when an earlier one fails, and the target fails

@@ -77,7 +77,7 @@ again and keeps the database from before a pass that leaves timing worse:
 | `make scan-flush` / `scan-flush-bad` | scan shift | shifts a pattern through every chain of the final netlist (Icarus) |
 | `make xcheck` / `xcheck-rtl` / `xcheck-bad` | reset | four-state run: no control output unknown after reset (Icarus) |
 | `make check-clocks` / `check-clocks-bad` | clock trees | insertion and skew at ss and ff in both modes on the final database |
-| `make handoff` | views | LEF abstract, Liberty per corner, netlist, SPEF, SDC and GDS in `build/handoff/` |
+| `make handoff` | views | LEF abstract, Liberty per corner with the output bus, netlist, SPEF, SDC, GDS, bus reports and scan chain order in `build/handoff/` |
 
 Each own check has a failing case in `tests/cases/`, which its `-bad` target must reject.
 `make signoff` fails if any of them or the sign-off run fails. The LEF abstract keeps the
@@ -111,7 +111,7 @@ The block is one hardened level, so no flat timing across a hierarchy is needed.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages of the flow, with `flow.mk` |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, records and sign-off figures |
 | `tests/cases/` | inputs that the project's own checks must reject |
 
@@ -152,5 +152,8 @@ Weaknesses found and kept in view:
 - In scan shift the `hclk` tree arrives about 0.3 to 0.4 ns after `clk_bx` at ss, since the test
   wire to its mux now takes the longer path that keeps off the trunks. The smallest hold margin
   of run r10 is there, +0.011 ns at ff on AHB inputs into `u_regs`.
+- The timing models carry the output bus as single values from `clk_bx` at the block's own 20 fF
+  load, with `out_clk` declared as `clk_bx` divided by four. A tool that does not read that
+  declaration needs the generated clock and the multicycles that the integration notes give.
 - OpenROAD reads a running script from its file as it goes: a flow script edited while a stage
   runs it stops that stage (STA-0341). Runs use a clone of their own.
