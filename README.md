@@ -10,10 +10,10 @@ around the timing receiver, which owns the south-east notch.
 
 <img src="runs/images/r10_route.png" alt="routed layout of run r10" width="420">
 
-The block is **not signed off**. The sign-off command passes: run r10, a `make signoff` of the
-scripts as they stand from the clock trees on (its synthesis and placement are those of run r06,
-whose inputs are the same), ended `SIGNOFF PASS` with 28 checks passed, in both modes at ss, tt
-and ff. The project's own clock check still fails on the clock insertion delay from the `clk_bx`
+The block is **not signed off**. The sign-off command passes: run r12, one `make signoff` from a
+fresh clone with an empty `build/`, ended `SIGNOFF PASS` with 28 checks passed, in both modes at
+ss, tt and ff. Its final database is byte for byte that of run r10, from which the figures below
+come. The project's own clock check still fails on the clock insertion delay from the `clk_bx`
 pin at ss: 4.23 ns for `clk_bx` against 3.5 ns, and 4.15 and 4.22 ns for `clk_mem` and `clk_out`
 against 4.0 ns. Skew within each tree and at the crossing registers is within its limits. That
 item stands in `signoff/pending` with its figures and cause.
