@@ -141,8 +141,8 @@ Timing model
 ============
 
 The two Liberty models give each port's timing from its clock pin, with the block's clock tree
-included, at the late corner value of their own corner: use the slow model for setup and the
-fast one for hold. OCV derates are not in the models. Add your own to them.
+included, each at the late values of its own corner. Use the slow model for setup and the fast
+one for hold. OCV derates are not in the models, so add your own.
 
 The output bus is launched and captured by ``clk_out`` inside the block. The model declares
 ``out_clk`` as ``clk_bx`` divided by four (a ``generated_clock`` group), gives ``out_clk`` and

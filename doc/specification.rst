@@ -518,7 +518,7 @@ Pins
 
 The densest group, the output bus on the east edge, has its pins 1.36 um (two met3 tracks) apart
 and about 2 um apart on average, level with the packer. Run r10's abstract gives these positions,
-and the integration notes list the order.
+and the *Ludvika-RTAG integration notes* list the order.
 
 Power grid
 ----------
