@@ -154,6 +154,7 @@ Weaknesses found and kept in view:
   of run r10 is there, +0.011 ns at ff on AHB inputs into `u_regs`.
 - The timing models carry the output bus as single values from `clk_bx` at the block's own 20 fF
   load, with `out_clk` declared as `clk_bx` divided by four. A tool that does not read that
-  declaration needs the generated clock and the multicycles that the *Ludvika-RTAG integration notes* give.
+  declaration needs the generated clock and the multicycles that the *Ludvika-RTAG integration
+  notes* give.
 - OpenROAD reads a running script from its file as it goes: a flow script edited while a stage
   runs it stops that stage (STA-0341). Runs use a clone of their own.
