@@ -60,8 +60,8 @@ coverage (`make coverage`), runs the four-state reset check on the RTL and its f
 (`make xcheck-rtl`, `make xcheck-bad`), takes the design from synthesis to detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets (`make check`, and
 `make check-bad`, which must fail on a faulty case), and runs the early sign-off on the placed
-database (`make early`). Its last run, at commit `256c862`, passed all ten steps in 944 s of steps
-(16 minutes in all) on this machine, with flow and sign-off runs beside it.
+database (`make early`). Its last run, at commit `a8aaa7a`, passed all ten steps in 1,134 s of steps
+(19 minutes in all) on this machine.
 
 `make signoff` rebuilds the whole flow to GDS (synthesis, floorplan, grid, scan, placement, clock
 trees and hold, routing, the timing ECO, final views), then runs the project's own checks and
