@@ -9,7 +9,7 @@ itself in the *Ludvika-RTAG specification*.
 
 The block is not signed off. The sign-off command passes on the final layout, but the clock
 insertion delay from the ``clk_bx`` pin exceeds its limit at the slow corner, 4.23 ns against
-3.5 ns in run r10. Plan the top-level clock on the figures given below.
+3.5 ns in run r10. Base the top-level clock on the figures given below.
 
 Hand-off views
 ==============

@@ -29,7 +29,7 @@ Hand-off views
 
 The hand-off script was then changed and run again on this run's database (``make handoff`` at
 commit ``a58758c``). The timing models had been written with ideal clocks, because the hand-off
-session did not mark the tree as built, so every port's timing left out the tree. With
+run did not mark the tree as built, so every port's timing left out the tree. With
 propagated clocks the clock-to-output of ``hit_ready`` at ss went from 2.06 to 6.20 ns and the
 setup of ``hit_valid`` from 2.36 to -1.40 ns, with a hold of 1.51 ns. The model writer also left
 out the output bus, since it relates a path only to a clock defined on a port, and it gave
