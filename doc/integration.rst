@@ -130,7 +130,8 @@ Clocks and resets
 appear at its pins except as ``out_clk``. From the ``clk_bx`` pin the block's registers see
 ``clk_bx`` 3.75 to 4.23 ns later at ss (r10), so a top-level register that talks to the block
 should receive ``clk_bx`` with about that much delay, or its paths will carry the difference.
-``out_clk`` leaves its pin 4.34 ns after the ``clk_bx`` edge at ss and 1.57 ns after at ff.
+``out_clk`` leaves its pin 4.57 ns after the ``clk_bx`` edge at ss and 1.65 ns after at ff,
+without derates (run r12).
 ``hclk`` reaches its registers 1.78 to 2.20 ns after its pin at ss.
 
 ``rst_n`` and ``hresetn`` assert asynchronously and are released through synchronisers inside

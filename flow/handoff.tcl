@@ -65,7 +65,9 @@ puts "handoff: wrote [file tail $bus_report]"
 # Measure the bus from the clk_bx pin
 # Late arrival at each output and at out_clk, from the clk_bx edge that
 # launches clk_out, and setup and hold of out_ready against that edge. A
-# path's own arrival counts from its launching edge.
+# path's own arrival counts from its launching edge. The derates are
+# dropped first, as the model writer drops them for every other port.
+unset_timing_derate
 set bus_arcs {}
 foreach port [get_ports {out_clk out_valid out_data[*] out_mask[*] out_last}] {
     set name [get_full_name $port]

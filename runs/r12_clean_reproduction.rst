@@ -27,14 +27,16 @@ case was rejected. The clock check failed at ss in both modes on the insertion d
 Hand-off views
 --------------
 
-The hand-off script was then changed and run again on this run's database (``make handoff`` at
-commit ``a58758c``). The timing models had been written with ideal clocks, because the hand-off
-run did not mark the tree as built, so every port's timing left out the tree. With
-propagated clocks the clock-to-output of ``hit_ready`` at ss went from 2.06 to 6.20 ns and the
-setup of ``hit_valid`` from 2.36 to -1.40 ns, with a hold of 1.51 ns. The model writer also left
-out the output bus, since it relates a path only to a clock defined on a port, and it gave
-``out_clk`` an arc from itself. The script now adds ``out_clk`` as ``clk_bx`` divided by four,
-with its arc from ``clk_bx``, and arcs from ``clk_bx`` to every bus output and for ``out_ready``:
+The hand-off script was then changed and run again on this run's database (``make handoff``
+with the script of the following commit). The timing models had been written with ideal clocks,
+because the hand-off run did not mark the tree as built, so every port's timing left out the
+tree. With propagated clocks the clock-to-output of ``hit_ready`` at ss went from 2.06 to
+6.20 ns and the setup of ``hit_valid`` from 2.36 to -1.40 ns, with a hold of 1.51 ns. The model
+writer also left out the output bus, since it relates a path only to a clock defined on a port,
+and it gave ``out_clk`` an arc from itself. The script now adds ``out_clk`` as ``clk_bx``
+divided by four, with its arc from ``clk_bx``, and arcs from ``clk_bx`` to every bus output and
+for ``out_ready``. Like the rest of the model, these figures are late values without the
+derates:
 
 .. list-table:: Bus figures added to the models, run r12 database (ns)
    :header-rows: 1
@@ -44,24 +46,24 @@ with its arc from ``clk_bx``, and arcs from ``clk_bx`` to every bus output and f
      - ss
      - ff
    * - ``out_clk`` after the ``clk_bx`` edge
-     - 4.342
-     - 1.566
-   * - latest bus output (``out_data[124]``)
-     - 7.057
-     - 2.380
+     - 4.570
+     - 1.648
+   * - latest bus output (``out_data[124]`` at ss, ``out_last`` at ff)
+     - 6.721
+     - 2.274
    * - ``out_ready`` setup against ``clk_bx``
-     - 2.228
-     - 0.497
+     - 1.771
+     - 0.343
    * - ``out_ready`` hold against ``clk_bx``
-     - 2.676
-     - 0.999
+     - 2.394
+     - 0.898
 
 A small top-level netlist with the block, a register on ``out_data[124]`` and one driving
 ``out_ready``, both clocked from the block's ``out_clk``, was timed in OpenSTA with each model,
 with the generated clock and multicycles that the integration notes give. ``out_clk`` reached
-the top-level registers 4.342 ns after ``clk_bx`` at ss, through the model's arc, and the four
-checks met with 37.620 and 2.789 ns (``out_data[124]`` setup and hold) and 33.393 and 2.257 ns
-(``out_ready``) at ss.
+the top-level registers 4.570 ns after ``clk_bx`` at ss, through the model's arc, and the four
+checks met with 38.185 and 2.225 ns (``out_data[124]`` setup and hold) and 33.621 and 2.767 ns
+(``out_ready``) at ss, and with 39.918, 0.636, 38.425 and 0.939 ns at ff.
 
 No layout picture is committed with this record, since the layout is that of run r10.
 
