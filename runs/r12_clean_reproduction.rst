@@ -27,8 +27,8 @@ case was rejected. The clock check failed at ss in both modes on the insertion d
 Hand-off views
 --------------
 
-The hand-off script was then changed and run again on this run's database (``make handoff``
-with the script of the following commit). The timing models had been written with ideal clocks,
+The hand-off script was then changed, and ``make handoff`` was run again on this run's
+database with it. The timing models had been written with ideal clocks,
 because the hand-off run did not mark the tree as built, so every port's timing left out the
 tree. With propagated clocks the clock-to-output of ``hit_ready`` at ss went from 2.06 to
 6.20 ns and the setup of ``hit_valid`` from 2.36 to -1.40 ns, with a hold of 1.51 ns. The model
