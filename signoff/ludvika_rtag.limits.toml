@@ -126,3 +126,8 @@ max = 3620
 [[goal]]
 figure = "macro_area_um2"
 min = 2657000
+
+# Outline at RTL freeze: the bounding box of the L, 3,100 x 2,900 um, at 45% utilization of the L core
+[[goal]]
+figure = "die_area_um2"
+max = 8990000

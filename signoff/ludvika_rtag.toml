@@ -9,12 +9,9 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
-# Outline at RTL freeze
-# The bounding box of the L, 3,100 x 2,900 um, as sign-off measures the die.
-# The notch of 1,400 x 1,550 um is held by the project's floorplan check.
-[[goal]]
-figure = "die_area_um2"
-max = 8990000
+# The outline goal (bounding box of the L at 45% utilization) stands in the
+# locked limits. The notch of 1,400 x 1,550 um is held by the project's
+# floorplan check.
 
 # Modes
 [[mode]]
