@@ -84,16 +84,67 @@ ci-flow: place check check-bad early
 
 ci: bench mutants coverage ci-flow
 
-# Hand-off views from the final database, one corner a session
+# Hand-off views from the final database, one corner a session, then read
+# back as the top level reads them
 HANDOFF_DB ?= $(FLOW)/final.odb
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_CASE := tests/cases/handoff_pin_moved.awk
+
+# Show a session's own lines from its log
+handoff_lines = sed -n '/^handoff/,$$p' $(1) | grep -v '^\['
+
+.PHONY: handoff-check handoff-check-bad
 
 handoff: $(HANDOFF_DB)
-	HANDOFF_CORNER=slow HANDOFF_DB=$(HANDOFF_DB) openroad -no_init -threads 4 -exit flow/handoff.tcl
-	HANDOFF_CORNER=fast HANDOFF_DB=$(HANDOFF_DB) openroad -no_init -threads 4 -exit flow/handoff.tcl
-	cp $(dir $(HANDOFF_DB))final_slow.spef $(dir $(HANDOFF_DB))final_fast.spef build/handoff/
-	cp $(dir $(HANDOFF_DB))final.gds build/handoff/ludvika_rtag.gds
-	cp constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc build/handoff/
-	cp $(dir $(HANDOFF_DB))scan_chains.txt build/handoff/ludvika_rtag_scan_chains.txt
+	@mkdir -p $(HANDOFF_DIR)/check
+	@for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_DIR)/check/views_$$corner.log; \
+		HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(OPENROAD) flow/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		$(call handoff_lines,$$log); \
+		cp $(dir $(HANDOFF_DB))final_$$corner.spef $(HANDOFF_DIR)/ludvika_rtag_$$corner.spef; \
+	done
+	cp $(dir $(HANDOFF_DB))final.gds $(HANDOFF_DIR)/ludvika_rtag.gds
+	cp constraints/ludvika_rtag_func.sdc constraints/ludvika_rtag_shift.sdc $(HANDOFF_DIR)/
+	cp $(dir $(HANDOFF_DB))scan_chains.txt $(HANDOFF_DIR)/ludvika_rtag_scan_chains.txt
+	$(MAKE) handoff-check handoff-check-bad HANDOFF_DIR=$(HANDOFF_DIR)
+
+# A trial top in OpenROAD at each corner, and the layout against the abstract
+handoff-check:
+	@test -n "$(PYTHON_EXE)" || { echo "handoff-check: PYTHON_EXE is not set"; exit 1; }
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_DIR)/check/top_$$corner.log; \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff_top.tcl > $$log 2>&1 || failed=1; \
+		$(call handoff_lines,$$log); \
+		grep -q "^handoff check: PASS" $$log || failed=1; \
+	done; \
+	$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF_DIR)/ludvika_rtag.gds $(HANDOFF_DIR)/ludvika_rtag.lef || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "handoff-check: failed"; exit 1; fi
+
+# Both checks must fail on an abstract with one pin moved
+handoff-check-bad: $(HANDOFF_CASE)
+	@test -n "$(PYTHON_EXE)" || { echo "handoff-check-bad: PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/bad
+	awk -f $(HANDOFF_CASE) $(HANDOFF_DIR)/ludvika_rtag.lef > $(HANDOFF_DIR)/bad/ludvika_rtag.lef
+	@log=$(HANDOFF_DIR)/bad/gds.log; \
+	if $(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF_DIR)/ludvika_rtag.gds $(HANDOFF_DIR)/bad/ludvika_rtag.lef > $$log 2>&1; then \
+		cat $$log; echo "handoff-check-bad: the layout check passed a moved pin"; exit 1; \
+	elif grep -q "^handoff gds: hit_valid:" $$log && grep -q "^handoff gds: FAIL, [0-9]* faults" $$log; then \
+		cat $$log; echo "handoff-check-bad: the layout check failed as expected"; \
+	else \
+		cat $$log; echo "handoff-check-bad: the layout check ended without finding the moved pin"; exit 1; \
+	fi
+	@log=$(HANDOFF_DIR)/bad/top.log; \
+	if HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_DIR)/bad/ludvika_rtag.lef \
+			HANDOFF_READBACK_DIR=$(HANDOFF_DIR)/bad $(OPENROAD) flow/handoff_top.tcl > $$log 2>&1; then \
+		$(call handoff_lines,$$log); echo "handoff-check-bad: the trial top passed a moved pin"; exit 1; \
+	elif grep -q "^handoff check: hit_valid is on" $$log && grep -q "^handoff check: FAIL at" $$log; then \
+		grep "^handoff check: \(hit_valid\|FAIL\)" $$log; echo "handoff-check-bad: the trial top failed as expected"; \
+	else \
+		$(call handoff_lines,$$log); echo "handoff-check-bad: the trial top ended without finding the moved pin"; exit 1; \
+	fi
 
 # The whole flow, the project's own checks and the full sign-off run
 # Every check runs even when an earlier one fails, and the target fails

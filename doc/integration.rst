@@ -14,8 +14,9 @@ insertion delay from the ``clk_bx`` pin exceeds its limit at the slow corner, 4.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff/`` from the final database. ``make
-signoff`` runs it after the full flow.
+``make handoff`` writes the views into ``build/handoff/`` from the final database and then reads
+them back as the top level will (``make handoff-check``). ``make signoff`` runs it after the full
+flow. Set ``HANDOFF_DB`` to take the views from another database.
 
 .. list-table:: Views
    :header-rows: 1
@@ -30,16 +31,31 @@ signoff`` runs it after the full flow.
    * - ``ludvika_rtag.v``
      - gate-level netlist without fill, tap and decap cells, scan chains stitched
    * - ``ludvika_rtag_slow.lib``, ``ludvika_rtag_fast.lib``
-     - timing models at ``ss_100C_1v60`` and ``ff_n40C_1v95``, on extracted parasitics with
-       propagated clocks
-   * - ``final_slow.spef``, ``final_fast.spef``
+     - timing models of mode ``func`` at ``ss_100C_1v60`` and ``ff_n40C_1v95``
+   * - ``ludvika_rtag_slow.spef``, ``ludvika_rtag_fast.spef``
      - extracted parasitics of the block
    * - ``ludvika_rtag_func.sdc``, ``ludvika_rtag_shift.sdc``
      - the block's constraints in each mode
+   * - ``ludvika_rtag_pins.txt``
+     - every signal pin by edge in placement order, with its layer and centre
+   * - ``ludvika_rtag_clocks_slow.txt``, ``ludvika_rtag_clocks_fast.txt``
+     - clock insertion from the clock pins at each corner
    * - ``ludvika_rtag_bus_slow.txt``, ``ludvika_rtag_bus_fast.txt``
      - worst output-bus paths against ``out_clk`` at the pin, as the block's sign-off times them
    * - ``ludvika_rtag_scan_chains.txt``
      - the flops of each scan chain in shift order, one line each
+
+The read-back builds a trial top in OpenROAD at each corner from the kit's LEF, the abstract and
+that corner's model. The block is placed in R0 at (100, 100) um in a die 200 um wider and higher
+than its bounding box, a placement blockage covers the notch, and every signal pin has a top-level
+port of its own. The check compares the abstract with the model, the pin order and the floorplan,
+applies the block's constraints to the top ports as described under Timing model, and fails on a
+negative slack, on a port without a budget and on a port that the block times but the top cannot.
+A second check reads the GDS with KLayout. It fails unless every pin rectangle of the abstract is
+covered by a pin shape on the same layer and holds the pin's label, the prBoundary is the L of the
+obstructions, and no drawn shape lies in the notch. ``make handoff-check-bad`` runs both checks on
+an abstract with ``hit_valid`` moved 10 um along its edge and passes only when both report that
+pin. The reports are written to ``build/handoff/check/``.
 
 Outline and keep-out
 ====================
@@ -58,10 +74,12 @@ Pins
 Every signal pin sits at the die edge on a routing track. Pins on the west and east edges and on
 the notch are met3 rectangles of 1.0 x 0.3 um, and pins on the north and south edges met2
 rectangles of 0.14 x 1.0 um. Each group below is placed in the order listed, from its first
-position to its last, with bus bits in ascending order. The abstract gives every pin's exact
-position.
+position to its last, with bus bits in ascending order. ``ludvika_rtag_pins.txt`` lists the pins
+in this order with each pin's layer and centre, as the database holds them, and the hand-off
+stops if the placed order differs from the groups. The read-back then checks the abstract
+against that file.
 
-.. list-table:: Pin order by edge (run r10's abstract)
+.. list-table:: Pin order by edge (run r12's database)
    :header-rows: 1
    :widths: 22 28 50
 
@@ -141,15 +159,25 @@ Resets. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 Timing model
 ============
 
-The two Liberty models give each port's timing from its clock pin, with the block's clock tree
-included, each at the late values of its own corner. Use the slow model for setup and the fast
-one for hold. OCV derates are not in the models, so add your own.
+The two Liberty models give each port's timing from its clock pin in mode ``func``, on extracted
+parasitics with propagated clocks, so every arc includes the block's clock tree. Each holds the
+late values of its own corner and no derates. Use the slow model for setup and the fast one for
+hold. No model of mode ``shift`` is written.
 
-The output bus is launched and captured by ``clk_out`` inside the block. The model declares
-``out_clk`` as ``clk_bx`` divided by four (a ``generated_clock`` group), gives ``out_clk`` and
-every bus output an arc from ``clk_bx``, and gives ``out_ready`` setup and hold against
-``clk_bx``. A tool that does not read ``generated_clock`` groups, OpenSTA among them, needs the
-clock and the edge relation written out, for example::
+``clk_mem`` and ``clk_out`` are made inside the block and have no pin. A model could give them
+internal pins, but OpenSTA ignores ``generated_clock`` groups, and OpenROAD's network holds only
+the pins of the abstract, so such a pin and every arc related to it are lost there. The models
+therefore declare only ``out_clk`` as ``clk_bx`` divided by four, and every port whose
+path starts or ends at a ``clk_mem`` or ``clk_out`` register has its arc from ``clk_bx``, with
+the divider and the tree included. In run r12 these are the output bus, ``out_ready``,
+``scan_in[7]``, ``scan_out[6]`` and ``scan_out[7]``. A port bounded by ``set_max_delay
+-ignore_clock_latency`` alone (``rst_n`` and ``hresetn`` in run r12) has setup values without the
+capture clock, so that the same bound at the top gives the block's own figure.
+
+A tool that does not read ``generated_clock`` groups, OpenSTA and OpenROAD among them, needs
+``out_clk`` and the edge relation of the bus written out. The bus arcs start at every ``clk_bx``
+edge in the model, while the block launches and captures the bus only where ``clk_out`` rises.
+``out_ready`` is captured by ``clk_out`` in the block, so it keeps that clock's uncertainty::
 
   create_generated_clock -name out_clk -source [get_pins u_rtag/clk_bx] -divide_by 4 \
       [get_pins u_rtag/out_clk]
@@ -157,11 +185,121 @@ clock and the edge relation written out, for example::
   set_multicycle_path -hold -start 3 -from [get_clocks clk_bx] -to [get_clocks out_clk]
   set_multicycle_path -setup -end 4 -from [get_clocks out_clk] -to [get_clocks clk_bx]
   set_multicycle_path -hold -end 3 -from [get_clocks out_clk] -to [get_clocks clk_bx]
+  set_clock_uncertainty -setup 1.219 -from [get_clocks out_clk] -to [get_clocks clk_bx]
 
-The multicycles are needed because the bus arcs start at every ``clk_bx`` edge in the model,
-while the block launches the bus only on the edges where ``clk_out`` rises. The bus reports
-in the hand-off give the same paths as the block's sign-off times them. The bus arcs are single
-values at the block's own 20 fF load, not tables.
+The port budgets of the block's constraints count from the mean arrival of each clock at the
+block's registers. Your registers that exchange data with the block should therefore receive the
+clock that much after its edge at the block's pin. The models carry these figures in a comment,
+and ``ludvika_rtag_clocks_slow.txt`` and ``ludvika_rtag_clocks_fast.txt`` hold them as a table.
+The ``min_clock_tree_path`` of ``clk_bx`` in the models is the divider registers beside the pin,
+which clock no port, so do not balance against it.
+
+.. list-table:: Clock insertion from the clock pin in ns (run r12's database)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - ss earliest
+     - ss mean
+     - ss latest
+     - ff earliest
+     - ff mean
+     - ff latest
+   * - ``clk_bx``
+     - 3.753
+     - 4.046
+     - 4.230
+     - 1.387
+     - 1.504
+     - 1.598
+   * - ``clk_mem``
+     - 3.750
+     - 3.957
+     - 4.145
+     - 1.316
+     - 1.430
+     - 1.551
+   * - ``clk_out``
+     - 4.030
+     - 4.155
+     - 4.216
+     - 1.444
+     - 1.483
+     - 1.501
+   * - ``hclk``
+     - 1.778
+     - 1.977
+     - 2.199
+     - 0.652
+     - 0.721
+     - 0.789
+
+``clk_mem`` and ``clk_out`` count from the ``clk_bx`` pin, through the dividers. The earliest
+and latest sinks include the SRAM clock pins, and the mean is over registers only.
+
+The models carry no derates, and the block's own sign-off covers its side of every budget with
+its 5% OCV. Derate your own logic and tree, and not the block, for example with
+``set_timing_derate -cell_delay -early 1.0 [get_cells u_rtag]`` and the same with ``-late``.
+Derating the model again would add pessimism on the clock path that the bus shares with
+``out_clk``, which the block removes and a model cannot. With the model derated as well, the
+trial top missed hold on four bus outputs at ff by up to 0.026 ns. The bus arcs, ``out_ready``
+and the other arcs added for the divided clocks are single values at the block's own 20 fF load,
+not tables.
+
+The read-back times every port in the trial top with the block's budgets in this way. Each
+budget against a reference register goes on a virtual clock whose latency is the mean insertion,
+derated as your tree would be. The table gives the worst slack of each port group at the top,
+with the block's own figure on its layout in brackets, on run r12's database.
+
+.. list-table:: Worst port slack in ns, trial top (block)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Ports
+     - ss setup
+     - ss hold
+     - ff setup
+     - ff hold
+   * - hit port and ``bx_sync``
+     - 1.377 (1.055)
+     - 0.554 (0.311)
+     - 4.098 (3.987)
+     - 0.152 (0.059)
+   * - calorimeter
+     - 2.016 (1.767)
+     - 0.715 (0.473)
+     - 3.842 (3.741)
+     - 0.138 (0.047)
+   * - AHB-Lite
+     - 6.267 (6.023)
+     - 0.768 (0.624)
+     - 9.124 (9.043)
+     - 0.242 (0.186)
+   * - output bus and ``out_ready``
+     - 13.026 (12.657)
+     - 0.655 (0.496)
+     - 16.764 (16.657)
+     - 0.154 (0.087)
+   * - ``scan_in``, ``scan_out``
+     - 2.454 (2.527)
+     - 1.238 (0.963)
+     - 5.223 (5.099)
+     - 0.461 (0.355)
+   * - ``rst_n``, ``hresetn``
+     - 7.963 (7.301)
+     - not timed
+     - 9.273 (9.115)
+     - not timed
+
+Most top figures are higher because the block derates its own side of each path. The block's
+output budgets count from the reference register's late arrival, while your tree is derated
+early for capture, which puts ``scan_out[4]`` 0.07 ns lower at ss. ``hresetn`` is also bounded
+to a pin without a clock inside the block, which no arc of a model can hold. The models give each
+arc one late value, which hold uses as well. ``scan_in[7]`` is captured by ``clk_mem`` in the
+block, with 0.610 ns of setup uncertainty, and by ``clk_bx`` at the top, with 0.305 ns. Eighteen
+inputs reach no register in the block (``calo_data[1:0]``, ``hburst``, ``hprot``, ``htrans[0]``
+and eight ``hwdata`` bits) and have no path at either level, and ``test_mode`` and ``scan_en`` are
+held at 0.
 
 The SRAMs have a typical view only, and the constraints derate them by 10%. Every figure in the
 models that passes through an SRAM is therefore an estimate.
