@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=13",
+      "+test=ahb_reset",
       "+test=towers",
       "+test=late",
       "+test=framing",

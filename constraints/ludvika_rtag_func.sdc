@@ -81,8 +81,11 @@ set_input_delay -clock out_clk -max 20.0 [get_ports out_ready]
 set_input_delay -clock out_clk -min 0.0 [get_ports out_ready]
 
 # AHB-Lite
+# hresetn is released on an hclk edge, as AHB-Lite defines HRESETn, and the
+# register side takes it without a synchroniser, so its recovery and removal
+# are timed against hclk with the budget of the other inputs.
 set host_outside [at_mean_arrival hclk]
-set host_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set host_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set host_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay {*}$host_outside -max 9.0 $host_inputs
 set_input_delay {*}$host_outside -min 0.0 $host_inputs
@@ -109,11 +112,11 @@ set_max_delay 10.0 -ignore_clock_latency -from $readout_clocks -to [get_clocks h
 set_false_path -hold -from [get_clocks hclk] -to $readout_clocks
 set_false_path -hold -from $readout_clocks -to [get_clocks hclk]
 
-# Asynchronous resets
-set reset_ports [get_ports {rst_n hresetn}]
+# Readout reset
+set reset_port [get_ports rst_n]
 
-# rst_n and hresetn assert asynchronously and are released through a
-# synchroniser in each domain, so they are bounded like a crossing and
-# carry no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# rst_n asserts asynchronously and is released through a synchroniser in
+# each readout domain, so it is bounded like a crossing and carries no hold
+# check.
+set_max_delay 10.0 -ignore_clock_latency -from $reset_port
+set_false_path -hold -from $reset_port

@@ -8,8 +8,8 @@ come from that review. Cases S1 to S6 come from a second review of the revised p
 T9 come from a review of the clock trees as built and of the ECO stage on the routed database
 (``flow/cts.tcl``, ``flow/hold.tcl``, ``flow/eco.tcl``, ``flow/antenna.tcl``), by a reviewer who
 had no part in them. Cases T10 to T12 come from the reports of run r04,
-and cases T13 to T16 from those of run r05. Every fix below is part of *Ludvika-RTAG specification*,
-*Ludvika-RTAG interface* or the flow scripts.
+and cases T13 to T16 from those of run r05. Case U1 comes from a review of the interface. Every fix
+below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
 marked not yet run has no result so far.
@@ -281,3 +281,13 @@ marked not yet run has no result so far.
        channel of the ``clk_mem`` trunk to bank 3, whose registers then clocked 0.17 ns later, so
        it now follows a grid path that does not run beside a trunk.
      - run r08 (repeaters), run r10 (path)
+   * - U1
+     - An AHB-Lite transfer in the first two ``hclk`` cycles after ``hresetn`` was released was
+       answered OKAY and lost, because ``hresetn`` reached the register side through a two-stage
+       synchroniser. A write there changed nothing, and a read returned 0.
+     - serious
+     - ``hresetn`` is taken as AHB-Lite defines HRESETn, asserted asynchronously and deasserted
+       synchronously to ``hclk``, without a synchroniser. The slave leaves reset at the first
+       ``hclk`` edge after the release. Recovery and removal of ``hresetn`` are timed against
+       ``hclk`` with the AHB-Lite input budget instead of being cut.
+     - test=ahb_reset, test=reset_host

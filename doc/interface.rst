@@ -98,7 +98,7 @@ way against ``scan_clk``.
      - ``hclk``
      - north
      - in 9
-     - AHB-Lite reset, active low, asserted asynchronously
+     - AHB-Lite reset, active low, asserted asynchronously, deasserted synchronously to ``hclk``
    * - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
        ``hready``
      - in
@@ -860,7 +860,7 @@ frame 0, and the first tower is taken in crossing 2 as well. From the ports you 
      - the first word of frame 0, no earlier than about 2,650 ``clk_bx`` cycles after frame 0
        begins
    * - AHB-Lite, configuration registers
-     - the address phase at the third rising ``hclk`` edge after ``hresetn`` is released, also while
+     - the address phase at the first rising ``hclk`` edge after ``hresetn`` is released, also while
        ``rst_n`` is asserted
    * - AHB-Lite, counters
      - an address phase at least 100 ns after ``rst_n`` is released (and after the ``hresetn``
@@ -870,10 +870,12 @@ frame 0, and the first tower is taken in crossing 2 as well. From the ports you 
 Resets
 ======
 
-``rst_n`` resets the readout, which is everything on ``clk_bx``, ``clk_mem`` and ``clk_out``.
-``hresetn`` resets the register side on ``hclk``. Both are asserted asynchronously and released
-through synchronisers. You can assert either alone, or both in any overlap, and release them in
-either order.
+``rst_n`` resets the readout, which is everything on ``clk_bx``, ``clk_mem`` and ``clk_out``. It
+is asserted asynchronously and released through a synchroniser in each readout domain. ``hresetn``
+resets the register side on ``hclk``. It is the AHB-Lite HRESETn, asserted asynchronously and
+deasserted synchronously to ``hclk``. The register side takes it without a synchroniser, so its
+rising edge must meet the same input budget as the other AHB-Lite inputs (see Ports). You can assert
+either reset alone, or both in any overlap, and release them in either order.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -951,9 +953,11 @@ either order.
 
 A hit or a word whose transfer edge meets the assertion of ``rst_n`` is lost either way, because the
 readout's state is cleared. Counting ``hclk`` rising edges from the release of ``hresetn`` (edge 1
-is the first after the release), the slave takes address phases from edge 3 on. An address phase at
-edge 1 or 2 is ignored, answered OKAY with no wait state and ``hrdata`` 0, and a write there changes
-nothing.
+is the first after the release), the slave leaves reset at edge 1 and takes an address phase there
+like any other. A write at edge 1 updates its register, and a read returns the register's value.
+The synchronisers from the readout restart from their reset values, so a ``STATUS`` read whose
+address phase is at edge 1 returns ``running`` as 0. A ``STATUS`` read at edge 2 or later shows the
+readout's state, and a counter read is served normally from edge 1.
 
 Minimum length
 --------------
@@ -965,8 +969,7 @@ read. 16 cycles cover both with a margin of more than two.
 
 ``hresetn`` must be asserted for at least 8 ``hclk`` cycles (160 ns) with ``hclk`` running. The
 readout needs about four ``clk_bx`` cycles (41 ns) to see ``cfg_req`` and ``snap_req`` fall and to
-drop its acknowledges. Both handshakes are then at rest before the register side can start a new
-one, three ``hclk`` edges after the release.
+drop its acknowledges, so both handshakes are at rest when the register side leaves reset.
 
 Shorter pulses are not supported. With both resets at their minimum lengths the block behaves as
 with each alone, and it is armed only after both are released.
@@ -998,9 +1001,10 @@ Test ports
      - one capture cycle on ``scan_clk``
 
 With ``test_mode`` at 1 every clock of the block, ``hclk`` included, comes from the ``clk_bx`` port,
-the reset synchronisers pass ``rst_n`` and ``hresetn`` straight through, and every clock gate is
-open. Hold ``rst_n`` and ``hresetn`` at 1 while shifting. The chain order and lengths come with the
-netlist. Outside test, ``scan_out`` shows the last register of each chain and has no function.
+``rst_n`` passes its reset synchronisers straight through (``hresetn`` has none), and every clock
+gate is open. Hold ``rst_n`` and ``hresetn`` at 1 while shifting. The chain order and lengths come
+with the netlist. Outside test, ``scan_out`` shows the last register of each chain and has no
+function.
 
 
 Where requests meet

@@ -262,8 +262,8 @@ synchroniser (``rtag_sync``) or as data that a synchronised handshake qualifies:
    * - ``snapshot`` (384 bits)
      - ``clk_bx`` to ``hclk``
      - stable while ``snap_ack`` is 1, read after the synchronised acknowledge
-   * - ``rst_n``, ``hresetn``
-     - port to every domain
+   * - ``rst_n``
+     - port to each readout domain
      - asserted asynchronously, released through ``rtag_reset_sync``
 
 Each of these paths, and each asynchronous input, is bounded by ``set_max_delay`` of 10 ns with
@@ -271,6 +271,11 @@ Each of these paths, and each asynchronous input, is bounded by ``set_max_delay`
 groups are declared, because they would remove the bound. The bound is enough for the data buses,
 because the receiving side reads them no earlier than two periods of its own clock after the
 qualifying signal first reaches its synchroniser (20.3 ns in ``clk_bx``, 40 ns in ``hclk``).
+
+``hresetn`` is not a crossing. As AHB-Lite defines HRESETn, it is released synchronously to
+``hclk`` outside the block, and it drives the register side's asynchronous resets directly. Its
+recovery and removal are therefore timed against ``hclk`` with the input budget of the AHB-Lite
+port, like a data input, and not bounded as an asynchronous input.
 
 ``rst_out_n`` is brought back to ``clk_bx`` as ``out_domain_up`` through a two-stage synchroniser as
 well. That path lies between related clocks and is timed.
@@ -297,7 +302,8 @@ Resets and start-up
      - ``rst_n``, released on the second ``clk_out`` edge after the dividers restart
    * - ``rst_h_n``
      - ``hclk``
-     - ``hresetn``, two-stage release
+     - ``hresetn`` itself, released on an ``hclk`` edge outside the block, so the register side
+       leaves reset at the next edge
    * - divider clear
      - ``clk_bx``
      - ``rst_n`` through its own two-stage synchroniser, whose flops have no asynchronous reset, so

@@ -81,7 +81,7 @@ module rtag_clock_reset (
     .out_clk (out_clk)
   );
 
-  // Release each domain reset on its own clock
+  // Release each readout reset on its own clock
   rtag_reset_sync u_bx_reset (
     .clk        (clk_bx),
     .rst_n      (rst_n),
@@ -103,12 +103,9 @@ module rtag_clock_reset (
     .rst_sync_n (rst_out_n)
   );
 
-  rtag_reset_sync u_h_reset (
-    .clk        (clk_host),
-    .rst_n      (hresetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_h_n)
-  );
+  // Take hresetn without a synchroniser, because AHB-Lite releases it on an
+  // hclk edge and the slave must leave reset at the next one
+  assign rst_h_n = hresetn;
 
   // Report the clk_out release back in clk_bx
   rtag_sync u_out_up_sync (

@@ -75,12 +75,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "readout reset, asserted asynchronously and released through one synchroniser per domain; the divider clear has its own two stages without reset"
 
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-modes = ["func"]
-reason = "AHB reset, asserted asynchronously and released through its synchroniser"
-
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["u_hits.u_bank*.u_lane*.u_macro/addr*", "u_hits.u_bank*.u_lane*.u_macro/wmask0*",

@@ -353,6 +353,33 @@ module ludvika_rtag_tb;
     end
   end
 
+  // Edge counts for the reset checks
+  longint hclk_edges = 0;
+  longint out_clk_edges = 0;
+  longint release_edge = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  always @(posedge out_clk)
+    out_clk_edges++;
+
+  // AHB outputs leave registers on the rising hclk edge, and take their reset
+  // values at any time while hresetn is low
+  realtime hclk_rise_time = 0;
+  bit      ahb_timing_fault = 0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  always @(hreadyout or hresp or hrdata) begin
+    if (hresetn === 1'b1 && $realtime != hclk_rise_time && !ahb_timing_fault) begin
+      ahb_timing_fault = 1;
+      fail($sformatf("hreadyout, hresp or hrdata changed %0.3f ns after the rising hclk edge",
+                     $realtime - hclk_rise_time));
+    end
+  end
+
   // AHB slave state during hresetn
   always @(negedge hclk) begin
     #1;
@@ -662,6 +689,22 @@ module ludvika_rtag_tb;
     repeat (length) @(negedge hclk);
     hresetn = 1'b1;
     model.configuration.host_reset(running, frame);
+  endtask
+
+  // Assert hresetn at once and release it just after a rising hclk edge, as a
+  // reset controller on hclk does, once the minimum length has passed
+  task automatic pulse_hresetn();
+    longint out_edges;
+    hresetn = 1'b0;
+    out_edges = out_clk_edges;
+    #(HRESETN_CYCLES * hclk_period_ns);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    release_edge = hclk_edges;
+    model.configuration.host_reset(running, frame);
+    if (running && out_clk_edges - out_edges < 3)
+      fail($sformatf("out_clk rose %0d times during hresetn, expected it to run", out_clk_edges - out_edges));
   endtask
 
   // Planning helpers
@@ -1451,8 +1494,9 @@ module ludvika_rtag_tb;
 
     // A read in the data phase of a write to the same register sees the new value
     begin
+      int write_waits;
       int waits;
-      ahb.write_then_read(ADDR_SEED, 32'h0000_0ABC, ADDR_SEED, value, status, waits);
+      ahb.write_then_read(ADDR_SEED, 32'h0000_0ABC, ADDR_SEED, value, status, write_waits, waits);
       model.configuration.write(ADDR_SEED, 32'h0000_0ABC, running, frame);
       if (status != STATUS_OKAY || value != 32'h0000_0ABC)
         fail($sformatf("read after write reads %h (status %0d), expected 00000abc", value, status));
@@ -1654,13 +1698,14 @@ module ludvika_rtag_tb;
     config_write(ADDR_WINDOW, window_value(40, 40));
     power_on_end();
 
-    // hresetn alone in mid-traffic; an address phase at edge 1 after it is ignored, one at edge 3 taken
+    // hresetn alone in mid-traffic; address phases at edges 1 and 3 after it are taken
     wait_point(1, 300);
     @(negedge hclk);
     hold_hresetn(HRESETN_CYCLES);
     ahb.transfer(ADDR_SEED, 1, 32'h123, 3'd2, 1, value, status);
     if (status != STATUS_OKAY)
       fail($sformatf("write at the first edge after hresetn: status %0d, expected OKAY", status));
+    model.configuration.write(ADDR_SEED, 32'h123, running, frame);
     config_check(ADDR_SEED);
     @(negedge hclk);
     hold_hresetn(HRESETN_CYCLES);
@@ -1865,6 +1910,176 @@ module ludvika_rtag_tb;
   endtask
 
   // =====================================================================
+  // ahb_reset
+  function automatic bit in_first_cycle(string what);
+    if (hclk_edges == release_edge)
+      return 1;
+    fail($sformatf("%s started %0d hclk edges after the hresetn release, not in the first cycle", what,
+                   hclk_edges - release_edge));
+    return 0;
+  endfunction
+
+  // Read with its address phase at the first rising hclk edge after the release
+  task automatic first_cycle_read(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    int status;
+    if (!in_first_cycle("read"))
+      return;
+    ahb_read(address, value, status);
+    if (status != STATUS_OKAY || value !== expected || ahb.last_wait_cycles != 1)
+      fail($sformatf("read of %h in the first hclk cycle after hresetn: %h, status %0d, %0d wait states; expected %h, OKAY, 1 wait state",
+                     address, value, status, ahb.last_wait_cycles, expected));
+    else
+      note($sformatf("read of %h in the first hclk cycle after hresetn returned %h", address, value));
+  endtask
+
+  // Write at the first rising hclk edge after the release, read back either in
+  // its data phase or as a transfer of its own
+  task automatic first_cycle_write(logic [11:0] address, logic [31:0] data, bit pipelined);
+    logic [31:0] value;
+    int write_status;
+    int read_status;
+    int write_waits;
+    int read_waits;
+    string how;
+    if (!in_first_cycle("write"))
+      return;
+    how = "as a transfer of its own";
+    if (pipelined) begin
+      ahb.write_then_read(address, data, address, value, read_status, write_waits, read_waits);
+      write_status = read_status;
+      how = "in its data phase";
+    end else begin
+      ahb_write(address, data, write_status);
+      write_waits = ahb.last_wait_cycles;
+      ahb_read(address, value, read_status);
+      read_waits = ahb.last_wait_cycles;
+    end
+    model.configuration.write(address, data, running, frame);
+    if (write_status != STATUS_OKAY || write_waits != 1)
+      fail($sformatf("write of %h to %h in the first hclk cycle after hresetn: status %0d, %0d wait states",
+                     data, address, write_status, write_waits));
+    if (read_status != STATUS_OKAY || read_waits != 1 || value !== model.configuration.read(address))
+      fail($sformatf("write of %h to %h in the first hclk cycle after hresetn reads back %h (status %0d, %0d wait states), expected %h",
+                     data, address, value, read_status, read_waits, model.configuration.read(address)));
+    else
+      note($sformatf("write of %h to %h in the first hclk cycle after hresetn read back %s", data, address, how));
+  endtask
+
+  // Transfers end 1 ns after a falling hclk edge, so each delay below puts the
+  // assertion at another point of the cycle and never on an edge
+  task automatic first_cycle_trials();
+    #3.3;
+    pulse_hresetn();
+    first_cycle_read(ADDR_PHI_MAP + 12'(4 * 15), model.configuration.read(ADDR_PHI_MAP + 12'(4 * 15)));
+    #7.9;
+    pulse_hresetn();
+    first_cycle_write(ADDR_WINDOW, window_value(5, 300), 1);
+    #15.1;
+    pulse_hresetn();
+    first_cycle_write(ADDR_PHI_MAP + 12'(4 * 9), phi_value(7, 400, 0), 0);
+    config_check_all();
+    #3.3;
+    pulse_hresetn();
+    first_cycle_read(ADDR_STATUS, 32'h0000_0002);
+    config_check_all();
+  endtask
+
+  // Counter read at the first rising hclk edge after the release, during traffic
+  task automatic first_cycle_counter_read();
+    longint unsigned hits_before;
+    logic [31:0] value;
+    int status;
+    if (!in_first_cycle("counter read"))
+      return;
+    hits_before = model.hits_stored();
+    read_counter(EV_HITS_IN, value, status);
+    if (status != STATUS_OKAY || value + 8 < hits_before || value > model.hits_stored())
+      fail($sformatf("HITS_IN read in the first hclk cycle after hresetn: %0d (status %0d), expected %0d to %0d",
+                     value, status, hits_before, model.hits_stored()));
+    else
+      note($sformatf("HITS_IN read in the first hclk cycle after hresetn returned %0d", value));
+  endtask
+
+  // Start a transfer and assert hresetn in the given cycle of its data phase
+  task automatic hresetn_in_transfer(logic [11:0] address, bit write, int data_cycle, output int status);
+    logic [31:0] value;
+    fork
+      ahb.transfer(address, write, 32'h0000_0FFF, 3'd2, 0, value, status);
+      begin
+        do begin
+          @(negedge hclk);
+          #2;
+        end while (!(hsel === 1'b1 && htrans[1] === 1'b1));
+        repeat (data_cycle) @(negedge hclk);
+        #3.3;
+        if (hreadyout !== 1'b0)
+          fail($sformatf("transfer to %h was not in a wait state when hresetn was asserted", address));
+        pulse_hresetn();
+      end
+    join
+    if (status != STATUS_ABORTED)
+      fail($sformatf("transfer to %h across hresetn ended with status %0d, expected it abandoned", address, status));
+  endtask
+
+  task automatic test_ahb_reset();
+    rtag_random_traffic generator;
+    int status;
+    generator = new();
+    generator.first_frame = 1;
+    generator.quiet_frame = 4;
+    generator.last_frame = 6;
+    traffic = generator;
+    board.latency_limit = LATENCY_LIMIT;
+    power_on_begin();
+
+    // Readout held in rst_n
+    note("hresetn pulses with the readout in reset");
+    first_cycle_trials();
+    power_on_end();
+
+    // Readout running without traffic
+    wait_point(0, 50);
+    note("hresetn pulses with the readout running idle");
+    first_cycle_trials();
+
+    // Configuration in force from frame 2, away from the defaults
+    config_write(ADDR_SEED, 32'd500);
+    config_write(ADDR_WINDOW, window_value(48, 40));
+
+    // hresetn in traffic, ahead of the scan of frame 2
+    wait_point(3, 4);
+    note("hresetn in a wait state of a counter read, hits and towers flowing");
+    hresetn_in_transfer(counter_address(EV_HITS_IN), 0, 3, status);
+    first_cycle_read(ADDR_SEED, 32'h0000_0100);
+    config_check_all();
+    check_status(1, 1);
+    check_live_counters();
+
+    note("hresetn in a wait state of a configuration read");
+    hresetn_in_transfer(ADDR_PHI_MAP + 12'(4 * 3), 0, 1, status);
+    first_cycle_counter_read();
+
+    // The write meets hresetn in its wait state and is lost with the register
+    // values. The write at the first edge then sets keep_all. Whether the first
+    // copy after the reset holds it is left open, so the readout applies it at
+    // frame 4 or 5. Frame 4 stores no hits, which makes both look the same.
+    note("hresetn in a wait state of a configuration write");
+    hresetn_in_transfer(ADDR_SEED, 1, 1, status);
+    first_cycle_write(ADDR_CTRL, 32'h1, 1);
+    config_check_all();
+    check_status(1, 1);
+    check_live_counters();
+    note("expecting frame 3 on its own configuration, frame 4 on the defaults and keep_all from frame 5");
+
+    // The apply of keep_all has returned
+    wait_point(5, 300);
+    check_status(1, 0);
+    wait_point(7, 0);
+    finish_run(6);
+  endtask
+
+  // =====================================================================
   initial begin : main
     real watchdog_ns;
     rst_n = 1'b0;
@@ -1902,6 +2117,7 @@ module ludvika_rtag_tb;
       "reset_readout": test_reset_readout();
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
+      "ahb_reset": test_ahb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

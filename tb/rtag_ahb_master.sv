@@ -209,10 +209,11 @@ module rtag_ahb_master
   // Write followed at once by a read, the read's address phase in the write's data phase
   task automatic write_then_read(input logic [11:0] write_address, input logic [31:0] data,
                                  input logic [11:0] read_address, output logic [31:0] rdata,
-                                 output int status, output int read_waits);
+                                 output int status, output int write_waits, output int read_waits);
     int cycles;
     status = STATUS_OKAY;
     rdata = '0;
+    write_waits = 0;
     read_waits = 0;
     while (busy)
       @(negedge hclk);
@@ -244,6 +245,7 @@ module rtag_ahb_master
       settle();
       cycles++;
     end
+    write_waits = cycles;
     if (hresp === 1'b1)
       status = STATUS_ERROR;
 

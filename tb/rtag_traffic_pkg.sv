@@ -159,7 +159,9 @@ package rtag_traffic_pkg;
     int late_tower_percent;
     int max_clusters;
     int planned_frame;
+    int first_frame;
     int last_frame;
+    int quiet_frame;
     int cluster_phi[$];
     int cluster_crossing[$];
 
@@ -171,7 +173,9 @@ package rtag_traffic_pkg;
       late_tower_percent = 10;
       max_clusters = 4;
       planned_frame = -1;
+      first_frame = 0;
       last_frame = 1 << 30;
+      quiet_frame = -1;
     endfunction
 
     virtual function void clear();
@@ -231,15 +235,15 @@ package rtag_traffic_pkg;
       hit_data = '0;
       calo_valid = 0;
       calo_data = '0;
-      if (frame > last_frame)
+      if (frame < first_frame || frame > last_frame)
         return;
       if (planned_frame != frame) begin
         planned_frame = frame;
         plan(frame);
       end
 
-      // Hits, mostly near this frame's clusters
-      if (!hit_busy && random_range(0, 99) < hit_percent) begin
+      // Hits, mostly near this frame's clusters; a quiet frame stores none
+      if (!hit_busy && frame != quiet_frame && random_range(0, 99) < hit_percent) begin
         module_id = random_range(0, 511);
         foreach (cluster_crossing[c]) begin
           distance = crossing - cluster_crossing[c];
@@ -250,6 +254,8 @@ package rtag_traffic_pkg;
         if (random_range(0, 99) < late_percent) begin
           lateness = random_range(1, 300);
           offset = (crossing - lateness + CROSSINGS) % CROSSINGS;
+          if (frame == quiet_frame + 1 && offset > crossing)
+            offset = crossing;
         end
         hit_valid = 1;
         hit_data = make_hit(module_id, random_range(0, 255), offset, random_range(0, 31));
