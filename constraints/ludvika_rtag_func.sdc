@@ -12,16 +12,16 @@ set_clock_uncertainty -hold 0.050 [get_clocks clk_bx]
 # Created on the clock-mux outputs, the first cells after the dividers,
 # because a generated clock on a divider's own output stops the tree builder.
 create_generated_clock -name clk_mem -source [get_ports clk_bx] -divide_by 2 \
-    [get_pins u_clocks?u_mem_mux?u_cell/X]
+    [get_pins u_clocks?u_mem_mux?u_cell/Y]
 create_generated_clock -name clk_out -source [get_ports clk_bx] -divide_by 4 \
-    [get_pins u_clocks?u_out_mux?u_cell/X]
+    [get_pins u_clocks?u_out_mux?u_cell/Y]
 set_clock_uncertainty -setup 0.610 [get_clocks clk_mem]
 set_clock_uncertainty -setup 1.219 [get_clocks clk_out]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_mem clk_out}]
 
 # Forwarded output clock
 # The output bus is timed against the clock as it leaves the block.
-create_generated_clock -name out_clk -source [get_pins u_clocks?u_out_mux?u_cell/X] \
+create_generated_clock -name out_clk -source [get_pins u_clocks?u_out_mux?u_cell/Y] \
     -master_clock clk_out -divide_by 1 [get_ports out_clk]
 set_clock_uncertainty -setup 1.219 [get_clocks out_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks out_clk]

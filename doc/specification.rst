@@ -187,18 +187,20 @@ Dividers and clock muxes
 ------------------------
 
 Two toggle registers clocked by ``clk_bx`` make the divided clocks (``sky130_fd_sc_hd__dfxtp`` in
-synthesis, ``sdfxtp_4`` after the scan swap and the tree stage). The
+synthesis, ``sdfxtp_2`` after the scan swap and the tree stage). The
 2:1 register toggles on every edge. The 4:1 register toggles on the edges at which the 2:1 register
 was 0. Both therefore rise on the same ``clk_bx`` edge, and every ``clk_out`` rising edge is also a
 ``clk_mem`` rising edge. Both are placed beside the ``clk_bx`` pin. Because their clear is
 synchronous to ``clk_bx``, a divided clock only ever changes on a ``clk_bx`` edge and never has a
 high phase shorter than one ``clk_bx`` period (the macros' typical view asks for 0.978 ns).
 
-Each divided clock then passes a clock mux (``rtag_clock_mux``, one ``sky130_fd_sc_hd__mux2`` cell)
-that selects ``clk_bx`` when ``test_mode`` is 1 (after the tree stage, from a delay chain of its
-own that starts at the ``clk_bx`` pin). The generated clocks ``clk_mem`` and
-``clk_out`` are created on the mux outputs, and ``test_mode`` is held at 0 by case analysis in
-``func``. ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
+Each divided clock then passes a clock mux (``rtag_clock_mux``) that selects ``clk_bx`` when
+``test_mode`` is 1 (after the tree stage, from a delay chain of its own that starts at the ``clk_bx``
+pin). The mux is two NAND stages: a ``nand2b_2`` gates the divided clock with the inverted
+``test_mode``, a ``nand2_2`` gates the test clock with ``test_mode``, and a ``nand2_4`` joins them.
+At ss this takes 0.35 ns where a ``mux2_4`` took 0.41 ns. The generated clocks ``clk_mem`` and
+``clk_out`` are created on the outputs of the last stage, and ``test_mode`` is held at 0 by case
+analysis in ``func``. ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
 the block runs on the ``clk_bx`` pin. ``out_clk`` is ``clk_out`` through a clock buffer
 (``rtag_clock_forward``) beside the east pins, and it is a generated clock on its own port.
 
@@ -433,44 +435,45 @@ free area above the tower maps. The far ends of the arms stay free.
 
 Every macro is turned so that its read port (port 1) faces the central band. Of the two mirror
 images that do this, the one is used that brings the farther of its two clock pins closer to the
-dividers. Because ``clk0`` and ``clk1`` sit at opposite corners of each macro, the other pin of the
-far lanes lies farther: the write-port pin of bank 0, lane 0 is 2.75 mm from the dividers (run r03),
-beyond the 2.3 mm that the insertion budget assumes.
+dividers, because ``clk0`` and ``clk1`` sit at opposite corners of each macro and both are divided
+sinks. Until run r12 only the read pin was turned toward the dividers, which left the write-port
+pin of bank 0, lane 0 2.70 mm away. With both pins counted, the farthest clock pin lies 2.30 mm
+from the dividers.
 
-.. list-table:: Macro placement in the first outline (run r02, lower-left corners, um)
+.. list-table:: Macro placement (run r13 floorplan, lower-left corners, um)
    :header-rows: 1
-   :widths: 26 24 12 14 24
+   :widths: 24 26 12 12 26
 
    * - Macros
      - Lower-left corners
      - Orientation
      - Port 1 faces
-     - Busier (port 1) clock pin from the dividers
+     - ``clk0`` and ``clk1`` from the dividers (mm)
    * - bank 0, lanes 0 and 1
      - (69.9, 336.4), (812.8, 336.4)
-     - R0
+     - MY
      - north
-     - 1.67 mm, 0.93 mm
+     - 2.02 and 2.30, 1.28 and 1.56
    * - bank 1, lanes 0 and 1
      - (69.9, 881.5), (812.8, 881.5)
-     - R0
+     - MY
      - north
-     - 1.13 mm, 0.39 mm
+     - 1.47 and 1.75, 0.73 and 1.01
    * - tower maps 0 and 1
      - (523.9, 1,852.7), (1,063.5, 1,852.7)
-     - MX
+     - R180
      - south
-     - 1.05 mm, 0.51 mm
+     - 1.45 and 1.47, 0.91 and 0.93
    * - bank 2, lanes 0 and 1
      - (1,603.6, 1,854.4), (2,346.5, 1,854.4)
-     - R180
+     - MX
      - south
-     - 0.39 mm, 1.08 mm
+     - 0.80 and 0.96, 1.43 and 1.71
    * - bank 3, lanes 0 and 1
      - (1,603.6, 2,399.5), (2,346.5, 2,399.5)
-     - R180
+     - MX
      - south
-     - 0.94 mm, 1.63 mm
+     - 1.34 and 1.51, 1.97 and 2.25
 
 The distances count from the dividers at about (1,660, 1,500). Macros sit on the manufacturing grid
 with a 10 um halo.
@@ -687,12 +690,91 @@ Clock insertion and skew
 
 The locked limits are 3.5 ns of insertion delay from the ``clk_bx`` pin for ``clk_bx`` and 4.0 ns
 for the divided clocks, 0.6 ns of skew within a domain and 0.4 ns between ``clk_bx`` and either
-divided clock at crossing registers. The trees are built by the flow's own clock stage, not by a
-stock tree builder, in the following order.
+divided clock at crossing registers. Each limit holds for every sink, not for a tree's mean.
 
-#. A ``clkbuf_8`` at the ``clk_bx`` pin drives the two dividers (``sdfxtp_4``) and the lockup
-   latch that follows them in their scan chain. The pin also drives a delay chain, which drives the
-   ``clk_bx`` trunk, and the test clock chains (last step).
+Window budget
+~~~~~~~~~~~~~
+
+The crossing limit ties the two clocks pin by pin, and only at the registers of crossing paths
+(with an SRAM's clock pin where its ``dout`` starts the path). This gives each sink a window:
+
+* Every ``clk_bx`` sink lies at or below 3.5 ns, and within 0.6 ns of the other ``clk_bx`` sinks.
+* A divided register that ends a crossing path lies within 0.4 ns of its ``clk_bx`` partner, so at
+  or below 3.9 ns.
+* A divided sink that ends no crossing may use the whole 4.0 ns, within 0.6 ns of its domain.
+
+The windows also set the lower bound for ``clk_bx``. Its latest crossing register can be no earlier
+than the latest divided crossing end less 0.4 ns, whatever its own tree needs.
+
+The tree stage balances on estimated wires, and routing made the far taps of run r10 0.1 to 0.3 ns
+later than their estimates. The balance therefore keeps 0.15 ns of each limit for routing.
+
+.. list-table:: Skew windows of the balance (ss, estimated wires)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Limit (ns)
+     - Balance target (ns)
+     - Kept for routing (ns)
+   * - sinks of one domain (``clk_bx``, or ``clk_mem`` and ``clk_out`` together)
+     - 0.6
+     - 0.45
+     - 0.15
+   * - the two clock pins of a crossing path
+     - 0.4
+     - 0.25
+     - 0.15
+
+Fixed path
+~~~~~~~~~~
+
+Every divided sink starts with the same fixed path from the pin to the trunk. The clock mux and the
+divider size were chosen for it (see Dividers and clock muxes).
+
+.. list-table:: Fixed path of the divided clocks at ss, from the tree stage's setup report (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Run r10
+     - Run r13
+     - Floor
+   * - pin and its driver
+     - 0.11
+     - 0.11
+     - 0.11
+   * - hub buffer (``clkbuf_8``)
+     - 0.25
+     - 0.25
+     - 0.21
+   * - divider (``sdfxtp_4``, then ``sdfxtp_2``)
+     - 0.68
+     - 0.65
+     - 0.62
+   * - clock mux (``mux2_4``, then two NAND stages)
+     - 0.41
+     - 0.35
+     - 0.30
+   * - total to the trunk
+     - 1.45
+     - 1.36
+     - 1.24
+
+The floor is the fastest cell of each kind at its load. Every sky130hd flip-flop takes 0.62 to
+0.70 ns from clock to output at ss at 10 fF, and a buffer or a pair of clock inverters at the pin
+takes 0.21 to 0.25 ns at the hub's 12 fF (a ``clkinv_2`` and ``clkinv_4`` pair measured 0.25 ns in
+place, because of the pin's slew). The 0.9 ns that a cut to the trunk alone would need is thus below
+what the kit can give.
+
+Construction
+~~~~~~~~~~~~
+
+The trees are built by the flow's own clock stage, not by a stock tree builder, in this order.
+
+#. A ``clkbuf_8`` at the ``clk_bx`` pin drives the two dividers and the lockup latch that follows
+   them in their scan chain. The pin also drives a ``clkbuf_16``, the root of the ``clk_bx`` tree,
+   and the test clock wires (last step).
 #. Each clock gate drives its registers directly. A gate with more than 10 registers, or with
    registers spread over more than 70 um (width plus height), is copied, and every copy takes the
    same clock, enable and test-enable nets. This keeps the slew at the gated clock pins under
@@ -701,79 +783,79 @@ stock tree builder, in the following order.
    cluster driven by a ``clkbuf_16`` (``clkbuf_8`` for 8 registers or fewer). Each SRAM clock
    pin has a ``clkbuf_8`` of its own.
 #. These first-level loads are grouped into taps of at most 12 loads. A trunk from the mux
-   output (from the chain for ``clk_bx``) runs on a 20 um grid through the channels to every
+   output (from the root buffer for ``clk_bx``) runs on a 20 um grid through the channels to every
    tap, with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. A side
    branch of 200 um or more that is shorter than the main branch by at least 500 um starts with
    a ``clkbuf_16`` of its own, so that its wire does not load the path to the farthest taps. Each
    tap is a ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters.
-#. Taps earlier than the latest tap of their domain by one ``clkbuf_4`` delay or more get
-   ``clkbuf_4`` cells ahead of them, in three rounds. ``clk_mem`` and ``clk_out`` are balanced
-   together. A fourth measurement only reports the spread that remains.
-#. The ``clk_bx`` delay chain then grows until the mean ``clk_bx`` latency reaches the mean of
-   the divided clocks' registers.
+#. The crossing pairs are read from the timer, as the project's clock check reads them. Taps are
+   then lifted into the windows above by ``clkbuf_4`` cells ahead of them (0.22 ns each), in up to
+   six rounds: a tap whose earliest sink lies more than 0.45 ns below its domain's latest sink, the
+   tap of the earlier pin of a crossing pair more than 0.25 ns apart, and every ``hclk`` tap to the
+   latest ``hclk`` tap. No tap is made earlier, so the latest sinks stay where the trunks put them.
 #. Each clock mux's test input gets its own chain of ``clkbuf_4`` cells from the pin. Where the
    mux lies more than 300 um away, the wire to it starts at a ``clkbuf_16`` at the pin and is
-   repeated by one more ``clkbuf_16`` every 500 um, along a path on the trunks' grid that
-   crosses the trunks but does not run beside them. The chain is set so that, in
+   repeated by a ``clkinv_16`` every 500 um, an even number of inverters in all, along a path on the
+   trunks' grid that crosses the trunks but does not run beside them. The chain is set so that, in
    scan shift, the mux's tree arrives with the ``clk_bx`` registers: the test input's arrival
    equals the functional input's arrival plus the ``clk_bx`` mean less the tree's own mean.
 
 ``hclk`` gets the same structure from its mux. The balance uses placement estimates, and the
 routed figures come from the project's clock check on the final database.
 
-In run r05, at ss on the routed layout, the divider and the mux take 1.14 ns from the pin, a
-``clkinv_16`` trunk stage about 0.2 ns at 0.12 pF, and a tap with its leaf buffer or clock gate
-0.65 to 0.7 ns. The farthest divided taps (bank 3's write side in the north-east corner and bank
-0's in the south-west) sit eight stages from the mux, 1.55 ns, and the divided clocks reach 3.9 to
-4.1 ns. Nearer taps get up to ten ``clkbuf_4`` cells (about 2.1 ns) to match them. The ``clk_bx``
-chain (0.79 ns from the pin to the trunk) then lifts ``clk_bx`` to the divided mean, since the two
-must meet within 0.4 ns at the crossings, so ``clk_bx`` cannot reach 3.5 ns on this floorplan and
-tree. Run r05 had no buffer between the pin and the dividers, which sign-off's clock check
-rejects. The buffer is back since run r06 and adds about 0.2 ns to the divided trees, which the
-``clk_bx`` chain then follows. In run r10 the routed trees at ss reach 3.75 to 4.23 ns for
-``clk_bx``, 3.75 to 4.15 ns for ``clk_mem`` and 4.03 to 4.22 ns for ``clk_out``, with 0.33 and
-0.31 ns at the crossings. Other trunk rules (heavier stages, inverters on side branches, the
-longest branch walked first, far taps on a trunk of their own) lowered the latest divided tap by at most 0.03 ns on estimated wires
-(run r11), because the far taps of banks 0, 2 and 3 and of the tower sums lie within 0.19 ns of
-each other and share the root net.
+Where the limits are missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Routed trees at the slow corner, func, run r05 (ns)
+Until run r12 every divided tap was lifted to the latest one and ``clk_bx`` was then lifted to the
+divided mean, so every tree sat at about 4.0 to 4.2 ns. Run r13 tried, at the tree stage, a shorter
+fixed path, the macro images of the floorplan (see Macro placement), trunks of their own for the far
+taps in each direction, and the window balance. With the window balance and the revised floorplan
+the divided clocks come within their limits at the tree stage, and ``clk_bx`` does not, for two
+reasons that no tree change removes:
+
+* The latest divided crossing ends lie at the far ends of the arms. With the revised images they
+  are bank 0 lane 0's write registers and read clock pin in the south-west, bank 1 lane 0's write
+  registers and the tower-sum registers north of the maps, the first at the latest divided sink
+  (3.87 ns before balancing) and the others within 0.3 ns of it. With the earlier images the east
+  lanes of banks 2 and 3 were latest (4.00 ns).
+  They pair with the hit input, drain capture and calorimeter input registers, so those ``clk_bx``
+  registers must follow them to within 0.4 ns, and the rest of ``clk_bx`` to within 0.6 ns.
+* ``clk_bx``'s own latest sinks, the packer's FIFO registers at the east end of the upper arm, are
+  at 3.56 ns before any balancing.
+
+Meeting 3.5 ns for ``clk_bx`` would take crossings kept local to the hub, with a ``clk_mem``
+register stage at the hub ahead of each far bank's write registers and the tower sums and one after
+the drain select, together with a shorter ``clk_bx`` path to the packer. That is an architecture
+change, and it has not been made.
+
+.. list-table:: Trees at ss at the tree stage, estimated wires, func (run r13, ns)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 34 18 18 18 12
 
-   * - Tree
-     - Earliest
-     - Latest
-     - Skew
-     - Limit
-   * - ``clk_bx``
-     - 3.58
-     - 4.01
-     - 0.43
-     - 3.5
-   * - ``clk_mem``
-     - 3.55
-     - 3.94
-     - 0.39
-     - 4.0
-   * - ``clk_out``
-     - 3.89
-     - 4.14
-     - 0.26
-     - 4.0
-   * - ``hclk``
-     - 1.78
-     - 2.20
-     - 0.42
-     - none
+   * - Trial
+     - ``clk_bx``
+     - ``clk_mem``
+     - ``clk_out``
+     - Crossings
+   * - A: shorter fixed path, every tap lifted to the latest
+     - 3.83 to 4.23
+     - 3.73 to 4.11
+     - 3.83 to 4.04
+     - 0.34, 0.30
+   * - B: A and the window balance
+     - 3.35 to 3.85
+     - 3.47 to 3.96
+     - 3.61 to 3.84
+     - 0.34, 0.40
+   * - D: B and the revised macro images
+     - 3.33 to 3.83
+     - 3.38 to 3.84
+     - 3.43 to 3.68
+     - 0.34, 0.33
 
-At the crossings the skew is 0.37 ns between ``clk_bx`` and ``clk_mem`` and 0.45 ns between
-``clk_bx`` and ``clk_out`` (limit 0.4). At the fast corner every tree is within 0.24 ns and the
-crossings within 0.21 ns, and the divided clocks arrive within about 0.1 ns of ``clk_bx``, not the
-0.2 to 0.3 ns earlier that the plan expected. Crossings in both directions are still repaired for
-hold at the fast corner, in both modes. These figures are from run r05. In scan shift the
-routed ``hclk`` tree of run r10 arrives at 4.18 to 4.56 ns at ss, about 0.3 to 0.4 ns after
-``clk_bx``, because its test wire takes the longer path that keeps off the trunks.
+Trial C, trunks of their own for the far taps in each direction, made the latest divided tap later
+(4.62 ns against 4.00 ns before balancing), because the mux then drove four trunk roots, and was
+dropped. The flow builds trial D. Its routed figures are in the run record of the release run.
 
 Timing budget
 -------------

@@ -269,24 +269,41 @@ foreach inst $macros {
         lappend macro_misses "$name turned $orient, which the floorplan does not use"
         continue
     }
-    set best [reach $here]
+    # Expect the busier pin's side, then the image whose farther clock pin
+    # is nearer the dividers
+    set nearest ""
     foreach turn {R0 R180 MX MY} {
-        if {[reach [clock_pin_at $inst $pin $turn]] < $best - 1.0} {
-            lappend macro_misses "$name turned $orient, its $pin faces away from the dividers ($turn is nearer)"
-            break
+        set distance [reach [clock_pin_at $inst $pin $turn]]
+        if {$nearest eq "" || $distance < $nearest_reach - 1.0} {
+            set nearest $turn
+            set nearest_reach $distance
         }
     }
+    set expected ""
+    foreach turn [expr {$nearest in {R0 MY} ? {R0 MY} : {R180 MX}}] {
+        set farther [expr {max([reach [clock_pin_at $inst clk0 $turn]], [reach [clock_pin_at $inst clk1 $turn]])}]
+        if {$expected eq "" || $farther < $expected_reach - 1.0} {
+            set expected $turn
+            set expected_reach $farther
+        }
+    }
+    if {$orient ne $expected} {
+        lappend macro_misses [format "%s turned %s, expected %s (farther clock pin %.0f um from the dividers)" \
+            $name $orient $expected $expected_reach]
+    }
+    set best [reach $here]
     if {$best > $clock_reach} {
         lappend macro_misses [format "%s %s is %.0f um from the dividers, over %.0f" $name $pin $best $clock_reach]
     }
-    puts [format "      %-40s %-5s %s %6.0f um from the dividers" $name $orient $pin $best]
+    puts [format "      %-40s %-5s clk0 %6.0f um, clk1 %6.0f um from the dividers" $name $orient \
+        [reach [clock_pin_at $inst clk0 $orient]] [reach [clock_pin_at $inst clk1 $orient]]]
 }
 if {[llength $macro_misses]} {
     foreach message $macro_misses {
         miss $message
     }
 } else {
-    pass "[llength $macros] macros on the grid, apart, busier clock pin toward the dividers"
+    pass "[llength $macros] macros on the grid, apart, turned to bring their clock pins toward the dividers"
 }
 
 # Check the routing layers

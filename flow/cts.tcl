@@ -60,20 +60,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Strengthen the hub
-# Every divided clock starts with a divider's clock-to-output delay, so
-# the dividers take the strongest scan flop.
+# Size the dividers
+# Every divided clock starts with a divider's clock-to-output delay. At
+# its 10 fF load sdfxtp_2 is the fastest scan flop at ss (0.68 ns, against
+# 0.71 ns for sdfxtp_4).
 foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q*} {
-    [find_inst $pattern] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
+    [find_inst $pattern] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_2]
 }
 
 # Split clk_bx below the dividers
 # The dividers and the lockup latch that follows them in their scan chain
 # hang on a clkbuf_8 beside the pin, since sign-off wants a tree between a
 # clock port and its registers. Every other clk_bx sink moves behind a
-# delay chain from the pin, which is later set to the divider and mux
-# delay, so that clk_bx and the divided clocks arrive together at the
-# crossing registers.
+# clkbuf_16 of its own at the pin, the root of the clk_bx tree.
 set bx_net [[$block findBTerm clk_bx] getNet]
 set bx_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
 set bx_x [expr {[microns [$bx_pin xMin]] - 30.0}]
@@ -101,10 +100,10 @@ foreach iterm [$bx_net getITerms] {
 # Free the muxes' test inputs
 # They are fed later by chains of their own, and until then their wires
 # would load the clk_bx root and upset the balance.
-foreach pattern {u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell u_clocks?u_host_mux?u_cell} {
-    [[find_inst $pattern] findITerm A1] disconnect
+foreach pattern {u_clocks?u_mem_mux?u_select1 u_clocks?u_out_mux?u_select1 u_clocks?u_host_mux?u_select1} {
+    [[find_inst $pattern] findITerm A] disconnect
 }
-puts "clk_bx: [expr {[$bx_root getITermCount] - 1}] sinks behind the delay chain"
+puts "clk_bx: [expr {[$bx_root getITermCount] - 1}] sinks behind its root buffer"
 
 # Routing grid for the trunks
 # A coarse grid over the die, blocked over the macros with their halo and
@@ -498,7 +497,7 @@ set tap_sinks {}
 set tap_clock {}
 foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell
                          hclk u_clocks?u_host_mux?u_cell clk_bx ""} {
-    set root_net [expr {$pattern eq "" ? $bx_root : [[[find_inst $pattern] findITerm X] getNet]}]
+    set root_net [expr {$pattern eq "" ? $bx_root : [output_net [find_inst $pattern]]}]
     build_leaves $clock $root_net
     set sinks [build_trunk $clock $root_net]
     set tap_sinks [dict merge $tap_sinks $sinks]
@@ -517,28 +516,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# Balance the taps
-# Within clk_bx, hclk and the divided clocks together, each tap whose
-# mean sink latency lies more than one delay step below the latest tap
-# gets clkbuf_4 cells ahead of it. The step is the delay of one clkbuf_4
-# driving another at the slow corner. It is rounded down, so that a tap
-# never overtakes the latest one, and the rounds close the rest.
+# Balance the taps to the skew windows
+# A tap is only ever made later, by clkbuf_4 cells ahead of it. The step
+# is the delay of one clkbuf_4 driving another at the slow corner.
 set delay_cell sky130_fd_sc_hd__clkbuf_4
 set delay_step 0.22
 set delay_count 0
-proc tap_means {} {
-    set sums {}
-    dict for {clock pins} [sink_latencies] {
-        dict for {pin latency} $pins {
-            set tap [tap_of $pin $::tap_sinks]
-            if {$tap ne ""} {
-                dict lappend sums $tap $latency
-            }
-        }
-    }
-    return [dict map {tap values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
 proc delay_ahead {inst count} {
     delay_pin [$inst findITerm A] $count
 }
@@ -555,29 +538,122 @@ proc delay_pin {input count} {
     $input connect $net
 }
 
-# Each round measures every tap and pads the early ones. The last round
-# only measures, so that the log shows the spread that stays.
-for {set round 0} {$round <= 3} {incr round} {
-    set means [tap_means]
-    set added 0
+# Find the crossing pairs
+# Every setup and hold path between clk_bx and a divided clock gives the
+# clock pins of its two registers, as the project's clock check pairs
+# them. A path from an SRAM starts at its dout pins, whose port names the
+# clock pin.
+set clock_pin_of {}
+dict for {clock pins} [sink_latencies] {
+    dict for {pin latency} $pins {
+        dict set clock_pin_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
+    }
+}
+set crossing_pairs {}
+foreach divided {clk_mem clk_out} {
+    foreach {from to} [list clk_bx $divided $divided clk_bx] {
+        foreach side {max min} {
+            foreach path_end [find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+                set start [db_name [get_full_name [get_property $path_end startpoint]]]
+                set split [string last / $start]
+                set launch_inst [string range $start 0 [expr {$split - 1}]]
+                if {[regexp {^dout(\d)} [string range $start [expr {$split + 1}] end] -> port]} {
+                    set launch $launch_inst/clk$port
+                } elseif {[dict exists $clock_pin_of $launch_inst]} {
+                    set launch [dict get $clock_pin_of $launch_inst]
+                } else {
+                    continue
+                }
+                set capture [db_name [get_full_name [get_property $path_end endpoint_clock_pin]]]
+                set pair [expr {$from eq "clk_bx" ? [list $launch $capture] : [list $capture $launch]}]
+                dict set crossing_pairs $pair 1
+            }
+        }
+    }
+}
+set crossing_pairs [dict keys $crossing_pairs]
+puts "crossings: [llength $crossing_pairs] pairs of clk_bx and divided clock pins"
+
+# Lift each tap into its windows
+# The limits allow 0.6 ns of skew within a domain and 0.4 ns between the
+# two clock pins of a crossing path. Sinks are judged on estimated wires
+# against skew_window and crossing_window, which keep margin for routing
+# (0.1 to 0.3 ns later at the far taps in run r10). Each round lifts, in
+# turn, every tap of clk_bx or the divided clocks whose earliest sink lies
+# more than skew_window below its domain's latest sink, every hclk tap
+# to the latest hclk tap, since hclk has no insertion limit, and the tap
+# of the earlier pin of each crossing pair more than crossing_window
+# apart. A lift is rounded to whole steps, down for hclk and up from a
+# quarter step for the others, whose windows leave room for it. The last
+# round only measures.
+proc amount_of {lift tap} {
+    return [expr {[dict exists $lift $tap] ? [dict get $lift $tap] : 0.0}]
+}
+
+set skew_window 0.45
+set crossing_window 0.25
+set pin_tap {}
+for {set round 0} {$round <= 6} {incr round} {
+    set latency_of {}
+    set tap_low {}
+    set tap_high {}
+    dict for {clock pins} [sink_latencies] {
+        dict for {pin latency} $pins {
+            dict set latency_of $pin $latency
+            if {![dict exists $pin_tap $pin]} {
+                dict set pin_tap $pin [tap_of $pin $tap_sinks]
+            }
+            set tap [dict get $pin_tap $pin]
+            if {$tap eq ""} continue
+            dict set tap_low $tap [expr {[dict exists $tap_low $tap] ? min([dict get $tap_low $tap], $latency) : $latency}]
+            dict set tap_high $tap [expr {[dict exists $tap_high $tap] ? max([dict get $tap_high $tap], $latency) : $latency}]
+        }
+    }
+    set lift {}
     foreach group {{clk_mem clk_out} {clk_bx} {hclk}} {
         set latest 0.0
         set earliest 1e9
-        dict for {tap mean} $means {
+        dict for {tap low} $tap_low {
             if {[dict get $tap_clock $tap] in $group} {
-                set latest [expr {max($latest, $mean)}]
-                set earliest [expr {min($earliest, $mean)}]
+                set latest [expr {max($latest, [dict get $tap_high $tap])}]
+                set earliest [expr {min($earliest, $low)}]
             }
         }
-        puts "balance round $round, [join $group {, }]: taps from [format %.3f $earliest] to [format %.3f $latest] ns"
-        if {$round == 3} continue
-        dict for {tap mean} $means {
+        puts "balance round $round, [join $group {, }]: sinks from [format %.3f $earliest] to [format %.3f $latest] ns"
+        set floor [expr {$latest - $skew_window}]
+        dict for {tap low} $tap_low {
             if {[dict get $tap_clock $tap] ni $group} continue
-            set count [expr {int(($latest - $mean) / $delay_step)}]
-            if {$count > 0} {
-                delay_ahead [$block findInst $tap] $count
-                incr added $count
+            if {$group eq "hclk"} {
+                set need [expr {$latest - [dict get $tap_high $tap]}]
+            } else {
+                set need [expr {$floor - $low}]
             }
+            if {$need > 0} {
+                dict set lift $tap [expr {max([amount_of $lift $tap], $need)}]
+            }
+        }
+    }
+    set worst_pair 0.0
+    foreach pair $crossing_pairs {
+        lassign $pair bx_pin divided_pin
+        if {![dict exists $latency_of $bx_pin] || ![dict exists $latency_of $divided_pin]} continue
+        set skew [expr {[dict get $latency_of $divided_pin] - [dict get $latency_of $bx_pin]}]
+        set worst_pair [expr {max($worst_pair, abs($skew))}]
+        set early_tap [dict get $pin_tap [expr {$skew > 0 ? $bx_pin : $divided_pin}]]
+        set need [expr {abs($skew) - $crossing_window}]
+        if {$need > 0 && $early_tap ne ""} {
+            dict set lift $early_tap [expr {max([amount_of $lift $early_tap], $need)}]
+        }
+    }
+    puts "balance round $round: worst crossing pair [format %.3f $worst_pair] ns"
+    if {$round == 6} break
+    set added 0
+    dict for {tap amount} $lift {
+        set count [expr {[dict get $tap_clock $tap] eq "hclk" ? int($amount / $delay_step) : int(ceil($amount / $delay_step - 0.25))}]
+        if {$count > 0} {
+            delay_ahead [$block findInst $tap] $count
+            incr added $count
         }
     }
     if {$added == 0} break
@@ -585,9 +661,7 @@ for {set round 0} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 
-# Set the clk_bx delay chain
-# The chain grows until the mean clk_bx latency reaches the mean of the
-# divided clocks' registers.
+# Mean latency of a domain's registers, SRAM pins left out
 proc domain_mean {latencies patterns} {
     set values {}
     dict for {clock pins} $latencies {
@@ -604,27 +678,19 @@ proc domain_mean {latencies patterns} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-for {set round 0} {$round < 3} {incr round} {
-    set latencies [sink_latencies]
-    set target [domain_mean $latencies {clk_mem* clk_out*}]
-    set bx_mean [domain_mean $latencies clk_bx]
-    puts "clk_bx chain round $round: clk_bx mean [format %.3f $bx_mean] ns, divided mean [format %.3f $target] ns"
-    set count [expr {int(($target - $bx_mean) / $delay_step + 0.5)}]
-    if {$count <= 0} break
-    delay_ahead $bx_first $count
-    detailed_placement
-    estimate_parasitics -placement
-}
-
 # Feed the test clocks
 # In scan shift each clock mux passes the clk_bx pin from its test input.
 # Each test input gets a chain of delay cells of its own from the pin,
 # placed at its mux, so that in shift its tree arrives with the clk_bx
 # registers. A mux far from the pin is reached through a clkbuf_16 at the
-# pin and one more every trunk_spacing um along a grid path to the mux.
-# With a single clkbuf_16 for the 1.9 mm to the hclk mux, run r05 had
-# 1.7 ns of slew at ss on that wire, and in shift the routed hclk tree
-# arrived 0.6 to 1.0 ns after clk_bx. The input's target is the mux's
+# pin, whose input loads the pin least, and a clkinv_16 every
+# trunk_spacing um along a grid path to the mux, an even number of
+# inverters in all. With a single clkbuf_16 for the
+# 1.9 mm to the hclk mux, run r05 had 1.7 ns of slew at ss on that wire,
+# and in shift the routed hclk tree arrived 0.6 to 1.0 ns after clk_bx.
+# Repeated with clkbuf_16 cells, the wire still reached the hclk mux
+# 0.34 ns later than its target once clk_bx was balanced to its windows,
+# and a chain can only add delay. The input's target is the mux's
 # functional input arrival plus the difference between the clk_bx mean
 # and its own tree's mean.
 proc pin_arrival {iterm} {
@@ -704,11 +770,11 @@ proc near_trunk {cell} {
     return 0
 }
 
-set test_clocks {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell hclk u_clocks?u_host_mux?u_cell}
+set test_clocks {clk_mem u_clocks?u_mem_mux clk_out u_clocks?u_out_mux hclk u_clocks?u_host_mux}
 set test_reach 300.0
 set test_trunk_cost 4
 foreach {clock pattern} $test_clocks {
-    set input [[find_inst $pattern] findITerm A1]
+    set input [[find_inst $pattern?u_select1] findITerm A]
     lassign [pin_centre $input] x y
     set distance [expr {abs($x - $bx_x) + abs($y - $bx_y)}]
     if {$distance > $test_reach} {
@@ -718,10 +784,14 @@ foreach {clock pattern} $test_clocks {
         set stage 0
         for {set step $spacing_steps} {$step < [llength $path] - $spacing_steps / 2} {incr step $spacing_steps} {
             incr stage
-            set drive [add_buffer $clock_buffer ${clock}_test_drive_$stage [output_net $drive] \
+            set drive [add_buffer $trunk_cell ${clock}_test_drive_$stage [output_net $drive] \
                 {*}[cell_point [lindex $path $step]]]
         }
-        puts "test wire for $clock: [expr {[llength $path] * $grid_pitch}] um on the grid, $stage repeaters"
+        if {$stage % 2} {
+            incr stage
+            set drive [add_buffer $tap_inverter ${clock}_test_drive_$stage [output_net $drive] $x $y]
+        }
+        puts "test wire for $clock: [expr {[llength $path] * $grid_pitch}] um on the grid, $stage inverters"
         $input connect [output_net $drive]
     } else {
         $input connect $bx_net
@@ -734,13 +804,12 @@ for {set round 0} {$round < 3} {incr round} {
     set bx_mean [domain_mean $latencies clk_bx]
     set added 0
     foreach {clock pattern} $test_clocks {
-        set mux [find_inst $pattern]
-        set target [expr {[pin_arrival [$mux findITerm A0]] + $bx_mean - [domain_mean $latencies $clock]}]
-        set arrival [pin_arrival [$mux findITerm A1]]
-        puts "test clock for $clock, round $round: A1 at [format %.3f $arrival] ns, target [format %.3f $target] ns"
+        set target [expr {[pin_arrival [[find_inst $pattern?u_select0] findITerm B]] + $bx_mean - [domain_mean $latencies $clock]}]
+        set arrival [pin_arrival [[find_inst $pattern?u_select1] findITerm A]]
+        puts "test clock for $clock, round $round: test path at [format %.3f $arrival] ns, target [format %.3f $target] ns"
         set count [expr {int(($target - $arrival) / $delay_step)}]
         if {$count > 0} {
-            delay_pin [$mux findITerm A1] $count
+            delay_pin [[find_inst $pattern?u_select1] findITerm A] $count
             incr added $count
         }
     }

@@ -93,7 +93,8 @@ set clock_pin [[lindex [[$block findBTerm clk_bx] getBPins] 0] getBBox]
 set divider_x [expr {$notch_x - $m - 40.0}]
 set divider_y [expr {[$clock_pin yMin] / double($dbu)}]
 set clock_cells {}
-foreach pattern {u_clocks?div_mem_q* u_clocks?div_out_q* u_clocks?u_mem_mux?u_cell u_clocks?u_out_mux?u_cell} {
+foreach pattern {u_clocks?div_mem_q* u_clocks?u_mem_mux?u_select0 u_clocks?u_mem_mux?u_cell
+        u_clocks?div_out_q* u_clocks?u_out_mux?u_select0 u_clocks?u_out_mux?u_cell} {
     set found [get_cells -quiet $pattern]
     if {[llength $found] != 1} {
         error "expected one clock cell for $pattern, found [llength $found]"
@@ -151,6 +152,11 @@ proc reach {point target} {
     return [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
 }
 
+# The busier clock pin first picks the side that the read port faces. Of
+# the two images that keep that side, the macro then takes the one whose
+# farther clock pin lies nearer the dividers, since both pins are divided
+# sinks and the farthest sets the insertion delay. In run r10 bank 0 lane
+# 0's write clock pin lay 2.7 mm from the dividers, its read pin 1.7 mm.
 proc best_orient {inst x y} {
     set pin [dict get $::busier_clock [[$inst getMaster] getName]]
     set best R0
@@ -160,6 +166,18 @@ proc best_orient {inst x y} {
         if {$distance < $best_reach - 1e-6} {
             set best $orient
             set best_reach $distance
+        }
+    }
+    set family [expr {$best in {R0 MY} ? {R0 MY} : {R180 MX}}]
+    set best_reach 1e12
+    foreach orient $family {
+        set farther 0.0
+        foreach clock_pin {clk0 clk1} {
+            set farther [expr {max($farther, [reach [pin_point $inst $clock_pin $orient $x $y] $::divider_point])}]
+        }
+        if {$farther < $best_reach - 1e-6} {
+            set best $orient
+            set best_reach $farther
         }
     }
     return $best
@@ -318,12 +336,14 @@ foreach placement [concat $west $east $tower] {
     $inst setOrient $orient
     $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus FIRM
-    set pin [dict get $busier_clock [$master getName]]
     set box [$inst getBBox]
-    set distance [reach [pin_point $inst $pin $orient [expr {[$box xMin] / double($dbu)}] \
-        [expr {[$box yMin] / double($dbu)}]] $divider_point]
-    lappend macro_report [format "%-45s %-5s %8.2f %8.2f %6s %7.0f" [$inst getName] $orient \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $pin $distance]
+    set reaches {}
+    foreach pin {clk0 clk1} {
+        lappend reaches [reach [pin_point $inst $pin $orient [expr {[$box xMin] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}]] $divider_point]
+    }
+    lappend macro_report [format "%-45s %-5s %8.2f %8.2f %7.0f %7.0f" [$inst getName] $orient \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] {*}$reaches]
 }
 
 # Keep logic out of the channels
@@ -366,7 +386,7 @@ puts $report "rows                  [llength [$block getRows]]"
 puts $report "channel blockages     $channel_count"
 puts $report "dividers at           $divider_point"
 puts $report ""
-puts $report [format "%-45s %-5s %8s %8s %6s %7s" macro orient x y clock reach]
+puts $report [format "%-45s %-5s %8s %8s %7s %7s" macro orient x y "clk0 um" "clk1 um"]
 puts $report [join $macro_report \n]
 close $report
 puts [exec cat build/flow/reports/floorplan.txt]

@@ -1,10 +1,10 @@
 # Floorplan faults for the floorplan check
 # Each fault below must give at least one miss.
 
-# Turn the farthest bank's lane 0 so that its read clock faces away
+# Turn the farthest bank's lane 0 so that its read port faces away
 set bank [$block findInst [get_full_name [get_cells u_hits?u_bank0?u_lane0?u_macro]]]
 $bank setPlacementStatus PLACED
-$bank setOrient MY
+$bank setOrient R180
 
 # Move a logic cell into the notch
 foreach inst [$block getInsts] {
