@@ -67,6 +67,13 @@ puts "global route after repair: $overflow_markers congested gcells"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# Route every net again
+# Once, with 212 diodes and 7 jumpers from the antenna passes, the repair
+# below stopped at once on EST-0104 (inconsistent parasitics state),
+# because nets that those passes had changed held no valid estimate. A
+# full global route gives every net its guide before the estimate.
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion
+
 # Repair slew, capacitance and setup again
 # Diodes load and jumpers lengthen the nets that they protect, so the
 # nets are repaired once more on the guides before detailed routing.
