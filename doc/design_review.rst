@@ -8,7 +8,9 @@ come from that review. Cases S1 to S6 come from a second review of the revised p
 T9 come from a review of the clock trees as built and of the ECO stage on the routed database
 (``flow/cts.tcl``, ``flow/hold.tcl``, ``flow/eco.tcl``, ``flow/antenna.tcl``), by a reviewer who
 had no part in them. Cases T10 to T12 come from the reports of run r04,
-and cases T13 to T16 from those of run r05. Case U1 comes from a review of the interface. Every fix
+and cases T13 to T16 from those of run r05. Case U1 comes from a review of the interface. Cases V1 to
+V9 come from a review of the revised clock section, macro placement and ``hresetn`` release by a
+reviewer who had only the requirements, the specification and the interface. Every fix
 below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -291,3 +293,69 @@ marked not yet run has no result so far.
        ``hclk`` edge after the release. Recovery and removal of ``hresetn`` are timed against
        ``hclk`` with the AHB-Lite input budget instead of being cut.
      - test=ahb_reset, test=reset_host
+   * - V1
+     - ``clk_bx`` cannot reach 3.5 ns. The latest divided crossing end is at 3.87 ns before
+       balancing, so its ``clk_bx`` partner must be at 3.47 ns or later, and at 3.62 ns or later
+       with the balance's crossing target, while 3.5 ns less the routing margin is 3.35 ns.
+     - serious
+     - None made: it needs the crossings kept local to the hub (``clk_mem`` stages at the hub for
+       the far banks' writes, the tower sums and the drain), an architecture change. The item
+       stays in the pending list.
+     - run r13, release run
+   * - V2
+     - The tree-stage figures of the flow's build already exceed the balance targets (0.50 and
+       0.46 ns in the domains, 0.34 and 0.33 ns at the crossings), and routing made far taps 0.1 to
+       0.3 ns later in run r10, which could take the crossings over 0.4 ns and the divided clocks
+       over 4.0 ns.
+     - serious
+     - None before routing. The routed figures of the release run show whether the margins hold.
+       A balance on the routed database would be the next step.
+     - release run, ``make check-clocks``
+   * - V3
+     - The specification said that no tree change removes the packer's lateness while naming a
+       shorter path to the packer as part of the fix.
+     - moderate
+     - The section now gives the trunks tried for the far ``clk_bx`` taps and their figures.
+     - run r13
+   * - V4
+     - Gated clock slew is sized at the typical corner, while the requirements ask for the slow
+       corner.
+     - moderate
+     - No change. That rule of the requirements applies to a clock-path slew limit in the SDC,
+       which the constraints do not set. The 150 ps limit is sign-off's, at the typical corner.
+     - release run, sign-off ``clocks``
+   * - V5
+     - The drain budget counted 0.70 ns of skew and 1.7 mm of wire, while the read clock pin ends
+       a crossing (0.4 ns at most) and the far bits of bank 0, lane 0 lie 2.3 mm from the hub.
+     - minor
+     - Budget corrected to 0.40 ns and 2.3 mm. About 4.9 ns of slack remains.
+     - release run, sign-off ``slack``
+   * - V6
+     - The NAND clock mux can pass a runt pulse when ``test_mode`` changes while both clock inputs
+       are high, far under the macros' minimum pulse width.
+     - minor
+     - ``test_mode`` may change only while ``rst_n`` and ``hresetn`` are asserted.
+     - interface, section Test ports
+   * - V7
+     - With ``clk_bx`` stopped during ``hresetn``, a stale acknowledge could end the next counter
+       read with the old snapshot.
+     - moderate
+     - The acknowledge synchronisers already reset to 1 (busy), so the read waits for
+       ``clk_bx``. The interface now states the reset values and asks for ``clk_bx`` running or
+       ``rst_n`` asserted during ``hresetn``.
+     - test=ahb_reset, test=reset_host
+   * - V8
+     - A counter read at the first edge after ``hresetn`` might end with ERROR, if the readout's
+       alive flag restarts at 0.
+     - minor
+     - No change. The read tests the flag only in its wait state, by when the flag's synchroniser
+       has settled, and a counter read at the first edge returns the count. The interface gives
+       each synchroniser's reset value.
+     - test=ahb_reset (``HITS_IN`` read at the first edge)
+   * - V9
+     - During ``hresetn`` the slave answers OKAY, so a master outside that reset could complete a
+       transfer that does nothing.
+     - minor
+     - ``hresetn`` must be the HRESETn of every master that can address the slave, as AHB-Lite
+       intends.
+     - interface, section Resets

@@ -152,9 +152,15 @@ should receive ``clk_bx`` with about that much delay, or its paths will carry th
 without derates (run r12).
 ``hclk`` reaches its registers 1.78 to 2.20 ns after its pin at ss.
 
-``rst_n`` and ``hresetn`` assert asynchronously and are released through synchronisers inside
-the block. Their minimum lengths and what each clears are given in the interface, section
-Resets. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
+``rst_n`` asserts asynchronously and is released through a synchroniser in each readout domain
+inside the block, so the chip's reset controller can release it at any time. Hold it for at least
+16 ``clk_bx`` cycles (162 ns) with ``clk_bx`` running. ``hresetn`` is the AHB-Lite HRESETn: assert
+it at any time, and release it synchronously to ``hclk``, because the register side takes it
+without a synchroniser and leaves reset at the first ``hclk`` edge after the release. Its release
+must meet the same 9 ns input budget as the other AHB-Lite inputs, and the block's constraints time
+its recovery and removal against ``hclk``. Hold it for at least 8 ``hclk`` cycles (160 ns). What
+each reset clears is given in the interface, section Resets. Hold ``test_mode`` and ``scan_en`` at
+0 in functional use.
 
 Timing model
 ============
@@ -307,8 +313,11 @@ models that passes through an SRAM is therefore an estimate.
 Test
 ====
 
-In scan shift ``test_mode`` and ``scan_en`` are 1, and every clock of the block, ``hclk``
-included, comes from the ``clk_bx`` port at 40 ns. The eight chains run from ``scan_in[i]`` to
+To enter test, set ``test_mode`` to 1 while ``rst_n`` and ``hresetn`` are asserted, release both
+after their minimum lengths, and then apply ``scan_clk`` on the ``clk_bx`` port at 40 ns. The
+clock muxes can pass a short pulse when ``test_mode`` changes, which the resets make harmless. ``scan_en`` at 1 shifts and at 0 captures one cycle.
+With ``test_mode`` at 1 every clock of the block, ``hclk`` included, comes from the ``clk_bx``
+port, the reset synchronisers pass ``rst_n`` straight through and every clock gate is open. The eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, 1,106 or 1,107 flops each (8,853 in all, run r10), and
 ``ludvika_rtag_scan_chains.txt`` lists their order. Where a chain passes from one clock tree to
 another it goes through a lockup latch, which adds no shift cycle. Inputs and outputs in shift

@@ -955,7 +955,8 @@ A hit or a word whose transfer edge meets the assertion of ``rst_n`` is lost eit
 readout's state is cleared. Counting ``hclk`` rising edges from the release of ``hresetn`` (edge 1
 is the first after the release), the slave leaves reset at edge 1 and takes an address phase there
 like any other. A write at edge 1 updates its register, and a read returns the register's value.
-The synchronisers from the readout restart from their reset values, so a ``STATUS`` read whose
+The synchronisers from the readout restart from their reset values (1, busy, for the two
+acknowledges and 0 for the others), so a ``STATUS`` read whose
 address phase is at edge 1 returns ``running`` as 0. A ``STATUS`` read at edge 2 or later shows the
 readout's state, and a counter read is served normally from edge 1.
 
@@ -969,7 +970,12 @@ read. 16 cycles cover both with a margin of more than two.
 
 ``hresetn`` must be asserted for at least 8 ``hclk`` cycles (160 ns) with ``hclk`` running. The
 readout needs about four ``clk_bx`` cycles (41 ns) to see ``cfg_req`` and ``snap_req`` fall and to
-drop its acknowledges, so both handshakes are at rest when the register side leaves reset.
+drop its acknowledges, so both handshakes are at rest when the register side leaves reset. Keep
+``clk_bx`` running during ``hresetn``, or assert ``rst_n`` as well: with ``clk_bx`` stopped an
+acknowledge stays high, and the next counter read or apply waits until ``clk_bx`` runs again.
+``hresetn`` must also be the HRESETn of every master that can address the slave, so that no
+master issues a transfer while the register side is in reset. During ``hresetn`` the slave drives
+``hreadyout`` high and ``hresp`` OKAY, as AHB-Lite requires, and performs nothing.
 
 Shorter pulses are not supported. With both resets at their minimum lengths the block behaves as
 with each alone, and it is armed only after both are released.
@@ -1002,7 +1008,10 @@ Test ports
 
 With ``test_mode`` at 1 every clock of the block, ``hclk`` included, comes from the ``clk_bx`` port,
 ``rst_n`` passes its reset synchronisers straight through (``hresetn`` has none), and every clock
-gate is open. Hold ``rst_n`` and ``hresetn`` at 1 while shifting. The chain order and lengths come
+gate is open. Change ``test_mode`` only while ``rst_n`` and ``hresetn`` are asserted, and release
+them at their minimum lengths afterwards, because the clock muxes can pass a short pulse when their
+select changes while both clock inputs are high. Hold ``rst_n`` and ``hresetn`` at 1 while
+shifting. The chain order and lengths come
 with the netlist. Outside test, ``scan_out`` shows the last register of each chain and has no
 function.
 

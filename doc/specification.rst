@@ -200,7 +200,10 @@ pin). The mux is two NAND stages: a ``nand2b_2`` gates the divided clock with th
 ``test_mode``, a ``nand2_2`` gates the test clock with ``test_mode``, and a ``nand2_4`` joins them.
 At ss this takes 0.35 ns where a ``mux2_4`` took 0.41 ns. The generated clocks ``clk_mem`` and
 ``clk_out`` are created on the outputs of the last stage, and ``test_mode`` is held at 0 by case
-analysis in ``func``. ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
+analysis in ``func``. In ``shift`` it is held at 1, no generated clock is created, and every tree
+carries ``scan_clk``. Like any clock mux, the NAND stages can pass a short pulse when
+``test_mode`` changes while both clock inputs are high, so ``test_mode`` changes only while both
+resets are asserted (see *Ludvika-RTAG interface*, section Test ports). ``hclk`` passes a third clock mux of the same kind, so that in test mode every register of
 the block runs on the ``clk_bx`` pin. ``out_clk`` is ``clk_out`` through a clock buffer
 (``rtag_clock_forward``) beside the east pins, and it is a generated clock on its own port.
 
@@ -475,7 +478,7 @@ from the dividers.
      - south
      - 1.34 and 1.51, 1.97 and 2.25
 
-The distances count from the dividers at about (1,660, 1,500). Macros sit on the manufacturing grid
+The distances count from the dividers at about (1,660, 1,490). Macros sit on the manufacturing grid
 with a 10 um halo.
 
 Channels
@@ -764,8 +767,10 @@ divider size were chosen for it (see Dividers and clock muxes).
 The floor is the fastest cell of each kind at its load. Every sky130hd flip-flop takes 0.62 to
 0.70 ns from clock to output at ss at 10 fF, and a buffer or a pair of clock inverters at the pin
 takes 0.21 to 0.25 ns at the hub's 12 fF (a ``clkinv_2`` and ``clkinv_4`` pair measured 0.25 ns in
-place, because of the pin's slew). The 0.9 ns that a cut to the trunk alone would need is thus below
-what the kit can give.
+place, because of the pin's slew). For ``clk_bx`` to stay at 3.5 ns, less the 0.15 ns kept for
+routing, its partners may end crossings at no more than 3.35 + 0.25 = 3.60 ns on estimated wires.
+The latest divided crossing end sits at 3.87 ns before balancing, so the fixed path would have to
+lose another 0.27 ns, and the floor leaves 0.12 ns.
 
 Construction
 ~~~~~~~~~~~~
@@ -811,7 +816,7 @@ divided mean, so every tree sat at about 4.0 to 4.2 ns. Run r13 tried, at the tr
 fixed path, the macro images of the floorplan (see Macro placement), trunks of their own for the far
 taps in each direction, and the window balance. With the window balance and the revised floorplan
 the divided clocks come within their limits at the tree stage, and ``clk_bx`` does not, for two
-reasons that no tree change removes:
+reasons that the tree changes tried here do not remove:
 
 * The latest divided crossing ends lie at the far ends of the arms. With the revised images they
   are bank 0 lane 0's write registers and read clock pin in the south-west, bank 1 lane 0's write
@@ -821,7 +826,9 @@ reasons that no tree change removes:
   They pair with the hit input, drain capture and calorimeter input registers, so those ``clk_bx``
   registers must follow them to within 0.4 ns, and the rest of ``clk_bx`` to within 0.6 ns.
 * ``clk_bx``'s own latest sinks, the packer's FIFO registers at the east end of the upper arm, are
-  at 3.56 ns before any balancing.
+  at 3.56 ns before any balancing. On the earlier images they were at 3.24 ns, and in run r13 a
+  trunk of their own for the far ``clk_bx`` taps, hung on the same root buffer, brought them only
+  to 3.21 ns, while a trunk for each direction made them 3.32 ns.
 
 Meeting 3.5 ns for ``clk_bx`` would take crossings kept local to the hub, with a ``clk_mem``
 register stage at the hub ahead of each far bank's write registers and the tower sums and one after
@@ -921,9 +928,9 @@ The drain path from the farthest bank is the critical crossing:
      - 10.152
    * - setup uncertainty of ``clk_bx``
      - -0.305
-   * - ``clk_mem`` at the macro (about 3.2) later than ``clk_bx`` at the capture register (about
-       2.5)
-     - -0.70
+   * - ``clk_mem`` at the macro later than ``clk_bx`` at the capture register, at most the
+       crossing limit, since the macro's clock pin ends this crossing
+     - -0.40
    * - 5% derate on both clock paths beyond their common root
      - -0.28
    * - duty-cycle error of ``clk_mem`` at the macro (estimate)
@@ -931,21 +938,21 @@ The drain path from the farthest bank is the critical crossing:
    * - setup of the capture register with its scan mux
      - -0.50
    * - **available**
-     - **about 8.2**
+     - **about 8.5**
    * - ``clk1`` to ``dout1``, 0.53 typical with the 10% derate (estimate)
      - 0.58
    * - buffer at ``dout1``
      - 0.30
-   * - buffered wire to the hub, about 1.7 mm at 0.6 ns/mm
-     - 1.00
+   * - buffered wire to the hub, up to 2.3 mm for the far bits of bank 0, lane 0, at 0.6 ns/mm
+     - 1.40
    * - 4:1 bank select
      - 1.20
    * - 5% derate on the data path
      - 0.15
    * - **needed**
-     - **about 3.2**
+     - **about 3.6**
 
-The drain path thus has about 5 ns of slack. That figure rests on the macro's typical view and is
+The drain path thus has about 4.9 ns of slack. That figure rests on the macro's typical view and is
 an estimate.
 
 IR drop
