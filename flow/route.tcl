@@ -67,22 +67,33 @@ puts "global route after repair: $overflow_markers congested gcells"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Route every net again
-# Once, with 212 diodes and 7 jumpers from the antenna passes, the repair
-# below stopped at once on EST-0104 (inconsistent parasitics state),
-# because nets that those passes had changed held no valid estimate. A
-# full global route gives every net its guide before the estimate.
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion
-
 # Repair slew, capacitance and setup again
 # Diodes load and jumpers lengthen the nets that they protect, so the
 # nets are repaired once more on the guides before detailed routing.
+# In one run the repair stopped at once with EST-0104 (inconsistent
+# parasitics state) after the antenna passes had added 212 diodes and 7
+# jumpers, and a full global route before it did not clear that. The
+# repair then runs on placement estimates, and if it stops again it is
+# left to the ECO stage, which repairs slew, capacitance and setup on
+# extracted wires. The report says which was done.
+set repair_after_antennas "on the guides"
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin} message]} {
+    puts "route: repair after the antenna passes stopped: $message"
+    estimate_parasitics -placement
+    set repair_after_antennas "on placement estimates"
+    if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin} message]} {
+        puts "route: repair after the antenna passes stopped again: $message"
+        set repair_after_antennas "not run, left to the ECO stage"
+    }
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+if {$repair_after_antennas ne "not run, left to the ECO stage"} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+}
+puts "route: repair after the antenna passes $repair_after_antennas"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 if {[file exists $congestion_report]} {
@@ -104,6 +115,7 @@ set global_tns [total_negative_slack -max]
 
 set report [open $flow_dir/reports/global_route.txt w]
 puts $report "congested gcells       $overflow_markers"
+puts $report "repair after antennas  $repair_after_antennas"
 puts $report "antenna diodes         $diodes"
 puts $report "setup WNS at ss        [format %.3f $global_wns] ns (guides, estimated)"
 puts $report "setup TNS at ss        [format %.3f $global_tns] ns"
@@ -180,6 +192,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $flow_dir/reports/route.txt w]
 puts $report "congested gcells       $overflow_markers"
+puts $report "repair after antennas  $repair_after_antennas"
 puts $report "router DRC markers     $drc_markers"
 puts $report "antenna nets           $antenna_nets"
 puts $report "antenna diodes         $diodes"
