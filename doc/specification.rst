@@ -862,7 +862,45 @@ change, and it has not been made.
 
 Trial C, trunks of their own for the far taps in each direction, made the latest divided tap later
 (4.62 ns against 4.00 ns before balancing), because the mux then drove four trunk roots, and was
-dropped. The flow builds trial D. Its routed figures are in the run record of the release run.
+dropped. The flow builds trial D.
+
+.. list-table:: Routed trees at ss, final database of run r14, project's clock check (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree
+     - Earliest
+     - Latest
+     - Skew
+     - Insertion limit
+   * - ``clk_bx``
+     - 3.323
+     - 3.872
+     - 0.548
+     - 3.5
+   * - ``clk_mem``
+     - 3.349
+     - 3.931
+     - 0.582
+     - 4.0
+   * - ``clk_out``
+     - 3.537
+     - 3.770
+     - 0.232
+     - 4.0
+   * - ``hclk``
+     - 1.808
+     - 2.191
+     - 0.383
+     - none
+
+Against run r12 (3.75 to 4.23 ns for ``clk_bx``, up to 4.15 and 4.22 ns for the divided clocks),
+the divided clocks now meet 4.0 ns and ``clk_bx`` is 0.36 ns lower, but still over 3.5 ns. Routing
+took the crossings from 0.336 and 0.326 ns at the tree stage to 0.475 ns (``clk_bx`` and
+``clk_mem``) and 0.407 ns (``clk_bx`` and ``clk_out``), over the 0.4 ns limit, so the 0.15 ns
+kept for routing was not enough at the crossings (review case V2). At ff every figure is within
+its limit. In scan shift at ss the ``hclk`` tree arrives at 3.575 to 3.958 ns against 3.323 to
+3.872 ns for ``clk_bx``, 0.09 to 0.25 ns later, where run r10 had 0.3 to 0.4 ns.
 
 Timing budget
 -------------

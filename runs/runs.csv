@@ -12,3 +12,4 @@ r10,r10_test_wire_path.rst,test clock wire on a grid path that does not run besi
 r11,r11_trunk_rules.rst,seven trunk rules tried at the tree stage on the r06 placement; none kept,clock tree only (estimated wires),52,29573,not measured,not run,not run,not run,not run,not run,not measured
 r12,r12_clean_reproduction.rst,clean make signoff at dbd2106 from an empty build; final database identical to r10; hand-off models with propagated clocks and the output bus,full sign-off run (SIGNOFF PASS),52,29573,48.05,0.200,0.000,0.046 (func); 0.011 (shift at ff),0,0 router markers; 0 antenna nets,493922
 r13,r13_clock_windows.rst,NAND clock mux and sdfxtp_2 dividers; macro images by the farther clock pin; tree balanced to the skew windows; trials at the tree stage,clock tree and hold passes (estimated wires),52,29597,47.65,1.020,0.000,0.096 (func); 0.100 (shift at ff),not run,not run,455477
+r14,r14_release.rst,release run at 110d995: hresetn without synchroniser; NAND clock mux; macro images by the farther clock pin; window balance; repair after the antenna passes on placement estimates,full sign-off run (SIGNOFF FAIL: electrical),52,29587,48.00,0.048,0.000,0.063 (func); 0.025 (shift at ff),0,0 router markers; 0 antenna nets,490405

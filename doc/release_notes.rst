@@ -1,0 +1,154 @@
+=========================
+Ludvika-RTAG release 1.0
+=========================
+
+Release 1.0 of ``ludvika_rtag`` is the block at commit ``110d995``, built and checked by run r14
+(one ``make signoff`` from a fresh clone with an empty ``build/``, followed by ``make handoff``).
+The block is not signed off: the sign-off command failed on its electrical check, and the
+project's clock check on the insertion of ``clk_bx`` and the skew at the crossings (see Open
+items). Every other check of the command, 27 in all, passed in both modes at ss, tt and ff.
+
+What the block delivers
+=======================
+
+The block tags tracker hits for the readout aggregator of one tracker sector. It takes one hit per
+``clk_bx`` cycle at 98.5 MHz and one calorimeter tower every other cycle, stores the hits by
+1,024-crossing frame in four banks of two 512x32 SRAMs, sums the towers into a 16 x 16 map held in
+two 256x32 SRAMs, finds 3x3 local maxima over a seed threshold, and loads each cluster's time and
+module window into a table of 52 region slots. A hit leaves, four to a 128-bit word with its own
+forwarded ``out_clk``, only if a live region covers it, or if its frame is kept whole because the
+table was full. An AHB-Lite slave on ``hclk`` holds the thresholds, windows, the phi-to-module map
+and twelve event counters.
+
+.. list-table:: Function figures (sign-off bench, run r14)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Requirement
+     - Measured
+   * - sustained hits per 1,000 ``clk_bx`` cycles (``test=workload``)
+     - 1,000
+     - 1,000
+   * - worst hit latency in ``clk_bx`` cycles
+     - 3,620
+     - 2,720
+   * - worst setup slack at ss, func
+     - 0
+     - +0.048 ns
+   * - worst hold slack, func and shift at every corner
+     - 0
+     - +0.025 ns (shift at ff)
+   * - power on the workload run, typical corner (estimate, SRAMs typical only)
+     - none
+     - 124.4 mW, 71.7 mW in the macros
+   * - static IR drop per rail
+     - 2.5%
+     - 0.039%
+
+The block has full scan in eight chains, clock gating through ``sky130_fd_sc_hd__sdlclkp``, and a
+scan shift mode at 25 MHz through the ``clk_bx`` pin. How to place, power, clock and time it is in
+the *Ludvika-RTAG integration notes*, and its ports in the *Ludvika-RTAG interface*.
+
+Changes since the previous hand-off
+===================================
+
+* ``hresetn`` is taken as AHB-Lite defines HRESETn, deasserted synchronously to ``hclk``, without a
+  synchroniser. The slave leaves reset at the first ``hclk`` edge and takes a transfer there.
+  Before, transfers in the first two edges were answered OKAY and lost (review case U1).
+* The clock trees are balanced to the skew windows of the limits instead of being lifted to the
+  latest divided tap, the clock mux is two NAND stages, and each macro takes the mirror image that
+  brings its farther clock pin nearer the dividers (run r13). The divided clocks now meet their 4.0 ns insertion limit (3.93 and 3.77 ns at ss), and
+  ``clk_bx`` fell from 4.23 to 3.87 ns.
+* The hand-off views are read back as the top level will read them (trial top in OpenROAD, GDS
+  against LEF), and the timing models carry arcs for every port, the ``clk_bx`` insertion and
+  power pins.
+
+Views
+=====
+
+``make handoff`` writes these into ``build/handoff/`` from the final database and reads them back.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``ludvika_rtag.gds``
+     - layout, standard cells and SRAM macros streamed in
+   * - ``ludvika_rtag.lef``
+     - abstract with the L's obstructions, pins by edge, met5 supply pins, the notch free
+   * - ``ludvika_rtag_slow.lib``, ``ludvika_rtag_fast.lib``
+     - timing models of mode ``func`` at ``ss_100C_1v60`` and ``ff_n40C_1v95``, one session each,
+       with propagated clocks, ``out_clk`` as ``clk_bx`` divided by four and the output bus arcs
+   * - ``ludvika_rtag.v``
+     - gate-level netlist with the scan chains and the final trees
+   * - ``ludvika_rtag_slow.spef``, ``ludvika_rtag_fast.spef``
+     - extracted parasitics
+   * - ``ludvika_rtag_func.sdc``, ``ludvika_rtag_shift.sdc``
+     - the constraints of each mode
+   * - ``ludvika_rtag_pins.txt``
+     - pin order by edge, with layer and centre
+   * - ``ludvika_rtag_clocks_slow.txt``, ``ludvika_rtag_clocks_fast.txt``
+     - clock insertion from the clock pins
+   * - ``ludvika_rtag_scan_chains.txt``
+     - the flops of each chain in shift order
+
+The trial top of the read-back met every port budget through the models at ss and ff, and the
+GDS's pins, labels and boundary matched the abstract (run r14). The figures and their differences
+from the block's own are in the *Ludvika-RTAG integration notes*, section Timing model.
+
+Open items
+==========
+
+.. list-table:: Open items (``signoff/pending``)
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Best figure (run r14)
+     - Cause
+   * - clock insertion and skew (project's clock check)
+     - ``clk_bx`` 3.872 ns at ss (limit 3.5); crossings 0.475 and 0.407 ns (limit 0.4); every
+       figure at ff met
+     - The latest divided crossing ends lie at the far ends of the arms, and ``clk_bx`` must follow
+       them to within 0.4 ns. Routing took the crossings past the tree stage's estimates. Three
+       attempts were made (run r13), and closing it needs crossings local to the hub.
+   * - electrical (sign-off)
+     - five SRAM read outputs over capacitance at every corner (worst 68.27 fF against 27.56 fF);
+       107 pins over slew at ss (worst 2.40 ns against 1.5 ns), 34 at tt
+     - The ECO's electrical repair does not buffer a macro output, and the revised macro images
+       moved the west banks' read pins. A scan net carries 85 antenna diodes. The repair after the
+       antenna passes ran on placement estimates after EST-0104.
+
+Known weaknesses
+================
+
+* Four mutants of the sign-off's mutation check survive, and no test at the ports can show them.
+  ``slot_index[7]`` inverted on its flop's output flips back at the next ``clk_bx`` edge, the same
+  edge at which the bank's ``clk_mem`` register first reads it, so only a simulation with real
+  delays could see it. ``row_start_sum[8]`` sits on its register's hold path and flips on every
+  ``clk_mem`` cycle in which it is not loaded, and a scan streams its 256 map words without a gap,
+  so exactly 14 flips separate load and use. ``ack_q`` stuck at 0 only repeats the apply of a value
+  already in force, because the hold register cannot change while the request is high.
+  ``out_phase`` stuck at 0 sends some words one ``out_clk`` period earlier, with the same content
+  and order, which the interface leaves free. A fifth, ``frame_empty`` without reset, is set aside
+  by the check's own rule. The bench's new check that the AHB-Lite outputs change only at a rising
+  ``hclk`` edge kills the mutant that inverts the ``hclk`` mux input.
+* The bench holds at most twelve runs, so the ``ahb_reset`` run took the place of the second
+  random seed. Coverage and the mutation check pass without it.
+* The SRAMs have a typical view only. They carry a 10% derate, and every figure that passes through
+  them is an estimate. Their 0.04 ns input slew limit on address and mask pins is met by no
+  sky130hd cell at ss, so those pins are listed as macro pins.
+* The timing models are of mode ``func`` only. The output bus and the arcs added for the divided
+  clocks are single values at the block's 20 fF load. ``clk_mem`` and ``clk_out`` are internal and
+  not declared, so their ports' arcs start at ``clk_bx``. The trial top derates its own logic and
+  not the model, because the model cannot remove the clock-path pessimism that the bus shares with
+  ``out_clk`` (0.026 ns of bus hold at ff otherwise).
+* The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired only
+  by the ECO stage, on extracted wires.
+* The clock muxes can pass a short pulse when ``test_mode`` changes, so the interface asks for both
+  resets to be asserted while it changes.
+* The block has 29,597 cells after synthesis at 52 region slots, against about 35,000 planned. The
+  size was corrected in the specification, with neither padding nor cut function.

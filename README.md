@@ -8,100 +8,93 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r10_route.png" alt="routed layout of run r10" width="420">
+<img src="runs/images/r14_route.png" alt="routed layout of run r14" width="420">
 
-The block is **not signed off**. The sign-off command passes: run r12, one `make signoff` from a
-fresh clone with an empty `build/`, ended `SIGNOFF PASS` with 28 checks passed, in both modes at
-ss, tt and ff. Its final database is byte for byte that of run r10, from which the figures below
-come. The project's own clock check still fails on the clock insertion delay from the `clk_bx`
-pin at ss: 4.23 ns for `clk_bx` against 3.5 ns, and 4.15 and 4.22 ns for `clk_mem` and `clk_out`
-against 4.0 ns. Skew within each tree and at the crossing registers is within its limits. That
-item stands in `signoff/pending` with its figures and cause.
+**Release 1.0**, at commit `110d995`. The figures below come from run r14, one `make signoff`
+from a fresh clone of that commit with an empty `build/` and `HOME`, which also writes and reads
+back the hand-off views.
 
-RTL freeze: the RTL is frozen at commit `54c3129` ("Keep a five-bit-mantissa code of the largest
-tower deposit"), the last change to `rtl/`. Line and branch coverage pass in CI. A later change
-to `rtl/` needs a reason from a report, a review or a failing test.
+The block is **not signed off**. In run r14 the sign-off command passed 27 checks and failed
+one, `electrical`: five SRAM read outputs are over their capacitance limit at every corner, and
+107 pins are over the slew limit at ss (34 at tt). The project's clock check fails at ss on the
+`clk_bx` insertion delay (3.87 ns against 3.5 ns) and on the skew at the crossings (0.475 and
+0.407 ns against 0.4 ns). Both items stand in `signoff/pending` with their figures and causes. The
+earlier run r12, with the previous clock balance and the AHB reset synchroniser, passed the sign-off
+command and missed only the clock insertion.
+
+The RTL changed after its freeze at `54c3129` for two reasons: the AHB reset release (review case
+U1, `hresetn` now taken as AHB-Lite defines it) and the clock mux made of NAND stages (run r13).
 
 ## Targets and results
 
-| Target | Limit | Result | Made by |
-|---|---|---|---|
-| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | 1,000 | bench `test=workload`, run r10 |
-| Worst hit latency | 3,620 `clk_bx` cycles | 2,720 | bench `test=workload`, run r10 |
-| Setup at ss, func, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.200 ns | run r10, sign-off |
-| Hold, func | 50 ps uncertainty | met: +0.311 ss, +0.150 tt, +0.046 ff | run r10, sign-off |
-| Hold in scan shift | 50 ps uncertainty | met: +0.076 ss, +0.021 tt, +0.011 ff | run r10, sign-off |
-| Slew and capacitance | Liberty's and the SDC's | met at every corner in both modes (worst 26.15 fF against 29.31 fF) | run r10, sign-off |
-| Clock-pin slew at tt | 150 ps | met: 125.78 ps | run r10, sign-off |
-| Port skew in shift at ss | 1.2 ns | met: 0.464 ns | run r10, sign-off |
-| Port budgets, drivers, loads | as specified | in the SDC; sign-off `sdc` and `constrained` | run r10 |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | missed: `clk_bx` 4.23, `clk_mem` 4.15, `clk_out` 4.22 | run r10, `make check-clocks` |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: 0.48 / 0.40 / 0.19 in the domains, 0.334 `clk_mem` and 0.307 `clk_out` at the crossings | run r10, `make check-clocks` |
-| Skew at ff | as at ss | met: 0.21 / 0.24 / 0.06 in the domains, 0.218 and 0.095 at the crossings | run r10, `make check-clocks` |
-| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.53% placed, 48.05% routed | run r10 |
-| Static IR drop | 2.5% per rail | 0.038% (0.69 mV), each rail fed over its met5 supply pins, 125.9 mW on the workload run | run r10, sign-off |
-| SRAM address and mask pin slew | 0.04 ns | listed as macro pins (no sky130hd cell meets it at ss) | run r02 |
-| Routing | no overflow, no marker | 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | run r10 |
-| DRC and LVS of the GDS | no marker, match | pass (kit SRAMs as black boxes) | run r10 |
-| Standard cells | about 35,000 planned | 29,573 after synthesis at 52 region slots (planned size corrected) | run r10 |
-| Macro area | at least 2,657,000 um2 | 2,657,733 um2 | run r10 |
+| Target | Limit | Result (run r14) |
+|---|---|---|
+| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 (bench `test=workload`) |
+| Worst hit latency | 3,620 `clk_bx` cycles | met: 2,720 (bench `test=workload`) |
+| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.048 ns (func); +8.252 ns (shift) |
+| Hold, func | 50 ps uncertainty | met: +0.283 ss, +0.115 tt, +0.063 ff |
+| Hold in scan shift | 50 ps uncertainty | met: +0.140 ss, +0.051 tt, +0.025 ff |
+| Slew and capacitance | Liberty's and the SDC's | **missed**: 107 pins over slew at ss (worst 2.40 ns against 1.5), 34 at tt; 5 SRAM outputs over capacitance at every corner (worst 68.27 fF against 27.56) |
+| Clock-pin slew at tt | 150 ps | met: 129.8 ps |
+| Port skew in shift | 1.2 ns | met: 0.382 ns |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | **missed** for `clk_bx`: 3.872 ns; met for `clk_mem` 3.931 and `clk_out` 3.770 ns |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met in the domains (0.548, 0.582, 0.232 ns); **missed** at the crossings: 0.475 ns `clk_mem`, 0.407 ns `clk_out` |
+| Clock insertion and skew at ff | as at ss | met: every tree within 1.46 ns, crossings 0.205 and 0.132 ns |
+| Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um |
+| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.52% placed, 48.00% routed |
+| Static IR drop | 2.5% per rail | met: 0.039% (0.69 mV), each rail fed over its met5 pins, 124.4 mW on the workload run |
+| Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage |
+| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) |
+| Standard cells | about 35,000 planned | 29,587 after synthesis at 52 region slots (planned size corrected) |
 
-Runs are described in `runs/`, with their report excerpts and pictures; `runs/runs.csv` is the
-table of all of them and `runs/signoff.csv` holds the figures of the last full sign-off run.
+Runs are described in `runs/`, with their report excerpts and pictures. `runs/runs.csv` is the
+table of all of them, and `runs/signoff.csv` holds the figures that the sign-off command recorded.
+The release notes (`doc/release_notes.rst`) list what the block delivers, its views, the open
+items and the known weaknesses.
 
-## Using the repository
+## Open items
+
+- `clock_insertion` (project's clock check): `clk_bx` insertion 3.87 ns at ss and the crossing
+  skew 0.475 and 0.407 ns. Three attempts were made in run r13: a shorter fixed path ahead of the
+  trunks (1.45 to 1.36 ns, where the kit's cells set a floor of about 1.24 ns), macro images that
+  bring the farther clock pin of each macro nearer the dividers (2.70 to 2.30 mm), and a balance
+  that lifts each tap only into the skew windows of the limits. The divided clocks now meet 4.0 ns.
+  `clk_bx` must follow the latest divided crossing ends, which lie at the far ends of the arms, to
+  within 0.4 ns, and routing took the crossings 0.14 and 0.08 ns past their tree-stage estimates.
+  Closing it needs the crossings kept local to the hub, an architecture change (*Ludvika-RTAG
+  specification*, section Clock insertion and skew).
+- `electrical` (sign-off): the SRAM read outputs over capacitance, which the ECO's electrical
+  repair does not buffer, and the slew on a scan net with 85 antenna diodes and on bank 1's
+  clock-gate test enables. The route stage's repair after the antenna passes stopped on EST-0104
+  and ran on placement estimates, which left more misses to the ECO stage than in run r12.
+
+## Building and checking
 
 The test command, which CI runs, is:
 
     bash .ci/run
 
-It checks the documents, runs the sign-off bench (`make bench`), mutants (`make mutants`) and
-coverage (`make coverage`), runs the four-state reset check on the RTL and its failing case
-(`make xcheck-rtl`, `make xcheck-bad`), takes the design from synthesis to detailed placement
-(`make place`), holds the placed design to the floorplan and scan targets (`make check`, and
-`make check-bad`, which must fail on a faulty case), and runs the early sign-off on the placed
-database (`make early`). Its last run, at commit `a8aaa7a`, passed all ten steps in 1,134 s of steps
-(19 minutes in all) on this machine.
+It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
+on the RTL and its failing case, takes the design through detailed placement, holds it to the
+floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
+placed database. Its last run, at commit `11f01db`, passed all ten steps in 1,014 s of steps (17 minutes in all) in
+a fresh clone with an empty `HOME`.
 
-`make signoff` rebuilds the whole flow to GDS (synthesis, floorplan, grid, scan, placement, clock
-trees and hold, routing, the timing ECO, final views), then runs the project's own checks and
-the full sign-off. The routing stage also draws a map of routed track use
-(`build/flow/images/routing_map.png`). The ECO stage works on extracted wires at ss, tt and ff in
-both modes. It repairs slew and capacitance by upsizing drivers, so that every net keeps its
-extracted wires, repairs setup by sizing and hold with buffers, then extracts and times each pass
-again and keeps the database from before a pass that leaves timing worse:
+`make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
+scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
+own checks (floorplan and scan, scan flush of every chain, four-state reset check, clock insertion
+and skew, each with a failing case from `tests/cases/`), writes and reads back the hand-off views
+(`make handoff`), and runs the full sign-off with `--record`. It fails if any of them fails. It
+takes about three hours at four threads. Single stages are `make synth`, `floorplan`, `pdn`,
+`scan`, `place`, `cts`, `route`, `eco`, `finish` and `timing`, and `make sim TEST=name` runs one
+bench run. A stage runs again when the content of its inputs changes.
 
-| Check | Target | What it does |
-|---|---|---|
-| `make check` / `check-bad` | floorplan and scan | utilization over the L, keep-outs, pin sides, macros, layers, chains |
-| `make scan-flush` / `scan-flush-bad` | scan shift | shifts a pattern through every chain of the final netlist (Icarus) |
-| `make xcheck` / `xcheck-rtl` / `xcheck-bad` | reset | four-state run: no control output unknown after reset (Icarus) |
-| `make check-clocks` / `check-clocks-bad` | clock trees | insertion and skew at ss and ff in both modes on the final database |
-| `make handoff` | views | LEF abstract, Liberty per corner with the output bus, netlist, SPEF, SDC, GDS, bus reports and scan chain order in `build/handoff/` |
-
-Each own check has a failing case in `tests/cases/`, which its `-bad` target must reject.
-`make signoff` fails if any of them or the sign-off run fails. The LEF abstract keeps the
-bounding box as its size, because the kit's technology LEF has no OVERLAP layer, and its
-obstructions cover only the L, so the notch stays free.
-
-Other targets: `make lint`, `make sim TEST=name` (one bench run outside sign-off, quick), and
-`make synth`, `floorplan`, `pdn`, `scan`, `place`, `report`, `cts`, `route`, `eco`, `finish`,
-`timing` for single flow stages. Every result is rebuilt from committed files into `build/`. A
-stage runs again when the content of its inputs changes.
-
-## Tools
-
-- `signoff`, the sign-off command installed on the build machine, is the project's sign-off:
-  `signoff run signoff/ludvika_rtag.toml`. Only `SIGNOFF PASS` is signed off. Its configuration is
-  `signoff/ludvika_rtag.toml`, which includes the locked limits `signoff/ludvika_rtag.limits.toml`.
-  Open items stand in `signoff/pending`.
-- OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, Yosys with `read_slang`,
-  Verilator 5, Icarus Verilog, KLayout, and the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and the
-  sky130 SRAM macros).
-
-The block is one hardened level, so no flat timing across a hierarchy is needed.
-
-## Layout of the repository
+Tools: the `signoff` command installed on the build machine is the project's sign-off
+(`signoff run signoff/ludvika_rtag.toml`, configuration in `signoff/`, locked limits in
+`signoff/ludvika_rtag.limits.toml`, open items in `signoff/pending`); only `SIGNOFF PASS` is signed
+off. The flow uses OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and the sky130A PDK
+in `$PDK_ROOT` (sky130_fd_sc_hd and the sky130 SRAM macros).
 
 | Folder | Contents |
 |---|---|
@@ -111,50 +104,6 @@ The block is one hardened level, so no flat timing across a hierarchy is needed.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages of the flow, with `flow.mk` |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, integration notes, review table |
-| `runs/` | run table, records and sign-off figures |
+| `doc/` | specification, interface, integration notes, review table, release notes |
+| `runs/` | run table, records, pictures and sign-off figures |
 | `tests/cases/` | inputs that the project's own checks must reject |
-
-## Status
-
-Open work:
-
-- Clock insertion at ss. Three designs of the trees have missed it: the first trunks (r04, 4.58
-  to 4.73 ns), the rebuilt trees with split gates, driven side branches and shorter trunk stages
-  (r05, 3.94 to 4.14 ns without the hub buffer that sign-off requires), and the same trees with
-  that buffer and a test clock wire that keeps off the trunks (r10, 4.15 to 4.23 ns, crossings
-  met). Seven further trunk rules, tried at the tree stage in r11, lowered the latest
-  divided tap by at most 0.03 ns. The divider and the mux take 1.14 ns from the pin and the hub
-  buffer about 0.2 ns, the far divided taps in four directions (banks 0, 2 and 3 and the tower
-  sums) lie within 0.19 ns of each other, and `clk_bx` must follow the divided clocks to within
-  0.4 ns at the crossings, so it cannot reach 3.5 ns on this floorplan. The item stays listed
-  with its best figures, and a further cut needs a shorter path ahead of the trunks and the banks'
-  write sides nearer the hub together, which is a floorplan change (*Ludvika-RTAG
-  specification*, section Clock insertion and skew).
-
-Weaknesses found and kept in view:
-
-- Five mutants survive. Four change no port in zero-delay simulation (`slot_index[7]` inverted on
-  the flop's output, which a `clk_mem` register reads only after a hold race; `row_start_sum[8]`,
-  flipped an even number of times between load and use; `ack_q` stuck at 0, in a state where the
-  apply repeats the same value; `frame_empty` without reset, never read before it is loaded). The
-  fifth (`out_phase` stuck at 0) moves some output words one `out_clk` cycle earlier, which the
-  interface leaves free.
-- AHB transfers in the first two `hclk` cycles after `hresetn` is released are ignored but answered
-  OKAY, as the interface states.
-- The bench does not count AHB wait states; the reset check showed one on every transfer, and the
-  interface was corrected to state it.
-- The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired
-  only by the ECO stage, on extracted wires.
-- The ECO's electrical repair leaves a macro output over its limit unbuffered, since a buffer
-  beside a bank's read pin was reached only over a 600 um detour (about 90 fF). A net whose
-  driver is already the largest buffer is also left as it is. Either stays in the sign-off figures.
-- In scan shift the `hclk` tree arrives about 0.3 to 0.4 ns after `clk_bx` at ss, since the test
-  wire to its mux now takes the longer path that keeps off the trunks. The smallest hold margin
-  of run r10 is there, +0.011 ns at ff on AHB inputs into `u_regs`.
-- The timing models carry the output bus as single values from `clk_bx` at the block's own 20 fF
-  load, with `out_clk` declared as `clk_bx` divided by four. A tool that does not read that
-  declaration needs the generated clock and the multicycles that the *Ludvika-RTAG integration
-  notes* give.
-- OpenROAD reads a running script from its file as it goes: a flow script edited while a stage
-  runs it stops that stage (STA-0341). Runs use a clone of their own.
