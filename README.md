@@ -49,8 +49,8 @@ U1, `hresetn` now taken as AHB-Lite defines it) and the clock mux made of NAND s
 
 Runs are described in `runs/`, with their report excerpts and pictures. `runs/runs.csv` is the
 table of all of them, and `runs/signoff.csv` holds the figures that the sign-off command recorded.
-The release notes (`doc/release_notes.rst`) list what the block delivers, its views, the open
-items and the known weaknesses.
+The release notes (*Ludvika-RTAG release 1.0*, in `doc/`) list what the block delivers, its
+views, the open items and the known weaknesses.
 
 ## Open items
 
@@ -67,6 +67,14 @@ items and the known weaknesses.
   repair does not buffer, and the slew on a scan net with 85 antenna diodes and on bank 1's
   clock-gate test enables. The route stage's repair after the antenna passes stopped on EST-0104
   and ran on placement estimates, which left more misses to the ECO stage than in run r12.
+
+Four mutants of the sign-off's mutation check survive (90% of all caught, 95% of control), and no
+port can show them: `slot_index[7]` inverted on its flop's output flips back at the edge at which
+its `clk_mem` reader first samples it, so only real delays could show it; `row_start_sum[8]`
+flips exactly 14 times between load and use, because a scan streams its 256 words without a gap;
+`ack_q` stuck at 0 only repeats the apply of a value already in force; and `out_phase` stuck at 0
+sends some words one `out_clk` period earlier with the same content and order, which the interface
+leaves free. A fifth, `frame_empty` without reset, is set aside by the check's own rule.
 
 ## Building and checking
 
