@@ -69,10 +69,10 @@ views, the open items and the known weaknesses.
   and ran on placement estimates, which left more misses to the ECO stage than in run r12.
 
 Four mutants of the sign-off's mutation check survive (90% of all caught, 95% of control), and no
-port can show them: `slot_index[7]` inverted on its flop's output flips back at the edge at which
-its `clk_mem` reader first samples it, so only real delays could show it; `row_start_sum[8]`
-flips exactly 14 times between load and use, because a scan streams its 256 words without a gap;
-`ack_q` stuck at 0 only repeats the apply of a value already in force; and `out_phase` stuck at 0
+port can show them. `slot_index[7]` inverted on its flop's output flips back at the edge at which
+its `clk_mem` reader first samples it, so only real delays could show it. `row_start_sum[8]`
+flips exactly 14 times between load and use, because a scan streams its 256 words without a gap.
+`ack_q` stuck at 0 only repeats the apply of a value already in force. `out_phase` stuck at 0
 sends some words one `out_clk` period earlier with the same content and order, which the interface
 leaves free. A fifth, `frame_empty` without reset, is set aside by the check's own rule.
 
