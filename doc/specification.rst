@@ -405,7 +405,10 @@ slew is an estimate. The address and mask pins have a 0.04 ns slew limit that no
 (about 0.081 ns) and no single buffer meets (0.042 ns or more). Each such pin is driven by a
 dedicated strong inverter placed at the pin and fed by a second inverter, which reaches about 0.031
 ns (estimate). Only pins that no cell can meet are listed as macro pins, with the best slew reached.
-Each ``dout1`` pin (27.6 fF limit) drives a buffer placed in the channel beside it.
+Each ``dout1`` pin (27.6 fF limit) drives a ``buf_4`` placed on the pin's edge just outside the
+halo, about 13 um from the pin, and the buffer and its pin net are kept from later repair. Left to
+the repair after placement, the first buffer of a read net stood up to 70 um from its pin, and the
+router then reached five pins along the macro's edge (up to 68 fF in run r14).
 
 The hit banks are never cleared, because no word is read before it has been written in the same
 frame. The tower maps are cleared after every ``rst_n`` and by every scan.
@@ -552,6 +555,11 @@ Routing
 -------
 
 Signals and clocks route on met1 to met4. met5 carries only the grid and the chip's straps.
+
+The repairs after placement and on the guides keep a signal wire under 1 mm between repeaters. In
+run r14 two scan hops of 1.9 and 2.1 mm, each driven by a single ``buf_16``, reached 2.40 and 1.80
+ns of slew against 1.5 ns and carried 33 and 50 antenna diodes. The ECO stage splits any wire that
+its largest driver still can't drive, with a ``buf_8`` at most every 450 um.
 
 
 Sizes and margins

@@ -34,6 +34,25 @@ foreach port {test_mode scan_en} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Find the site beside a macro pin
+# It lies off the pin's nearest edge, just outside the halo.
+proc beside_pin {iterm} {
+    set keep [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set offset [expr {round(($::macro_halo + 3.0) * $::dbu)}]
+    set edges [list left [expr {$x - [$keep xMin]}] right [expr {[$keep xMax] - $x}] \
+        bottom [expr {$y - [$keep yMin]}] top [expr {[$keep yMax] - $y}]]
+    switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
+        left   { set x [expr {[$keep xMin] - $offset}] }
+        right  { set x [expr {[$keep xMax] + $offset}] }
+        bottom { set y [expr {[$keep yMin] - $offset}] }
+        top    { set y [expr {[$keep yMax] + $offset}] }
+    }
+    return [list $x $y]
+}
+
 # Drive the SRAM address and mask pins
 # A register can't meet their 0.04 ns slew limit. Each pin that switches
 # gets a strong inverter beside it, fed by a smaller one so that the
@@ -43,24 +62,12 @@ set drivers 0
 set kept {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
-    set keep [$sram getBBox]
     foreach iterm [$sram getITerms] {
         if {![regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
         if {[regexp {conb} [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
-        set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set offset [expr {round(($macro_halo + 3.0) * $dbu)}]
-        set edges [list left [expr {$x - [$keep xMin]}] right [expr {[$keep xMax] - $x}] \
-            bottom [expr {$y - [$keep yMin]}] top [expr {[$keep yMax] - $y}]]
-        switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
-            left   { set x [expr {[$keep xMin] - $offset}] }
-            right  { set x [expr {[$keep xMax] + $offset}] }
-            bottom { set y [expr {[$keep yMin] - $offset}] }
-            top    { set y [expr {[$keep yMax] + $offset}] }
-        }
+        lassign [beside_pin $iterm] x y
         set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_pin_drivers 0]] "sram_driver_${drivers}_a"]
         set second [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_pin_drivers 1]] "sram_driver_${drivers}_b"]
         # Name the nets apart from the cells: Verilog puts both in one name space
@@ -86,12 +93,45 @@ foreach {second middle output} $kept {
 }
 puts "placed $drivers SRAM pin drivers"
 
+# Receive the SRAM read data at the pins
+# A read pin may drive only 27.6 fF. Left to repair_design, the first
+# buffer of a read net stood up to 70 um from its pin, and in run r14 the
+# router reached five of them along the macro's edge to its corner (up to
+# 68 fF). Each read pin with a load therefore gets a buffer beside it,
+# which later repairs keep. Its pin net stays free for the antenna repair,
+# because the macro's outputs carry no diffusion area and every read net
+# takes a diode.
+set receivers 0
+set received {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lassign [beside_pin $iterm] x y
+        set receiver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_read_receiver] "sram_receiver_$receivers"]
+        set pin_net [odb::dbNet_create $block "sram_receive_${receivers}_pin"]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$receiver findITerm A] connect $pin_net
+        [$receiver findITerm X] connect $net
+        $receiver setLocation $x $y
+        $receiver setPlacementStatus PLACED
+        lappend received [$receiver getName]
+        incr receivers
+    }
+}
+global_connect
+set_dont_touch [get_cells $received]
+puts "placed $receivers SRAM read receivers"
+
 # Repair slew, capacitance and fanout
 # The test inputs are freed first: held by case analysis, their nets would
 # be left out, while the sign-off modes hold them again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Legalise
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.

@@ -28,6 +28,7 @@ set busier_clock {
 }
 set clock_reach 2300.0
 set sram_pin_drivers {sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_16}
+set sram_read_receiver sky130_fd_sc_hd__buf_4
 
 # Pins by edge
 # Each group lists its edge, the span along that edge in um and its ports
@@ -56,6 +57,12 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # Placement
 set place_density 0.60
+
+# Longest wire between repeaters, in um
+# In run r14 two scan hops of 1.9 and 2.1 mm, each driven by one buf_16,
+# reached 2.40 and 1.80 ns of slew at ss and carried 33 and 50 antenna
+# diodes.
+set max_wire_length 1000.0
 
 # Cells that repair must not use
 # The probe cells carry shapes on every layer, and the lpflow cells belong
