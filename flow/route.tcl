@@ -45,7 +45,8 @@ set electrical_margin 20
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
+    -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -70,21 +71,25 @@ check_placement -verbose
 # Repair slew, capacitance and setup again
 # Diodes load and jumpers lengthen the nets that they protect, so the
 # nets are repaired once more on the guides before detailed routing.
-# In one run the repair stopped at once with EST-0104 (inconsistent
-# parasitics state) after the antenna passes had added 212 diodes and 7
-# jumpers, and a full global route before it did not clear that. The
-# repair then runs on placement estimates, and if it stops again it is
+# The antenna passes leave the estimator holding invalid parasitics, and
+# in run r14 the repair stopped at once with EST-0104 (inconsistent
+# parasitics state), which a full global route did not clear. Placement
+# estimates come first because they clear that state. Should the repair
+# still stop, it runs on placement estimates, and if it stops again it is
 # left to the ECO stage, which repairs slew, capacitance and setup on
 # extracted wires. The report says which was done.
 set repair_after_antennas "on the guides"
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin} message]} {
+if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
+        -max_wire_length $max_wire_length} message]} {
     puts "route: repair after the antenna passes stopped: $message"
     estimate_parasitics -placement
     set repair_after_antennas "on placement estimates"
-    if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin} message]} {
+    if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
+            -max_wire_length $max_wire_length} message]} {
         puts "route: repair after the antenna passes stopped again: $message"
         set repair_after_antennas "not run, left to the ECO stage"
     }
