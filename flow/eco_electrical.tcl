@@ -53,8 +53,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Upsize the drivers
 # Each round raises every listed driver one size within its family, up to
-# four rounds. A driver that is a macro, a port or already the largest of
-# its family is set aside.
+# four rounds. A driver that is a macro, a port, kept from repair (the SRAM
+# pin cells) or already the largest of its family is set aside.
 set electrical_report $flow_dir/reports/eco_electrical.rpt
 set set_aside {}
 set upsized 0
@@ -67,6 +67,10 @@ for {set round 0} {$round < 4} {incr round} {
             continue
         }
         set inst [get_cells -of_objects [get_pins $driver]]
+        if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+            dict set set_aside $net $driver
+            continue
+        }
         set master [get_property $inst ref_name]
         set larger {}
         if {[regexp {^(.*)_([0-9]+)$} $master -> family size]} {
@@ -111,7 +115,53 @@ dict for {net driver} $set_aside {
         -buffer_name eco_drive_$buffered
     incr buffered
 }
+
+# Split the wires that the largest driver can't drive
+# A buffer or inverter that is already the largest of its family and
+# still over a limit drives a long wire. In run r14 a buf_16 drove one scan
+# input 1.9 mm away (2.40 ns at ss), and another 2.1 mm. Repeaters go on
+# the straight line from the driver to the centre of its loads, at most
+# repeater_spacing apart, and the one nearest the loads takes all of them.
+set repeater_spacing 450.0
+set repeaters 0
+dict for {net driver} $set_aside {
+    if {$driver eq "port"} continue
+    set iterm [sta::sta_to_db_pin [get_pins $driver]]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName]]} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    lassign [$iterm getAvgXY] found driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+            error "eco: no shape on a load of $net"
+        }
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+        incr loads
+    }
+    if {$loads == 0} continue
+    set load_x [expr {$load_x / $loads}]
+    set load_y [expr {$load_y / $loads}]
+    set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($length / $repeater_spacing)) - 1)}]
+    puts [format "eco: %s, %.0f um from %s to its %d loads, %d repeaters" $net $length $driver $loads $count]
+    # Insert from the loads back to the driver, each on the driver's net
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set x [expr {($driver_x + ($load_x - $driver_x) * $fraction) / double($dbu)}]
+        set y [expr {($driver_y + ($load_y - $driver_y) * $fraction) / double($dbu)}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$iterm getNet] getName] \
+            -location [list $x $y] -buffer_name eco_repeater_$repeaters
+        incr repeaters
+    }
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-puts "eco: $upsized drivers upsized, $buffered nets buffered at their driver"
+puts "eco: $upsized drivers upsized, $buffered nets buffered at their driver, $repeaters repeaters"
 puts $report "drivers upsized              $upsized"
 puts $report "nets buffered at the driver  $buffered"
+puts $report "repeaters on long wires      $repeaters"
