@@ -406,9 +406,9 @@ slew is an estimate. The address and mask pins have a 0.04 ns slew limit that no
 dedicated strong inverter placed at the pin and fed by a second inverter, which reaches about 0.031
 ns (estimate). Only pins that no cell can meet are listed as macro pins, with the best slew reached.
 Each ``dout1`` pin (27.6 fF limit) drives a ``buf_4`` placed on the pin's edge just outside the
-halo, about 13 um from the pin, and the buffer and its pin net are kept from later repair. Left to
-the repair after placement, the first buffer of a read net stood up to 70 um from its pin, and the
-router then reached five pins along the macro's edge (up to 68 fF in run r14).
+halo, about 13 um from the pin. Left to the repair after placement, the first buffer of a read net
+stood up to 70 um from its pin, and the router then reached five pins along the macro's edge (up to
+68 fF in run r14).
 
 The hit banks are never cleared, because no word is read before it has been written in the same
 frame. The tower maps are cleared after every ``rst_n`` and by every scan.

@@ -53,8 +53,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Upsize the drivers
 # Each round raises every listed driver one size within its family, up to
-# four rounds. A driver that is a macro, a port, kept from repair (the SRAM
-# pin cells) or already the largest of its family is set aside.
+# four rounds. A driver that is a macro, a port, kept from repair (the
+# strong SRAM pin drivers) or already the largest of its family is set aside.
 set electrical_report $flow_dir/reports/eco_electrical.rpt
 set set_aside {}
 set upsized 0

@@ -97,12 +97,12 @@ puts "placed $drivers SRAM pin drivers"
 # A read pin may drive only 27.6 fF. Left to repair_design, the first
 # buffer of a read net stood up to 70 um from its pin, and in run r14 the
 # router reached five of them along the macro's edge to its corner (up to
-# 68 fF). Each read pin with a load therefore gets a buffer beside it,
-# which later repairs keep. Its pin net stays free for the antenna repair,
-# because the macro's outputs carry no diffusion area and every read net
-# takes a diode.
+# 68 fF). Each read pin with a load therefore gets a buffer beside it.
+# Neither the buffer nor its pin net is kept from later repairs: the
+# antenna repair puts a diode on every read net, because the macro's
+# outputs carry no diffusion area, and on the guides repair_design
+# buffered one pin net, which it can't do at a kept cell (RSZ-3006).
 set receivers 0
-set received {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     foreach iterm [$sram getITerms] {
@@ -118,12 +118,10 @@ foreach sram [$block getInsts] {
         [$receiver findITerm X] connect $net
         $receiver setLocation $x $y
         $receiver setPlacementStatus PLACED
-        lappend received [$receiver getName]
         incr receivers
     }
 }
 global_connect
-set_dont_touch [get_cells $received]
 puts "placed $receivers SRAM read receivers"
 
 # Repair slew, capacitance and fanout
