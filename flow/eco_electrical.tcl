@@ -92,6 +92,15 @@ for {set round 0} {$round < 4} {incr round} {
     if {$resized == 0} break
 }
 
+# Set aside what the last round left over
+# In a trial on run r14's database a buf_12 became a buf_16 in the last
+# round and still drove 1.78 ns of slew.
+dict for {net driver} [electrical_drivers $electrical_report] {
+    if {![dict exists $set_aside $net]} {
+        dict set set_aside $net $driver
+    }
+}
+
 # Buffer what sizing can't repair
 # A flop or gate that no size can drive gets a buffer at its pin, which
 # takes every load, so that the driver sees only the short new net. A
