@@ -128,10 +128,57 @@ dict for {net driver} $set_aside {
 # Split the wires that the largest driver can't drive
 # A buffer or inverter that is already the largest of its family and
 # still over a limit drives a long wire. In run r14 a buf_16 drove one scan
-# input 1.9 mm away (2.40 ns at ss), and another 2.1 mm. Repeaters go on
-# the straight line from the driver to the centre of its loads, at most
-# repeater_spacing apart, and the one nearest the loads takes all of them.
+# input 1.9 mm away (2.40 ns at ss), and a clkbuf_16 drove 55 clock-gate
+# test enables spread over 1.5 mm (1.59 ns). The loads are first gathered
+# into groups no wider than group_span, each group behind a buf_8 at its
+# centre, and the groups again at three times the span, until one group
+# is left. Repeaters then go on the straight line from the driver to the
+# centre of what it drives, at most repeater_spacing apart.
+set group_span 300.0
 set repeater_spacing 450.0
+
+proc net_loads {iterm} {
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+            error "eco: no shape on [[$load getInst] getName]"
+        }
+        lappend loads [list $load [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
+    return $loads
+}
+
+proc load_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    # Cut at the widest gap along the longer side
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set cut 1
+    set widest -1.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [load_groups [lrange $sorted 0 $cut-1] $span] [load_groups [lrange $sorted $cut end] $span]]
+}
+
+proc load_centre {loads} {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    return [list $x $y]
+}
+
 set repeaters 0
 dict for {net driver} $set_aside {
     if {$driver eq "port"} continue
@@ -139,31 +186,42 @@ dict for {net driver} $set_aside {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || ![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName]]} continue
     if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-    lassign [$iterm getAvgXY] found driver_x driver_y
-    set load_x 0.0
-    set load_y 0.0
-    set loads 0
-    foreach load [[$iterm getNet] getITerms] {
-        if {[$load isOutputSignal]} continue
-        lassign [$load getAvgXY] found x y
-        if {!$found} {
-            error "eco: no shape on a load of $net"
+    set loads [net_loads $iterm]
+    if {[llength $loads] == 0} continue
+
+    # Gather the loads into groups
+    set span $group_span
+    set grouped 0
+    while {[llength [set groups [load_groups $loads $span]]] > 1} {
+        foreach group $groups {
+            if {[llength $group] < 2} continue
+            set pins [lmap load $group {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+                -location [load_centre $group] -buffer_name eco_repeater_$repeaters
+            incr repeaters
+            incr grouped
         }
-        set load_x [expr {$load_x + $x}]
-        set load_y [expr {$load_y + $y}]
-        incr loads
+        set loads [net_loads $iterm]
+        set span [expr {$span * 3.0}]
     }
-    if {$loads == 0} continue
-    set load_x [expr {$load_x / $loads}]
-    set load_y [expr {$load_y / $loads}]
-    set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($length / $repeater_spacing)) - 1)}]
-    puts [format "eco: %s, %.0f um from %s to its %d loads, %d repeaters" $net $length $driver $loads $count]
+
+    # Repeat along the line to the rest
+    lassign [$iterm getAvgXY] found driver_x driver_y
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set driver_y [expr {double($driver_y) / $dbu}]
+    lassign [load_centre $loads] load_x load_y
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set count [expr {int(ceil($length / $repeater_spacing)) - 1}]
+    if {$grouped == 0} {
+        set count [expr {max(1, $count)}]
+    }
+    puts [format "eco: %s from %s, %d group buffers, then %.0f um to the loads' centre with %d repeaters" \
+        $net $driver $grouped $length [expr {max(0, $count)}]]
     # Insert from the loads back to the driver, each on the driver's net
     for {set step $count} {$step >= 1} {incr step -1} {
         set fraction [expr {double($step) / ($count + 1)}]
-        set x [expr {($driver_x + ($load_x - $driver_x) * $fraction) / double($dbu)}]
-        set y [expr {($driver_y + ($load_y - $driver_y) * $fraction) / double($dbu)}]
+        set x [expr {$driver_x + ($load_x - $driver_x) * $fraction}]
+        set y [expr {$driver_y + ($load_y - $driver_y) * $fraction}]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$iterm getNet] getName] \
             -location [list $x $y] -buffer_name eco_repeater_$repeaters
         incr repeaters
