@@ -78,6 +78,38 @@ set keep_wires {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 -skip_buffering {*}$keep_wires
 }
+
+# Drive the long nets that sizing left on failing paths
+# A cell already at its largest size can't be sized out of a setup miss.
+# In run r15 a scan lockup latch (dlxtn_4) took 1.55 ns to drive 0.20 pF
+# of wire toward bank 0. Each stage on a failing path that takes over
+# 1 ns to drive over 0.05 pF, other than a buffer, gets a buf_16 at its
+# output pin, which takes every load.
+set stage_buffers 0
+if {$repair_setup && [worst_slack -max] < 0.0} {
+    set path_report $flow_dir/reports/eco_${stage_mode}_${stage_corner}_paths.rpt
+    report_checks -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1 \
+        -fields {cap slew fanout} -digits 3 > $path_report
+    set file [open $path_report]
+    set text [read $file]
+    close $file
+    set slow_stages {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s+[0-9]+\s+([0-9.]+)\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} \
+                $line -> cap delay pin cell]} continue
+        if {$delay <= 1.0 || $cap <= 0.05 || [regexp {__(buf|clkbuf)_[0-9]+$} $cell]} continue
+        dict set slow_stages $pin $cell
+    }
+    dict for {pin cell} $slow_stages {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [$iterm getAvgXY] found x y
+        puts "eco: $pin ($cell) is a slow stage of a failing path, buffered"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [[$iterm getNet] getName] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_stage_$stage_buffers
+        incr stage_buffers
+    }
+}
 if {$repair_hold} {
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 {*}$keep_wires
 }
@@ -172,6 +204,7 @@ if {[file exists $drc_report]} {
     set drc_markers [regexp -all -line {^violation type} [read $file]]
     close $file
 }
+puts $report "slow stages buffered         $stage_buffers"
 puts $report "cells new, resized or moved  [llength $changed]"
 puts $report "nets rerouted                [dict size $touched]"
 puts $report "router DRC markers           $drc_markers"
