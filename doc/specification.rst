@@ -407,7 +407,7 @@ dedicated strong inverter placed at the pin and fed by a second inverter, which 
 ns (estimate). Only pins that no cell can meet are listed as macro pins, with the best slew reached.
 Each ``dout1`` pin (27.6 fF limit) drives a ``buf_4`` placed on the pin's edge just outside the
 halo, about 13 um from the pin. Left to the repair after placement, the first buffer of a read net
-stood up to 70 um from its pin, and the router then reached five pins along the macro's edge (up to
+stood about 100 um from its pin, and the router then reached five pins along the macro's edge (up to
 68 fF in run r14).
 
 The hit banks are never cleared, because no word is read before it has been written in the same

@@ -95,7 +95,7 @@ puts "placed $drivers SRAM pin drivers"
 
 # Receive the SRAM read data at the pins
 # A read pin may drive only 27.6 fF. Left to repair_design, the first
-# buffer of a read net stood up to 70 um from its pin, and in run r14 the
+# buffer of a read net stood about 100 um from its pin, and in run r14 the
 # router reached five of them along the macro's edge to its corner (up to
 # 68 fF). Each read pin with a load therefore gets a buffer beside it.
 # Neither the buffer nor its pin net is kept from later repairs: the

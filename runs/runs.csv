@@ -13,3 +13,5 @@ r11,r11_trunk_rules.rst,seven trunk rules tried at the tree stage on the r06 pla
 r12,r12_clean_reproduction.rst,clean make signoff at dbd2106 from an empty build; final database identical to r10; hand-off models with propagated clocks and the output bus,full sign-off run (SIGNOFF PASS),52,29573,48.05,0.200,0.000,0.046 (func); 0.011 (shift at ff),0,0 router markers; 0 antenna nets,493922
 r13,r13_clock_windows.rst,NAND clock mux and sdfxtp_2 dividers; macro images by the farther clock pin; tree balanced to the skew windows; trials at the tree stage,clock tree and hold passes (estimated wires),52,29597,47.65,1.020,0.000,0.096 (func); 0.100 (shift at ff),not run,not run,455477
 r14,r14_release.rst,release run at 110d995: hresetn without synchroniser; NAND clock mux; macro images by the farther clock pin; window balance; repair after the antenna passes on placement estimates,full sign-off run (SIGNOFF FAIL: electrical),52,29587,48.00,0.048,0.000,0.063 (func); 0.025 (shift at ff),0,0 router markers; 0 antenna nets,490405
+r15,r15_electrical.rst,fresh-clone run at a7653db (ECO scripts of dfdcae0): SRAM read receivers; 1 mm wire limit; repair after the antenna passes on the guides; ECO repeaters and load groups,full sign-off run (SIGNOFF FAIL: slack; clocks; stale electrical row),52,29587,47.92,-0.307,-0.913,0.061 (func); 0.015 (shift at ff),0,0 router markers; 0 antenna nets,487406
+r16,r16_eco_setup.rst,ECO stage onward at a7d6652 on r15's routed database: slow stages of failing setup paths buffered,full sign-off run from the ECO stage (SIGNOFF FAIL: slack; clocks),52,29587,47.92,-0.307,-0.761,0.060 (func); 0.015 (shift at ff),0,0 router markers; 0 antenna nets,487434
