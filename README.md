@@ -92,7 +92,7 @@ It checks the documents, runs the sign-off bench, mutants and coverage, the four
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
 placed database. Its last run, at commit `5c09b5a`, passed all ten steps in 1,049 s of steps (about
-22 minutes in all) in a fresh clone with an empty `HOME`.
+18 minutes in all) in a fresh clone with an empty `HOME`.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
