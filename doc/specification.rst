@@ -554,7 +554,13 @@ notch empty.
 Routing
 -------
 
-Signals and clocks route on met1 to met4. met5 carries only the grid and the chip's straps.
+Signals and clocks route on met1 to met4. met5 carries only the grid and the chip's straps. A
+clock net that drives only tree cells (a trunk or branch net, which reaches no register) is routed on
+met3 and met4 alone, the layers on whose resistance the tree is built. In run r15 one 480 um
+``clk_bx`` trunk net took met1 and met2 at 0.39 pF and put the calorimeter port registers 0.4 ns
+later than the rest of their tree. In run r17, a global route of r15's clock-tree database with
+the trunk layers set, the same net's guides came out on met3 and met4 at 0.13 pF, and the latest
+``clk_bx`` sink on the guides moved from 4.16 to 3.96 ns.
 
 The repairs after placement and on the guides keep a signal wire under 1 mm between repeaters. In
 run r14 two scan hops of 1.9 and 2.1 mm, each driven by a single ``buf_16``, reached 2.40 and 1.80

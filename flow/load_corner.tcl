@@ -42,4 +42,4 @@ set stage_sdc constraints/ludvika_rtag_$stage_mode.sdc
 if {![info exists stage_sdc_after_parasitics]} {
     read_sdc $stage_sdc
 }
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers

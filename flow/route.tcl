@@ -9,9 +9,10 @@ source flow/utilization.tcl
 
 # Set the routing resources
 # Signals and clocks use met1 to met4, and met5 carries only the grid.
+# Trunk nets of the clock trees keep to met3 and met4.
 # The lower layers are derated more, because the cell pins and the met1
 # rails crowd them and detailed routing slows where they run full.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15

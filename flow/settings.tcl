@@ -48,6 +48,13 @@ set horizontal_pin_layer met3
 # Routing
 set signal_layers met1-met4
 set top_signal_layer met4
+
+# Clock nets between tree cells
+# The global router keeps a clock net that reaches no register on these
+# layers. In run r15 a 480 um clk_bx trunk net went on met1 and met2 at
+# 0.39 pF, 0.8 ns for one stage, and the tree had been built on met3
+# wire estimates.
+set clock_trunk_layers met3-met4
 set supply_layer met5
 
 # Scan
