@@ -15,3 +15,4 @@ r13,r13_clock_windows.rst,NAND clock mux and sdfxtp_2 dividers; macro images by 
 r14,r14_release.rst,release run at 110d995: hresetn without synchroniser; NAND clock mux; macro images by the farther clock pin; window balance; repair after the antenna passes on placement estimates,full sign-off run (SIGNOFF FAIL: electrical),52,29587,48.00,0.048,0.000,0.063 (func); 0.025 (shift at ff),0,0 router markers; 0 antenna nets,490405
 r15,r15_electrical.rst,fresh-clone run at a7653db (ECO scripts of dfdcae0): SRAM read receivers; 1 mm wire limit; repair after the antenna passes on the guides; ECO repeaters and load groups,full sign-off run (SIGNOFF FAIL: slack; clocks; stale electrical row),52,29587,47.92,-0.307,-0.913,0.061 (func); 0.015 (shift at ff),0,0 router markers; 0 antenna nets,487406
 r16,r16_eco_setup.rst,ECO stage onward at a7d6652 on r15's routed database: slow stages of failing setup paths buffered,full sign-off run from the ECO stage (SIGNOFF FAIL: slack; clocks),52,29587,47.92,-0.307,-0.761,0.060 (func); 0.015 (shift at ff),0,0 router markers; 0 antenna nets,487434
+r17,r17_trunk_layers.rst,global route of r15's clock-tree database with clock nets that drive only tree cells on met3 and met4 (against met1 to met4),global route and its repairs,52,29587,not measured,-0.089 (guides; SDC after the estimate),not measured,not run,0,not run,not measured
