@@ -1,12 +1,12 @@
 =========================
-Ludvika-RTAG release 1.0
+Ludvika-RTAG release 1.1
 =========================
 
-Release 1.0 of ``ludvika_rtag`` is the block at commit ``110d995``, built and checked by run r14
-(one ``make signoff`` from a fresh clone with an empty ``build/``, followed by ``make handoff``).
-The block is not signed off: the sign-off command failed on its electrical check, and the
-project's clock check on the insertion of ``clk_bx`` and the skew at the crossings (see Open
-items). Every other check of the command, 27 in all, passed in both modes at ss, tt and ff.
+Release 1.1 of ``ludvika_rtag`` is the block at commit ``ab9a959``, built and checked by run r18
+(one ``make signoff`` from a fresh clone with an empty ``build/``, which also runs ``make
+handoff``). The sign-off command passed all 28 of its checks in both modes at ss, tt and ff
+(SIGNOFF PASS). The project's clock check still finds ``clk_bx`` 0.381 ns over its insertion limit
+at ss (see Open items), so the block is not signed off against every target.
 
 What the block delivers
 =======================
@@ -20,7 +20,7 @@ forwarded ``out_clk``, only if a live region covers it, or if its frame is kept 
 table was full. An AHB-Lite slave on ``hclk`` holds the thresholds, windows, the phi-to-module map
 and twelve event counters.
 
-.. list-table:: Function figures (sign-off bench, run r14)
+.. list-table:: Function and layout figures (run r18)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -35,23 +35,35 @@ and twelve event counters.
      - 2,720
    * - worst setup slack at ss, func
      - 0
-     - +0.048 ns
+     - +0.066 ns
    * - worst hold slack, func and shift at every corner
      - 0
-     - +0.025 ns (shift at ff)
+     - +0.085 ns (func at ff)
    * - power on the workload run, typical corner (estimate, SRAMs typical only)
      - none
-     - 124.4 mW, 71.7 mW in the macros
+     - 124.7 mW, 71.6 mW in the macros
    * - static IR drop per rail
      - 2.5%
-     - 0.039%
+     - 0.038%
 
 The block has full scan in eight chains, clock gating through ``sky130_fd_sc_hd__sdlclkp``, and a
 scan shift mode at 25 MHz through the ``clk_bx`` pin. How to place, power, clock and time it is in
 the *Ludvika-RTAG integration notes*, and its ports in the *Ludvika-RTAG interface*.
 
-Changes since the previous hand-off
-===================================
+Changes since release 1.0
+=========================
+
+* A ``buf_4`` sits beside every SRAM read pin, so each read net is about 13 um long. In release
+  1.0 five read outputs were over their capacitance limit (run r15).
+* The repairs after placement and on the routing guides keep every wire under 1 mm between
+  repeaters, and the ECO stage splits a wire that its largest driver still cannot drive. No pin is
+  over its slew or capacitance limit at any corner (runs r15 and r16).
+* Clock nets that drive only tree cells are routed on met3 and met4, on whose resistance the trees
+  are built. In run r15 one ``clk_bx`` trunk net on met1 and met2 made the calorimeter port
+  registers 0.4 ns late (run r17). The crossing skew now meets its limit.
+
+Changes in release 1.0
+======================
 
 * ``hresetn`` is taken as AHB-Lite defines HRESETn, deasserted synchronously to ``hclk``, without a
   synchroniser. The slave leaves reset at the first ``hclk`` edge and takes a transfer there.
@@ -96,7 +108,7 @@ Views
      - the flops of each chain in shift order
 
 The trial top of the read-back met every port budget through the models at ss and ff, and the
-GDS's pins, labels and boundary matched the abstract (run r14). The figures and their differences
+GDS's pins, labels and boundary matched the abstract (run r18). The figures and their differences
 from the block's own are in the *Ludvika-RTAG integration notes*, section Timing model.
 
 Open items
@@ -107,20 +119,13 @@ Open items
    :widths: 22 38 40
 
    * - Item
-     - Best figure (run r14)
+     - Figure (run r18)
      - Cause
-   * - clock insertion and skew (project's clock check)
-     - ``clk_bx`` 3.872 ns at ss (limit 3.5); crossings 0.475 and 0.407 ns (limit 0.4); every
-       figure at ff met
+   * - ``clk_bx`` insertion (project's clock check)
+     - 3.881 ns at ss (limit 3.5); every other insertion, skew and crossing figure met, at ff too
      - The latest divided crossing ends lie at the far ends of the arms, and ``clk_bx`` must follow
-       them to within 0.4 ns. Routing took the crossings past the tree stage's estimates. Three
-       attempts were made (run r13), and closing it needs crossings local to the hub.
-   * - electrical (sign-off)
-     - five SRAM read outputs over capacitance at every corner (worst 68.27 fF against 27.56 fF);
-       107 pins over slew at ss (worst 2.40 ns against 1.5 ns), 34 at tt
-     - The ECO's electrical repair does not buffer a macro output, and the revised macro images
-       moved the west banks' read pins. A scan net carries 85 antenna diodes. The repair after the
-       antenna passes ran on placement estimates after EST-0104.
+       them to within 0.4 ns. Three attempts were made (run r13), and closing it needs crossings
+       local to the hub.
 
 Known weaknesses
 ================
@@ -146,9 +151,13 @@ Known weaknesses
   not declared, so their ports' arcs start at ``clk_bx``. The trial top derates its own logic and
   not the model, because the model cannot remove the clock-path pessimism that the bus shares with
   ``out_clk`` (0.026 ns of bus hold at ff otherwise).
+* The ECO stage repairs hold one mode at a time, so a hold buffer that one mode needs can take
+  setup slack that the other mode needs. In run r16 a hold buffer of the ``shift`` pass at tt cost
+  ``calo_valid`` 1.17 ns of setup in ``func`` at ss. In run r18 no hold pass after routing
+  repaired anything.
 * The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired only
   by the ECO stage, on extracted wires.
 * The clock muxes can pass a short pulse when ``test_mode`` changes, so the interface asks for both
   resets to be asserted while it changes.
-* The block has 29,597 cells after synthesis at 52 region slots, against about 35,000 planned. The
+* The block has 29,587 cells after synthesis at 52 region slots, against about 35,000 planned. The
   size was corrected in the specification, with neither padding nor cut function.

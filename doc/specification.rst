@@ -560,7 +560,9 @@ met3 and met4 alone, the layers on whose resistance the tree is built. In run r1
 ``clk_bx`` trunk net took met1 and met2 at 0.39 pF and put the calorimeter port registers 0.4 ns
 later than the rest of their tree. In run r17, a global route of r15's clock-tree database with
 the trunk layers set, the same net's guides came out on met3 and met4 at 0.13 pF, and the latest
-``clk_bx`` sink on the guides moved from 4.16 to 3.96 ns.
+``clk_bx`` sink on the guides moved from 4.16 to 3.96 ns. In run r18, the first full run with the trunk
+layers set, every routed crossing met its 0.4 ns skew limit (0.362 ns to ``clk_mem``, 0.370 ns to
+``clk_out``), and the latest ``clk_bx`` sink was at 3.881 ns.
 
 The repairs after placement and on the guides keep a signal wire under 1 mm between repeaters. In
 run r14 two scan hops of 1.9 and 2.1 mm, each driven by a single ``buf_16``, reached 2.40 and 1.80

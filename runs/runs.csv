@@ -16,3 +16,4 @@ r14,r14_release.rst,release run at 110d995: hresetn without synchroniser; NAND c
 r15,r15_electrical.rst,fresh-clone run at a7653db (ECO scripts of dfdcae0): SRAM read receivers; 1 mm wire limit; repair after the antenna passes on the guides; ECO repeaters and load groups,full sign-off run (SIGNOFF FAIL: slack; clocks; stale electrical row),52,29587,47.92,-0.307,-0.913,0.061 (func); 0.015 (shift at ff),0,0 router markers; 0 antenna nets,487406
 r16,r16_eco_setup.rst,ECO stage onward at a7d6652 on r15's routed database: slow stages of failing setup paths buffered,full sign-off run from the ECO stage (SIGNOFF FAIL: slack; clocks),52,29587,47.92,-0.307,-0.761,0.060 (func); 0.015 (shift at ff),0,0 router markers; 0 antenna nets,487434
 r17,r17_trunk_layers.rst,global route of r15's clock-tree database with clock nets that drive only tree cells on met3 and met4 (against met1 to met4),global route and its repairs,52,29587,not measured,-0.089 (guides; SDC after the estimate),not measured,not run,0,not run,not measured
+r18,r18_signoff.rst,fresh-clone run at ab9a959: clock trunk nets on met3 and met4; setup and port-skew pending rows removed,full sign-off run (SIGNOFF PASS; project clock check: clk_bx insertion 3.881 ns),52,29587,47.89,0.066,0.000,0.085 (func); 0.089 (shift at ff),0,0 router markers; 0 antenna nets,483086

@@ -8,71 +8,64 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r14_route.png" alt="routed layout of run r14" width="420">
+<img src="runs/images/r18_route.png" alt="routed layout of run r18" width="420">
 
-**Release 1.0**, at commit `110d995`. The figures below come from run r14, one `make signoff`
+**Release 1.1**, at commit `ab9a959`. The figures below come from run r18, one `make signoff`
 from a fresh clone of that commit with an empty `build/` and `HOME`, which also writes and reads
 back the hand-off views.
 
-The block is **not signed off**. In run r14 the sign-off command passed 27 checks and failed
-one, `electrical`: five SRAM read outputs were over their capacitance limit and 107 pins over the
-slew limit at ss. The flow has since been changed at those causes (runs r15 and r16, in the last
-column below). In run r16 every electrical item passes, but the command fails on setup at ss
-(-0.307 ns on a calorimeter input) and on the `clk_bx` port skew (0.508 ns against 0.5 ns). Both
-come from one clock trunk net that routing took onto met1 and met2 in r15, which makes the
-calorimeter port registers late. The project's clock check fails at ss on the `clk_bx` insertion
-delay and the crossing skew in every run. All misses stand in `signoff/pending` with their figures
-and causes. Run r16 reran the ECO stage and later stages on r15's routed database; no run from an
-empty `build/` has been made at its commit.
+In run r18 the sign-off command ends with **SIGNOFF PASS** (28 checks passed, in both modes at ss,
+tt and ff). The block still misses one target, which the command does not measure: the project's
+clock check finds `clk_bx` reaching its latest registers 3.881 ns after its pin at ss, against 3.5
+ns. That item stands in `signoff/pending` after the three attempts of run r13, and `make signoff`
+fails on it, so the block is **not signed off against every target**. Every other own check
+passes.
+
+Release 1.0 (run r14) failed the command's electrical check. Runs r15 and r16 fixed that at its
+causes, and run r17 found why those runs then missed setup and the `clk_bx` port skew: a clock
+trunk net routed on met1 and met2. Trunk nets now keep to met3 and met4.
 
 The RTL changed after its freeze at `54c3129` for two reasons: the AHB reset release (review case
 U1, `hresetn` now taken as AHB-Lite defines it) and the clock mux made of NAND stages (run r13).
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run r14) | Run r16 |
+| Target | Limit | Release 1.0 (run r14) | Release 1.1 (run r18) |
 |---|---|---|---|
 | Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 (bench `test=workload`) | met: 1,000 |
 | Worst hit latency | 3,620 `clk_bx` cycles | met: 2,720 (bench `test=workload`) | met: 2,720 |
-| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.048 ns (func); +8.252 ns (shift) | **missed**: -0.307 ns (func, calorimeter input); +12.388 ns (shift) |
-| Hold, func | 50 ps uncertainty | met: +0.283 ss, +0.115 tt, +0.063 ff | met: +0.394 ss, +0.186 tt, +0.060 ff |
-| Hold in scan shift | 50 ps uncertainty | met: +0.140 ss, +0.051 tt, +0.025 ff | met: +0.281 ss, +0.074 tt, +0.015 ff |
+| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.048 ns (func); +8.252 ns (shift) | met: +0.066 ns (func); +8.328 ns (shift) |
+| Hold, func | 50 ps uncertainty | met: +0.283 ss, +0.115 tt, +0.063 ff | met: +0.406 ss, +0.183 tt, +0.085 ff |
+| Hold in scan shift | 50 ps uncertainty | met: +0.140 ss, +0.051 tt, +0.025 ff | met: +0.279 ss, +0.169 tt, +0.089 ff |
 | Slew and capacitance | Liberty's and the SDC's | **missed**: 107 pins over slew at ss (worst 2.40 ns against 1.5), 34 at tt; 5 SRAM outputs over capacitance at every corner (worst 68.27 fF against 27.56) | met: 0 pins over at every corner in both modes |
-| Clock-pin slew at tt | 150 ps | met: 129.8 ps | met: 127.0 ps |
-| Port skew in shift | 1.2 ns | met: 0.382 ns | met: 0.523 ns; in func **missed** for `clk_bx`: 0.508 ns against 0.5 |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | **missed** for `clk_bx`: 3.872 ns; met for `clk_mem` 3.931 and `clk_out` 3.770 ns | **missed** for `clk_bx`: 4.233 ns; met for `clk_mem` 3.941 and `clk_out` 3.826 ns |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met in the domains (0.548, 0.582, 0.232 ns); **missed** at the crossings: 0.475 ns `clk_mem`, 0.407 ns `clk_out` | **missed** in `clk_bx` (0.891 ns) and at the crossings (0.688, 0.420 ns) |
-| Clock insertion and skew at ff | as at ss | met: every tree within 1.46 ns, crossings 0.205 and 0.132 ns | met: every tree within 1.61 ns, crossings 0.312 and 0.128 ns |
+| Clock-pin slew at tt | 150 ps | met: 129.8 ps | met: 127.8 ps |
+| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.166 ns; 0.382 ns in shift | met: 0.287 ns; 0.342 ns in shift |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | **missed** for `clk_bx`: 3.872 ns; met for `clk_mem` 3.931 and `clk_out` 3.770 ns | **missed** for `clk_bx`: 3.881 ns; met for `clk_mem` 3.811 and `clk_out` 3.705 ns |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met in the domains (0.548, 0.582, 0.232 ns); **missed** at the crossings: 0.475 ns `clk_mem`, 0.407 ns `clk_out` | met: domains 0.561, 0.397, 0.260 ns; crossings 0.362 and 0.370 ns |
+| Clock insertion and skew at ff | as at ss | met: every tree within 1.46 ns, crossings 0.205 and 0.132 ns | met: every tree within 1.47 ns, crossings 0.205 and 0.124 ns |
 | Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um | met: as in r14 |
-| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.52% placed, 48.00% routed | 46.32% placed, 47.92% routed |
-| Static IR drop | 2.5% per rail | met: 0.039% (0.69 mV), each rail fed over its met5 pins, 124.4 mW on the workload run | met: 0.038% (0.69 mV), 124.6 mW |
+| Utilization of the L core | 45% at the start | 45.02% at the floorplan, 46.52% placed, 48.00% routed | 46.32% placed, 47.89% routed |
+| Static IR drop | 2.5% per rail | met: 0.039% (0.69 mV), each rail fed over its met5 pins, 124.4 mW on the workload run | met: 0.038% (0.69 mV), 124.7 mW |
 | Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets after the ECO stage | met: 0 congested gcells, 0 router markers, 0 antenna nets |
-| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) | met |
+| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) | met (kit SRAMs as black boxes) |
 | Standard cells | about 35,000 planned | 29,587 after synthesis at 52 region slots (planned size corrected) | 29,587 after synthesis |
 
 Runs are described in `runs/`, with their report excerpts and pictures. `runs/runs.csv` is the
 table of all of them, and `runs/signoff.csv` holds the figures that the sign-off command recorded
-in run r16.
-The release notes (*Ludvika-RTAG release 1.0*, in `doc/`) list what the block delivers, its
+in run r18.
+The release notes (*Ludvika-RTAG release 1.1*, in `doc/`) list what the block delivers, its
 views, the open items and the known weaknesses.
 
 ## Open items
 
-- `clock_insertion` (project's clock check): `clk_bx` insertion at ss and the crossing skew. The
-  best routed figures are run r14's, 3.87 ns and 0.475 and 0.407 ns. Three attempts were made in
-  run r13: a shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where the kit's cells set a
-  floor of about 1.24 ns), macro images that bring the farther clock pin of each macro nearer the
-  dividers (2.70 to 2.30 mm), and a balance that lifts each tap only into the skew windows of the
-  limits. The divided clocks meet 4.0 ns. `clk_bx` must follow the latest divided crossing ends,
-  which lie at the far ends of the arms, to within 0.4 ns. Closing it needs the crossings kept
-  local to the hub, an architecture change (*Ludvika-RTAG specification*, section Clock insertion
-  and skew). In runs r15 and r16 one trunk net added 0.36 ns more (below).
-- `slack` and `clocks` (sign-off, runs r15 and r16): setup -0.307 ns at ss from `calo_valid`, and
-  the `clk_bx` port skew 0.508 ns. The 480 um trunk net `clk_bx_trunk_16_out` was routed on met1
-  and met2 with 0.39 pF, so the calorimeter port registers are clocked at 4.17 to 4.23 ns, which
-  raises the mean against which the input budgets count. Rerouting that net alone on the routed
-  database changed nothing. The trunk nets need their layers or repeater spacing set before global
-  routing.
+- `clock_insertion` (project's clock check): `clk_bx` insertion at ss, 3.881 ns against 3.5 ns in
+  run r18. The divided clocks, the skew in each tree and the crossing skew meet their limits. Three
+  attempts were made in run r13: a shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where
+  the kit's cells set a floor of about 1.24 ns), macro images that bring the farther clock pin of
+  each macro nearer the dividers (2.70 to 2.30 mm), and a balance that lifts each tap only into the
+  skew windows of the limits. `clk_bx` must follow the latest divided crossing ends, which lie at
+  the far ends of the arms, to within 0.4 ns. Closing it needs the crossings kept local to the hub,
+  an architecture change (*Ludvika-RTAG specification*, section Clock insertion and skew).
 
 Four mutants of the sign-off's mutation check survive (90% of all caught, 95% of control), and no
 port can show them. `slot_index[7]` inverted on its flop's output flips back at the edge at which
@@ -81,6 +74,10 @@ flips exactly 14 times between load and use, because a scan streams its 256 word
 `ack_q` stuck at 0 only repeats the apply of a value already in force. `out_phase` stuck at 0
 sends some words one `out_clk` period earlier with the same content and order, which the interface
 leaves free. A fifth, `frame_empty` without reset, is set aside by the check's own rule.
+
+The ECO stage repairs hold one mode at a time. A hold buffer that one mode needs can take setup
+slack that the other mode needs, and nothing in the stage checks for it (run r16 lost 1.17 ns of
+setup at `calo_valid` this way, run r17). In run r18 no hold pass after routing repaired anything.
 
 ## Building and checking
 
