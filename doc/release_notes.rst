@@ -122,7 +122,8 @@ Open items
      - Figure (run r18)
      - Cause
    * - ``clk_bx`` insertion (project's clock check)
-     - 3.881 ns at ss (limit 3.5); every other insertion, skew and crossing figure met, at ff too
+     - 3.881 ns at ss (limit 3.5; 3.872 ns in run r14, whose crossings missed); every other
+       insertion, skew and crossing figure met, at ff too
      - The latest divided crossing ends lie at the far ends of the arms, and ``clk_bx`` must follow
        them to within 0.4 ns. Three attempts were made (run r13), and closing it needs crossings
        local to the hub.
