@@ -59,8 +59,8 @@ views, the open items and the known weaknesses.
 ## Open items
 
 - `clock_insertion` (project's clock check): `clk_bx` insertion at ss, 3.881 ns against 3.5 ns in
-  run r18 (3.872 ns in run r14, whose crossings missed their limit). The divided clocks, the skew in each tree and the crossing skew meet their limits. Three
-  attempts were made in run r13: a shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where
+  run r18 (3.872 ns in run r14, whose crossings missed their limit). The divided clocks, the skew
+  in each tree and the crossing skew meet their limits. Three attempts were made in run r13: a shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where
   the kit's cells set a floor of about 1.24 ns), macro images that bring the farther clock pin of
   each macro nearer the dividers (2.70 to 2.30 mm), and a balance that lifts each tap only into the
   skew windows of the limits. `clk_bx` must follow the latest divided crossing ends, which lie at
@@ -76,8 +76,9 @@ sends some words one `out_clk` period earlier with the same content and order, w
 leaves free. A fifth, `frame_empty` without reset, is set aside by the check's own rule.
 
 The ECO stage repairs hold one mode at a time. A hold buffer that one mode needs can take setup
-slack that the other mode needs, and nothing in the stage checks for it (run r16 lost 1.17 ns of
-setup at `calo_valid` this way, run r17). In run r18 no hold pass after routing repaired anything.
+slack that the other mode needs, and nothing in the stage checks for it. In run r16 a hold buffer
+of the `shift` pass at tt cost `calo_valid` 1.17 ns of setup in `func` at ss (record of run r17).
+In run r18 no hold pass after routing repaired anything.
 
 ## Building and checking
 
@@ -88,8 +89,8 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `5c09b5a`, passed all ten steps in 1,049 s of steps (about
-18 minutes in all) in a fresh clone with an empty `HOME`.
+placed database. Its last run, at commit `5ee2890`, passed all ten steps in 1,101 s (about 18
+minutes) in a fresh clone with an empty `HOME`.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
