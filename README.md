@@ -60,8 +60,9 @@ views, the open items and the known weaknesses.
 
 - `clock_insertion` (project's clock check): `clk_bx` insertion at ss, 3.881 ns against 3.5 ns in
   run r18 (3.872 ns in run r14, whose crossings missed their limit). The divided clocks, the skew
-  in each tree and the crossing skew meet their limits. Three attempts were made in run r13: a shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where
-  the kit's cells set a floor of about 1.24 ns), macro images that bring the farther clock pin of
+  in each tree and the crossing skew meet their limits. Three attempts were made in run r13: a
+  shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where the kit's cells set a floor of
+  about 1.24 ns), macro images that bring the farther clock pin of
   each macro nearer the dividers (2.70 to 2.30 mm), and a balance that lifts each tap only into the
   skew windows of the limits. `clk_bx` must follow the latest divided crossing ends, which lie at
   the far ends of the arms, to within 0.4 ns. Closing it needs the crossings kept local to the hub,
