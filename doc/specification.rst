@@ -915,15 +915,22 @@ readout clock only (see Crossings at the hub), so the far ends of the arms tie n
 together.
 
 The placement stage (``flow/place.tcl``) finds these registers from the timer, with every
-distinct launch register of each capture register, and fixes them in the region for global
-placement. They are laid out in name order, so that each unit's registers stay together, in
-columns of 20 um filled to 85%, starting 60 um west of the notch edge so that the dividers keep
-their place, and 30 um inside the region's edges. The registers that drive the output bus and
-the AHB-Lite outputs, and those that take the AHB-Lite inputs, are held beside their pins on the
-east and north edges in the same way (run r24). The rest of the logic is then placed
-around them, and all of it is legalised together. The stage stops if the registers would fill
-more than half of the region. With the columns at 65% the placer put the region table 1.3 mm
-west of the hub and the output registers in the hub (run r20).
+distinct launch register of each capture register. With them go the hclk registers of the
+configuration that load them, directly or through one other hclk register (672 in run r27): the
+hold registers and the staging registers that the AHB-Lite port writes. Held by the north pins,
+the staging registers sent about 220 nets across the row of tower maps between those pins and the
+hub (run r27). The design is placed globally in two passes. The first, driven by wirelength,
+places every cell freely. The hub's registers are then spread evenly over the region, 30 um inside
+its edges: sorted by x into 20 um columns of equal count, and each column by y, so that they keep
+their order from the first pass. They are held there, and the second pass, driven by timing,
+places the rest of the logic around them. All of it is then legalised together, except the two
+dividers, which keep the place that the floorplan gave them. The registers that
+drive the output bus and the AHB-Lite outputs, and those that take the AHB-Lite inputs other than
+the configuration's, are held beside their pins on the east and north edges (run r24). The stage
+stops if the crossing registers would fill more than half of the region. Held instead in columns
+filled to 85% (runs r24 and r26), the registers filled the hub on their own and pushed the logic
+that joins them out of it, and a short global route found 68,330 tracks of overflow, against
+9,990 with the two passes (run r27).
 
 .. list-table:: Hub region at placement (run r21)
    :header-rows: 1

@@ -32,7 +32,7 @@ SCAN_INPUTS := $(FLOW)/pdn.odb flow/scan_swap.tcl $(COMMON)
 PLACE_INPUTS := $(FLOW)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(COMMON)
 REPORT_INPUTS := $(FLOW)/place.odb flow/report.tcl $(FUNC_SDC) $(COMMON)
 
-.PHONY: views synth units floorplan pdn scan place report check check-bad FORCE
+.PHONY: views synth units floorplan pdn scan place report check check-bad route-probe FORCE
 
 views: $(VIEW_FILES)
 synth: $(FLOW)/synth.odb
@@ -110,6 +110,11 @@ check-bad: $(FLOW)/place.odb
 	else \
 		echo "check-bad: the check failed as expected"; \
 	fi
+
+# A short global route of the placement and its congestion map
+route-probe: $(FLOW)/place.odb flow/route_probe.tcl flow/congestion_map.py
+	set -o pipefail; $(OPENROAD) flow/route_probe.tcl 2>&1 | tee $(LOGS)/route_probe.log
+	python3 flow/congestion_map.py build/probe/congestion.rpt build/probe/macros.txt build/probe/congestion.png
 
 # Clock trees, routing and final views
 # Stages after placement load one corner a session (flow/load_corner.tcl).

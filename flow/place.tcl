@@ -5,8 +5,18 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 source flow/clock_sinks.tcl
 
-# Find both registers of every crossing
+# Note the dividers
 # The dividers and clock muxes are already fixed beside the clk_bx pin.
+# The dividers' places and cells are noted, so that they can be kept
+# through legalisation (see Release the held registers).
+set dividers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM" && [$inst findITerm CLK] ne "NULL"} {
+        lappend dividers [list $inst [$inst getMaster]]
+    }
+}
+
+# Find both registers of every crossing
 set crossing_cells {}
 dict for {name inst} [crossing_instances] {
     if {[$inst getPlacementStatus] eq "NONE"} {
@@ -14,18 +24,57 @@ dict for {name inst} [crossing_instances] {
     }
 }
 
-# Hold the crossing registers in the hub
-# Left to the global placer, a register between a hub register and a far
-# bank settles halfway between them. They are therefore fixed in the hub
-# region for global placement, in name order so that each unit's registers
-# stay together (see the order below), column by column westward from
-# beside the dividers, and
-# legalised with everything else afterwards. The columns are filled to
-# 85%, so that the matcher and the region table, which sit between hub
-# registers, still find room in the region: with columns at 65% the
-# placer put the region table 1.3 mm west of the hub (run r20). The
-# registers keep 30 um from the region's edge, since legalisation moved
-# them by up to 45 um at 65% and 21 um at 85% (runs r20 and r21).
+# Find the host registers that load the hub's registers
+# The configuration is written in hclk into staging registers and copied
+# into hold registers, which the hub's crossing registers read. Held by
+# the AHB-Lite pins on the north edge with the rest of the port's
+# registers, the staging registers sent about 220 nets across the row of
+# tower maps between those pins and the hub, where the macros leave two
+# 60 um channels (run r27). They are therefore placed with the hub's
+# registers, so that only the AHB-Lite buses cross that row: every hclk
+# register within three cells of a crossing register's data input, and
+# every hclk register within three cells of one of those.
+set host_registers {}
+foreach inst [get_cells [all_registers -clock hclk -cells]] {
+    dict set host_registers [string map {\[ \\\[ \] \\\]} [get_full_name $inst]] 1
+}
+proc loading_registers {targets registers depth} {
+    set found {}
+    dict for {name inst} $targets {
+        set front [list $inst]
+        for {set level 0} {$level < $depth} {incr level} {
+            set next {}
+            foreach cell $front {
+                foreach iterm [$cell getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    if {[[$iterm getMTerm] getName] in {CLK GATE SCD SCE}} continue
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    set source [$driver getInst]
+                    if {[dict exists $registers [$source getName]]} {
+                        if {[$source getPlacementStatus] eq "NONE"} {
+                            dict set found [$source getName] $source
+                        }
+                    } elseif {[$source findITerm CLK] eq "NULL" && ![[$source getMaster] isBlock]} {
+                        lappend next $source
+                    }
+                }
+            }
+            set front [lsort -unique $next]
+        }
+    }
+    return $found
+}
+set companions [loading_registers $crossing_cells $host_registers 3]
+set companions [dict merge $companions [loading_registers $companions $host_registers 3]]
+foreach name [dict keys $crossing_cells] {
+    dict unset companions $name
+}
+puts "hub: [dict size $companions] hclk registers load the crossing registers, directly or through another"
+
+# Report the crossing registers' share of the hub
 lassign $hub_region hub_left hub_bottom hub_right hub_top
 set crossing_area 0.0
 dict for {name inst} $crossing_cells {
@@ -38,52 +87,9 @@ puts [format "hub: %d crossing registers, %.0f um2, %.0f%% of the hub region" \
 if {$hub_share > 0.5} {
     error "hub: the crossing registers fill more than half of the hub region"
 }
+
 set row_height 2.72
 set row_origin [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set column_width 20.0
-set hub_margin 30.0
-set x [expr {$hub_right - 60.0 - $column_width}]
-set y [expr {$hub_bottom + $hub_margin}]
-set used 0.0
-# Order the registers bit by bit
-# An array's registers are sorted by their last index first, so that
-# every entry of one FIFO bit sits in one place and the select that reads
-# them stays local. In name order each bit's 20 entries spread over ten
-# columns, and a short global route counted over 20,000 congested gcells,
-# most of them in the hub (run r24).
-proc bit_order {name} {
-    set indices [regexp -all -inline {\\?\[([0-9]+)\\?\]} $name]
-    set base [regsub -all {\\?\[[0-9]+\\?\]} $name {[]}]
-    set key $base
-    foreach index [lreverse [lmap {match index} $indices {set index}]] {
-        append key [format " %06d" [scan $index %d]]
-    }
-    return $key
-}
-set ordered {}
-dict for {name inst} $crossing_cells {
-    lappend ordered [list [bit_order $name] $name]
-}
-foreach entry [lsort -index 0 $ordered] {
-    set name [lindex $entry 1]
-    set inst [dict get $crossing_cells $name]
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    if {$used + $width > 0.85 * $column_width} {
-        set used 0.0
-        set y [expr {$y + $row_height}]
-        if {$y + $row_height > $hub_top - $hub_margin} {
-            set y [expr {$hub_bottom + $hub_margin}]
-            set x [expr {$x - $column_width}]
-        }
-    }
-    $inst setLocation [expr {round(($x + $used) / 0.46) * round(0.46 * $dbu)}] \
-        [expr {round((round(($y - $row_origin) / $row_height) * $row_height + $row_origin) * $dbu)}]
-    $inst setPlacementStatus FIRM
-    set used [expr {$used + $width}]
-}
-if {$x < $hub_left + $hub_margin} {
-    error "hub: the crossing registers do not fit in the hub region"
-}
 
 # Hold the port registers at their pins
 # The registers of the output bus and of the AHB-Lite port are fixed
@@ -103,6 +109,8 @@ set edge_next {}
 set edge_registers {}
 proc hold_beside_pin {inst bterm} {
     if {[dict exists $::edge_registers [$inst getName]] || [$inst getPlacementStatus] ne "NONE"} return
+    # The configuration's registers go to the hub (see above)
+    if {[dict exists $::companions [$inst getName]]} return
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
     if {[$box xMax] / double($::dbu) > $::core_right} {
@@ -143,14 +151,65 @@ foreach path_end [find_timing_paths -from [get_ports {hsel haddr[*] htrans[*] hw
 }
 puts "port registers held at their pins: [dict size $edge_registers]"
 
-# Place globally, driven by timing
+# Place globally in two passes
+# A first pass, driven by wirelength, places every cell freely, the hub's
+# registers too. They are then spread evenly over the hub region, 30 um
+# inside its edges: sorted by x into 20 um columns of equal count, and
+# each column by y, so that they keep their order from the first pass.
+# They are held there, and a second pass, driven by timing, places the
+# rest around them. Held instead in columns at 85% in the order of their
+# names, the registers filled the hub on their own and pushed the logic
+# that joins them out of it (runs r24 and r26). The installed global
+# placer can't take the hub as a placement region (GPL-0305, run r26).
+global_placement -density $place_density
+set hub_margin 30.0
+set hub_columns [expr {int(($hub_right - $hub_left - 2 * $hub_margin) / 20.0)}]
+set column_pitch [expr {($hub_right - $hub_left - 2 * $hub_margin) / $hub_columns}]
+set hub_cells [dict merge $crossing_cells $companions]
+set keyed {}
+dict for {name inst} $hub_cells {
+    set box [$inst getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $name]
+}
+set keyed [lsort -integer -index 0 $keyed]
+set count [llength $keyed]
+for {set column 0} {$column < $hub_columns} {incr column} {
+    set first [expr {$column * $count / $hub_columns}]
+    set last [expr {($column + 1) * $count / $hub_columns - 1}]
+    set members [lsort -integer -index 1 [lrange $keyed $first $last]]
+    set size [llength $members]
+    set rank 0
+    foreach entry $members {
+        dict set spread [lindex $entry 2] x [expr {$hub_left + $hub_margin + ($column + 0.5) * $column_pitch}]
+        dict set spread [lindex $entry 2] y \
+            [expr {$hub_bottom + $hub_margin + ($rank + 0.5) / $size * ($hub_top - $hub_bottom - 2 * $hub_margin)}]
+        incr rank
+    }
+}
+set bins {}
+dict for {name inst} $hub_cells {
+    set x [dict get $spread $name x]
+    set y [dict get $spread $name y]
+    set master [$inst getMaster]
+    set x [expr {$x - [$master getWidth] / 2.0 / $dbu}]
+    $inst setLocation [expr {round($x / 0.46) * round(0.46 * $dbu)}] \
+        [expr {round((round(($y - $row_origin) / $row_height) * $row_height + $row_origin) * $dbu)}]
+    $inst setPlacementStatus FIRM
+    dict incr bins "[expr {int(($x - $hub_left) / 20.0)}],[expr {int(($y - $hub_bottom) / 20.0)}]"
+}
+set fullest [tcl::mathfunc::max {*}[dict values $bins]]
+puts "hub: [dict size $hub_cells] registers spread over [dict size $bins] bins of 20 um, at most $fullest in one"
 global_placement -timing_driven -density $place_density
 
-# Release the clock cells
-# The dividers and clock muxes were held beside clk_bx for the global
-# placer and are legalised with everything else.
+# Release the held cells
+# The hub's and the ports' registers and the clock muxes are legalised with
+# everything else. The dividers stay where the floorplan put them until the
+# design is legalised: the scan stage gives each a wider scan flop, which
+# then overlaps the mux cell beside it, and the legaliser moved the clk_mem
+# divider 8 um east, 2,304 um from bank 0's far clock pin, over the
+# 2,300 um reach (run r27).
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM" && $inst ni [lmap cell $dividers {lindex $cell 0}]} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -273,7 +332,16 @@ repair_design -max_wire_length $max_wire_length
 # Legalise
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Should a repair have resized a divider, it gets its cell from the scan
+# stage back, which fits its place; the tree stage sizes the dividers.
+foreach cell $dividers {
+    lassign $cell inst master
+    $inst swapMaster $master
+}
 detailed_placement
+foreach cell $dividers {
+    [lindex $cell 0] setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

@@ -42,9 +42,16 @@ flow now builds, the latest divided sink before any lift is 3.858 ns instead of 
 `clk_bx` ends at 3.45 ns at the tree stage, and the hub is too dense to route: a short global route
 counted over 20,000 congested gcells, against 3,135 on run r18's tree database (run r24).
 Laying the hub's registers out bit by bit removed 44% of that overflow (run r26), but the block
-still has 53% more wire than release 1.1, because the registers held in the hub's columns for
-global placement pull their logic toward them. A placement that lets them move inside the hub is
-the next work, before any routed run.
+still had 53% more wire than release 1.1, because the registers held in the hub's columns pulled
+their logic toward them. Run r27 places the design in two passes instead: the hub's registers,
+with the configuration's `hclk` registers that load them, are spread evenly over the hub from
+where a free first pass put them, and a second pass places the rest around them. A
+three-iteration global route then counts 9,990 tracks of overflow with 3.90 m of wire
+(run r26: 68,330 and 5.06 m; release 1.1: 2,906 and 3.32 m), but 50 iterations still left 620
+tracks in the hub's west half, and at the tree stage `clk_bx` ends at 3.58 ns against its 3.35 ns target (divided clocks up to
+3.89 ns, worst crossing pair 0.262 ns). The divided trunks reach
+their farthest taps through up to seven inverters, and the hub's local density is too high to
+route. No routed run of release 1.2 exists yet.
 
 ## Targets and results
 
@@ -134,7 +141,10 @@ and skew, each with a failing case from `tests/cases/`), writes and reads back t
 (`make handoff`), and runs the full sign-off with `--record`. It fails if any of them fails. It
 takes about three hours at four threads. Single stages are `make synth`, `floorplan`, `pdn`,
 `scan`, `place`, `cts`, `route`, `eco`, `finish` and `timing`, and `make sim TEST=name` runs one
-bench run. A stage runs again when the content of its inputs changes.
+bench run. `make route-probe` judges a placement before the later stages: a global route of three
+congestion iterations with the route stage's settings, and a map of its overflow in
+`build/probe/congestion.png` (`flow/congestion_map.py`, which fails on a report line that it
+can't read). A stage runs again when the content of its inputs changes.
 
 Tools: the `signoff` command installed on the build machine is the project's sign-off
 (`signoff run signoff/ludvika_rtag.toml`, configuration in `signoff/`, locked limits in
