@@ -88,9 +88,10 @@ register file (release 1.1: 215 nets, none from the register file); with them, 2
 remaining overflow lies in the hub's west half, (1,000 to 1,250, 1,500 to 1,750) um, and over the
 tower maps, where the router laid vertical wires across macros.
 
-The same global route with 50 congestion iterations on the placement with the configuration's
-registers (density 0.6, before change 3) did not converge: 620 tracks of overflow remained after
-all 50, with 4.78 m of wire, 242 of them in the square at (1,000, 1,500) um. On the placement
+The same global route with 50 congestion iterations did not converge on the final placement: 456
+tracks of overflow remained after all 50, with 4.79 m of wire, 160 of them in the 250 um square at
+(1,000, 1,500) um and 96 in the one east of it. On the placement with the configuration's registers
+before change 3 it left 620 tracks and 4.78 m. On the placement
 without them it left 1,091 tracks and 6.16 m. Release 1.1 converged after 16.
 
 .. image:: images/r27_congestion.png
@@ -147,7 +148,11 @@ with a second inverter 25 um from the first. The builder places repeaters by loa
 every path alike, so the path to the farthest taps gains stages from side branches near the
 root. Raising its load budget from 0.12
 to 0.18 or 0.24 pF (two trials on the placement at density 0.5) did not meet the targets either:
-``clk_bx`` ended at 3.457 and 3.602 ns, the worst crossing pair at 0.275 and 0.321 ns.
+``clk_bx`` ended at 3.457 and 3.602 ns, the worst crossing pair at 0.275 and 0.321 ns. A
+trial on the final placement that gave every long branch at the root a ``clkbuf_16`` of its own
+made the latest divided sink later before the balance (3.949 ns against 3.896), since the buffer
+delays the branches that it relieves. A ``clkbuf_2`` in place of the ``clkbuf_8`` that feeds the
+dividers gave 3.916 ns. Neither change was kept.
 
 Next
 ----

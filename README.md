@@ -47,7 +47,7 @@ their logic toward them. Run r27 places the design in two passes instead: the hu
 with the configuration's `hclk` registers that load them, are spread evenly over the hub from
 where a free first pass put them, and a second pass places the rest around them. A
 three-iteration global route then counts 9,990 tracks of overflow with 3.90 m of wire
-(run r26: 68,330 and 5.06 m; release 1.1: 2,906 and 3.32 m), but 50 iterations still left 620
+(run r26: 68,330 and 5.06 m; release 1.1: 2,906 and 3.32 m), but 50 iterations still left 456
 tracks in the hub's west half, and at the tree stage `clk_bx` ends at 3.58 ns against its 3.35 ns target (divided clocks up to
 3.89 ns, worst crossing pair 0.262 ns). The divided trunks reach
 their farthest taps through up to seven inverters, and the hub's local density is too high to
@@ -129,10 +129,10 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `449e379`, passed all ten steps in 1,800 s (30 minutes)
-in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 1,387 s of it,
-against about 10 minutes for release 1.1, since the hub's held registers slow the timing-driven
-global placement. The later commit changes only the review table.
+placed database. Its last run, at commit `ce6455f`, passed all ten steps in 1,480 s (25 minutes)
+in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 1,013 s of it,
+against about 10 minutes for release 1.1, since the hub's registers need two global placements.
+Later commits change only the README and run record r27.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
