@@ -157,8 +157,13 @@ dividers gave 3.916 ns. Neither change was kept.
 Next
 ----
 
-- The hub's west half still overflows: the hub's local density, with its registers fixed at 31%
-  and logic placed to the global density around them, must come down before a routed run.
+- The hub's west half still overflows. In the 50-iteration route of the final placement, the nets
+  named in the overflowed gcells of the square at (1,000, 1,500) um are mostly the configuration's:
+  ``cfg_hold`` (214 mentions), the staging registers' ``low_q`` and ``high_q`` (281), the
+  ``clk_mem`` copy ``scan_cfg`` (109), ``cfg_active`` (91) and the counters (99), against 526
+  repair-buffer nets whose sources were not traced. The configuration's wide buses, taken into the
+  hub in their first-pass order, end up together in its west half; spreading them over the whole
+  hub, or narrowing the path from the staging registers to the copies, is the next thing to try.
 - The divided trunks need fewer stages to their farthest taps, for example by driving the taps
   near the root from side branches, before ``clk_bx`` can end under 3.35 ns at the tree stage.
 
