@@ -1374,13 +1374,18 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    pin has a ``clkbuf_8`` of its own.
 #. These first-level loads are grouped into taps of at most 12 loads. A trunk from the mux
    output (from the root buffer for ``clk_bx``) runs on a 20 um grid through the channels to every
-   tap, with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. A side
-   branch of 200 um or more that is shorter than the main branch by at least 500 um starts with
-   a ``clkbuf_16`` of its own, so that its wire does not load the path to the farthest taps. Each
-   tap is a ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters. The loads in the
-   hub region hang on a ``clkbuf_16`` of their own at the root with a trunk of their own, so that
-   they do not load the trunks to the far sinks. The divided trunk nets are drawn at twice the
-   width and twice the spacing on met3 and met4, a rule that routing keeps.
+   tap, with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. The trunk
+   is walked longest branch first, so that the path to the farthest taps takes each net's budget
+   and a side branch that comes later starts with a stage of its own. A side branch of 200 um or
+   more that is shorter than the main branch by at least 500 um starts with a ``clkinv_16`` of its
+   own, so that its wire does not load the path to the farthest taps. Each tap is a
+   ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters. On run r27's placement,
+   walked shortest branch first with a ``clkbuf_16`` (0.46 ns at ss) at each side branch, the
+   latest divided sink before the balance was 3.896 ns, and 3.748 ns with both changes (run
+   r28). The loads in the hub region hang on a ``clkbuf_16`` of their own at the root with a
+   trunk of their own, so that they do not load the trunks to the far sinks. The divided trunk
+   nets are drawn at twice the width and twice the spacing on met3 and met4, a rule that routing
+   keeps.
 #. Each clock mux's test input is wired from the pin. Where the
    mux lies more than 300 um away, the wire to it starts at a ``clkbuf_16`` at the pin and is
    repeated by a ``clkinv_16`` every 500 um, an even number of inverters in all, along a path on the

@@ -354,15 +354,18 @@ proc build_leaves {clock root_net} {
 # repeater wherever the net reaches trunk_load pF or trunk_spacing um of
 # wire, and one clkbuf_16 or clkinv_8 at each tap. A side branch longer
 # than branch_steps grid cells, but shorter than the main branch, starts
-# with a clkbuf_16 of its own, so that its wire does not load the path to
+# with a clkinv_16 of its own, so that its wire does not load the path to
 # the farthest taps, which sets the insertion delay of the whole tree.
+# A clkbuf_16 there cost 0.46 ns at ss against 0.22 ns for the inverter,
+# and put the finder's registers, about 1.1 mm from the dividers, latest
+# of all clk_mem sinks at 3.896 ns before balancing (run r27's placement).
 set tap_loads 12
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set tap_inverter sky130_fd_sc_hd__clkinv_8
 set trunk_spacing 500.0
 set trunk_load 0.12
 set branch_steps 10
-set branch_cell sky130_fd_sc_hd__clkbuf_16
+set branch_cell sky130_fd_sc_hd__clkinv_16
 set step_load [expr {$grid_pitch * 0.000215}]
 
 proc input_load {master} {
@@ -439,6 +442,13 @@ proc build_trunk {clock root_net} {
     # (wire and pins) reaches trunk_load pF or the wire from the last one
     # reaches trunk_spacing um. A tap behind an odd number of inverters is
     # an inverter too, so that every leaf sees the clock's own polarity.
+    # The walk follows each net's longest branch first, so that the path to
+    # the farthest taps takes the net's budget, and a side branch that
+    # comes later, with the net already full, starts with a repeater of its
+    # own. Walked shortest first, two 500 um branches along the notch edge
+    # used up the root net, the path north took a second inverter 25 um
+    # from the first, and the farthest taps sat seven inverters out (run
+    # r27's placement).
     set count 0
     set root [add_buffer $::trunk_cell ${clock}_trunk_$count $root_net {*}[cell_point $hub]]
     set stack [list [list $hub [output_net $root] 0.0 1]]
@@ -477,6 +487,7 @@ proc build_trunk {clock root_net} {
         # delay does not make them the latest
         set first 1
         set spacing_steps [expr {$::trunk_spacing / $::grid_pitch}]
+        set pushes {}
         foreach kid $kids {
             if {!$first && $below($kid) + 1 >= $::branch_steps && \
                     $reach($kid) + $spacing_steps <= $reach([lindex $kids 0])} {
@@ -484,12 +495,13 @@ proc build_trunk {clock root_net} {
                 dict set load [$net getName] [expr {[dict get $load [$net getName]] + [input_load $::branch_cell]}]
                 set side [output_net [add_buffer $::branch_cell ${clock}_trunk_$count $net {*}[cell_point $cell]]]
                 dict set load [$side getName] 0.0
-                lappend stack [list $kid $side $::grid_pitch $inverted]
+                lappend pushes [list $kid $side $::grid_pitch [expr {!$inverted}]]
             } else {
-                lappend stack [list $kid $net [expr {$distance + $::grid_pitch}] $inverted]
+                lappend pushes [list $kid $net [expr {$distance + $::grid_pitch}] $inverted]
             }
             set first 0
         }
+        lappend stack {*}[lreverse $pushes]
     }
     foreach cell [array names tree] {
         set ::trunk_cells($cell) 1
