@@ -932,6 +932,13 @@ filled to 85% (runs r24 and r26), the registers filled the hub on their own and 
 that joins them out of it, and a short global route found 68,330 tracks of overflow, against
 9,990 with the two passes (run r27).
 
+Both passes aim at 50% of each bin and keep one site free to the right of every cell, and the
+legaliser keeps that site too. The standard cells take about 11% of the core that the macros leave
+free, so the target binds only where cells crowd, as in the hub band. At 60% without the free site
+the band held cells over 56% of the hub's area and about 70% in its western half, and a global
+route of 50 iterations kept 456 tracks of overflow there (run r27). With the site and 50% it ended
+with 3 (run r28), and at 40% and 30% without it with 74 and 54.
+
 .. list-table:: Hub region at placement (run r21)
    :header-rows: 1
    :widths: 60 40
@@ -1378,11 +1385,14 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    is walked longest branch first, so that the path to the farthest taps takes each net's budget
    and a side branch that comes later starts with a stage of its own. A side branch of 200 um or
    more that is shorter than the main branch by at least 500 um starts with a ``clkinv_16`` of its
-   own, so that its wire does not load the path to the farthest taps. Each tap is a
+   own, so that its wire does not load the path to the farthest taps. Two long branches whose
+   reach differs by 200 um or less each start with a ``clkinv_16`` where they part. Each tap is a
    ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters. On run r27's placement,
    walked shortest branch first with a ``clkbuf_16`` (0.46 ns at ss) at each side branch, the
    latest divided sink before the balance was 3.896 ns, and 3.748 ns with both changes (run
-   r28). The loads in the hub region hang on a ``clkbuf_16`` of their own at the root with a
+   r28). On run r28's placement the split at two near-equal branches brought it from 3.91 to
+   3.73 ns, where the second branch had taken a repeater 17 um from the root and another 80 um
+   further on. The loads in the hub region hang on a ``clkbuf_16`` of their own at the root with a
    trunk of their own, so that they do not load the trunks to the far sinks. The divided trunk
    nets are drawn at twice the width and twice the spacing on met3 and met4, a rule that routing
    keeps.
@@ -1406,6 +1416,15 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
 #. Each test input then gets a chain of ``clkbuf_4`` cells at its mux, set so that, in scan shift,
    the mux's tree arrives with the ``clk_bx`` registers: the test input's arrival equals the
    functional input's arrival plus the ``clk_bx`` mean less the tree's own mean.
+#. In scan shift ``out_clk`` is an output like any other, timed against a register at the mean
+   clock arrival. With the early derate on the forwarded clock and the late one on that register,
+   and with the ``hclk`` tree 0.58 ns late in shift through its 2 mm test wire, its hold check
+   needs the forwarded clock well after the mean. The tap of the output registers and the
+   forwarding cell is therefore aimed within 0.1 ns of the top of the divided window, and the
+   hold pass in shift adds ``clkbuf_4`` cells to the ``clk_out`` test input, one at a time, until
+   ``out_clk`` meets hold with the pass's 0.1 ns margin. On run r28's placement, without either
+   step, ``out_clk`` missed hold in shift by 0.150 ns at ff and 0.171 ns at ss after the tree
+   stage.
 
 ``hclk`` gets the same structure from its mux. The balance uses placement estimates, and the
 routed figures come from the project's clock check on the final database.

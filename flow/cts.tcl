@@ -356,6 +356,8 @@ proc build_leaves {clock root_net} {
 # than branch_steps grid cells, but shorter than the main branch, starts
 # with a clkinv_16 of its own, so that its wire does not load the path to
 # the farthest taps, which sets the insertion delay of the whole tree.
+# Two long branches whose reach is within tie_steps grid cells each start
+# with a clkinv_16 where they part.
 # A clkbuf_16 there cost 0.46 ns at ss against 0.22 ns for the inverter,
 # and put the finder's registers, about 1.1 mm from the dividers, latest
 # of all clk_mem sinks at 3.896 ns before balancing (run r27's placement).
@@ -365,6 +367,7 @@ set tap_inverter sky130_fd_sc_hd__clkinv_8
 set trunk_spacing 500.0
 set trunk_load 0.12
 set branch_steps 10
+set tie_steps 10
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set step_load [expr {$grid_pitch * 0.000215}]
 
@@ -485,12 +488,27 @@ proc build_trunk {clock root_net} {
         # branches through a repeater placed here, if they are shorter
         # than the longest by a repeater spacing, so that the repeater's
         # delay does not make them the latest
+        # A long branch whose reach comes within tie_steps of the longest
+        # is a second main branch: each of them then starts with a repeater
+        # of its own here, as a side branch does. On run r27's placement
+        # with padding (run r28) the two branches from the root reached
+        # 2,300 and 2,240 um; the second took a repeater 17 um out, on a
+        # root net that the first had filled, and did the same again 80 um
+        # on, so bank 0's registers sat seven inverters out at 3.91 ns
+        # before the balance, against 3.73 ns with the split.
         set first 1
         set spacing_steps [expr {$::trunk_spacing / $::grid_pitch}]
         set pushes {}
+        set tied 0
+        foreach kid [lrange $kids 1 end] {
+            if {$below($kid) + 1 >= $::branch_steps && $reach($kid) + $::tie_steps >= $reach([lindex $kids 0])} {
+                set tied 1
+            }
+        }
         foreach kid $kids {
-            if {!$first && $below($kid) + 1 >= $::branch_steps && \
-                    $reach($kid) + $spacing_steps <= $reach([lindex $kids 0])} {
+            set long [expr {$below($kid) + 1 >= $::branch_steps}]
+            if {($tied && $long && $reach($kid) + $::tie_steps >= $reach([lindex $kids 0])) || \
+                    (!$first && $long && $reach($kid) + $spacing_steps <= $reach([lindex $kids 0]))} {
                 incr count
                 dict set load [$net getName] [expr {[dict get $load [$net getName]] + [input_load $::branch_cell]}]
                 set side [output_net [add_buffer $::branch_cell ${clock}_trunk_$count $net {*}[cell_point $cell]]]
@@ -1071,6 +1089,31 @@ proc plan_lift {tap bottom top {margin ""} {slack ""}} {
     return {}
 }
 
+# Find the forwarding tap
+# The output registers and the out_clk forwarding cell share a leaf at the
+# east edge. In scan shift out_clk is an output like any other, timed
+# against a register at the mean clock arrival, and with the early derate
+# on the forwarded clock and the late one on the register its hold check
+# needs the forwarded clock well after the mean (see flow/hold.tcl). Their
+# tap is therefore aimed within forward_band of the top of the divided
+# window, which moves the output registers with it, so that the shift
+# pass needs fewer delay cells ahead of the whole clk_out tree.
+set forward_band 0.1
+set forward_tap ""
+set net [[[find_inst u_clocks?u_forward?u_cell] findITerm A] getNet]
+for {set hop 0} {$hop < 4 && $forward_tap eq ""} {incr hop} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match *_tap_* [$driver getName]]} {
+        set forward_tap [$driver getName]
+    } else {
+        set net [[$driver findITerm A] getNet]
+    }
+}
+if {$forward_tap eq ""} {
+    error "no tap found ahead of the out_clk forwarding cell"
+}
+puts "forwarding tap: $forward_tap"
+
 set pin_tap {}
 for {set round 0} {$round <= $lift_rounds} {incr round} {
     set latency_of {}
@@ -1162,6 +1205,9 @@ for {set round 0} {$round <= $lift_rounds} {incr round} {
             set top [expr {$divided_latest - [dict get $tap_high $tap] + $low}]
             if {[dict exists $divided_crossing $tap]} {
                 set top [expr {min($top, $bottom + $divided_band)}]
+            }
+            if {$tap eq $forward_tap} {
+                set bottom [expr {max($bottom, $top - $forward_band)}]
             }
             set lift [plan_lift $tap $bottom $top]
             if {[llength $lift]} {

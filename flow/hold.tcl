@@ -23,6 +23,52 @@ if {$stage_mode eq "func"} {
 # Crossings between clk_bx and the divided clocks are repaired in both
 # directions like any other path.
 set hold_margin 0.1
+
+# Hold the forwarded clock in shift
+# In scan shift out_clk is an output like any other, timed against a
+# register at the mean clock arrival, and its hold check needs the
+# forwarded clock to leave after that register's clock. The resizer can't
+# delay a clock net, so the clk_out tree's test input gets clkbuf_4 cells
+# at its mux, one at a time, until out_clk meets hold with the pass's
+# margin; in func the mux passes the divided clock and the cells are idle.
+# On run r28's placement out_clk missed hold in shift by 0.150 ns at ff and
+# 0.171 ns at ss after the tree stage, which set the test input's chain
+# from the tree means alone: the hclk tree arrives 0.58 ns late in shift
+# through its 2 mm test wire, the chain is cut to whole clkbuf_4 steps,
+# and the forwarded clock takes the early derate against the register's
+# late one.
+proc out_clk_hold_slack {} {
+    set paths [find_timing_paths -to [get_ports out_clk] -path_delay min]
+    if {[llength $paths] == 0} {
+        error "no hold path to out_clk"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+if {$stage_mode eq "shift"} {
+    set select [$block findInst [get_full_name [get_cells u_clocks?u_out_mux?u_select1]]]
+    set input [$select findITerm A]
+    set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    set shift_delays 0
+    while {[set slack [out_clk_hold_slack]] < $hold_margin} {
+        if {$shift_delays >= 8} {
+            error "out_clk still misses hold in shift by [format %.3f [expr {$hold_margin - $slack}]] ns after $shift_delays cells"
+        }
+        set name clk_out_shift_delay_${stage_corner}_$shift_delays
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set net [$input getNet]
+        set delayed [odb::dbNet_create $block ${name}_out]
+        $input disconnect
+        $input connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+        lassign [$select getLocation] x y
+        $buffer setLocation [expr {$x - 4 * ($shift_delays + 1) * [$block getDefUnits]}] $y
+        $buffer setPlacementStatus PLACED
+        incr shift_delays
+        estimate_parasitics -placement
+    }
+    puts "out_clk: hold slack [format %.3f $slack] ns in shift after $shift_delays clkbuf_4 cells at the clk_out test input"
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1

@@ -161,7 +161,8 @@ puts "port registers held at their pins: [dict size $edge_registers]"
 # names, the registers filled the hub on their own and pushed the logic
 # that joins them out of it (runs r24 and r26). The installed global
 # placer can't take the hub as a placement region (GPL-0305, run r26).
-global_placement -density $place_density
+set_placement_padding -global -right $place_padding
+global_placement -density $place_density -pad_left 0 -pad_right $place_padding
 set hub_margin 30.0
 set hub_columns [expr {int(($hub_right - $hub_left - 2 * $hub_margin) / 20.0)}]
 set column_pitch [expr {($hub_right - $hub_left - 2 * $hub_margin) / $hub_columns}]
@@ -199,7 +200,7 @@ dict for {name inst} $hub_cells {
 }
 set fullest [tcl::mathfunc::max {*}[dict values $bins]]
 puts "hub: [dict size $hub_cells] registers spread over [dict size $bins] bins of 20 um, at most $fullest in one"
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left 0 -pad_right $place_padding
 
 # Release the held cells
 # The hub's and the ports' registers and the clock muxes are legalised with

@@ -76,7 +76,16 @@ set chain_tolerance 2
 set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # Placement
-set place_density 0.60
+# Global placement spreads the cells to place_density of each bin, and
+# keeps place_padding sites free to the right of every cell, in global and
+# in detailed placement. The standard cells take about 11% of the core that
+# the macros leave, so the target binds only where the cells crowd: at 0.60
+# without padding the hub band held cells over 56% of the hub's area and
+# about 70% in its western half, and a 50-iteration global route kept 456
+# tracks of overflow there (run r27). At 0.50 with one site of padding it
+# ends with 3; at 0.40 and 0.30 without padding, with 74 and 54 (run r28).
+set place_density 0.50
+set place_padding 1
 
 # Longest wire between repeaters, in um
 # In run r14 two scan hops of 1.9 and 2.1 mm, each driven by one buf_16,
