@@ -26,3 +26,4 @@ r24,r24_port_registers.rst,AHB-Lite and output bus registers held at their pins 
 r25,r25_balance.rst,clock balance predicts each lift from measured landings; explicit windows; ten rounds,tree stage on r21 placement (clk_bx 2.932 to 3.341 ns; divided 3.251 to 3.697 ns; crossings 0.238 and 0.243 ns),52,32574,47.22,0.556 (tree stage),not measured,not run,not run,not run,502112
 r26,r26_bit_order.rst,hub registers laid out by last index first,tree stage and a three-iteration global route (total overflow 68330 tracks against 122344 in r24 and 2906 in r18),52,32574,47.17,not measured,not measured,not measured,68330 tracks after three iterations,not run,498961
 r27,r27_two_pass_placement.rst,two-pass global placement spreads the hub registers and the configuration registers that load them over the hub; dividers held through legalisation,"tree stage and a three-iteration global route (total overflow 9990 tracks, 3.90 m; clk_bx 3.181 to 3.578 ns; divided 3.406 to 3.891 ns; worst crossing pair 0.262 ns)",52,32574,47.08,0.998 (tree stage),0.000 (tree stage),not measured,9990 tracks after three iterations,not run,492504
+r28,r28_padding_and_trunk_splits.rst,placement at 50% with one site of padding; trunks walked longest branch first with clkinv_16 side branches and splits at near-equal branches; out_clk hold in shift,"tree stage, hold passes and a 50-iteration global route (clk_bx 2.961 to 3.384 ns; divided 3.194 to 3.684 ns; crossings 0.265 and 0.246 ns; overflow 3 tracks)",52,32574,47.11,0.844 (tree stage),0.000 (tree stage),0.096 (func; tree stage),3 tracks after 50 iterations,not run,494835
