@@ -5,7 +5,9 @@ Run r28: placement padding, trunk splits and out_clk hold in shift
 Run r28 is a set of placement and tree-stage trials on the netlist of run r27, measured with a
 global route of 50 congestion iterations and with the tree stage, and the final run of the
 committed stages (commit ``a4a0552``) from the scan database through the four hold passes. It was
-not routed in full here; the release run that follows it (run r29) routes and signs off.
+not routed in full here. The release run that followed it (run r29) stopped at global routing:
+the tree stage adds routing demand to the hub that the placed database, on which these trials
+were judged, does not show.
 
 .. image:: images/r28_place.png
    :width: 420

@@ -1,0 +1,80 @@
+==========================================================
+Run r29: release attempt stopped at global routing
+==========================================================
+
+Run r29 is one ``make signoff`` from a fresh clone of commit ``a4a0552`` with an empty ``build/``
+and an empty ``HOME``, at 4 threads, meant as the release 1.2 run. It reproduced run r28 through
+the tree stage and the four hold passes, and was stopped in the route stage's first global route
+after 84 minutes, because the route stage would have stopped on overflow in any case (below).
+Nothing was routed in detail, no ECO, hand-off or sign-off step ran, and release 1.2 was not made.
+Release 1.1 (run r18) remains the last signed run.
+
+.. image:: images/r29_tree.png
+   :width: 420
+   :alt: run r29 after the tree stage
+
+Up to the tree stage
+--------------------
+
+Synthesis to the tree stage took 22 minutes, and every figure matched run r28 exactly: ``clk_bx``
+2.961 to 3.384 ns, ``clk_mem`` 3.194 to 3.684 ns, ``clk_out`` 3.217 to 3.642 ns after the setup
+repair, hold +0.096, +0.232, +0.101 and +0.133 ns after the four passes, two ``clkbuf_4`` cells at
+the ``clk_out`` test input (``out_clk`` hold in shift +0.108 ns at ff). The routing gate of the
+tree stage was not met (run r28, section What was not done); the run was started to measure the
+routed figures.
+
+Global routing
+--------------
+
+The route stage's global route (50 congestion iterations, ``-allow_congestion``) did not converge.
+After each round of 50 iterations the router dropped the trunk rule from one ``clk_mem`` trunk net
+and began again: ``clk_mem_trunk_29_out``, ``clk_mem_trunk_1_out`` and ``clk_mem_trunk_17_out``.
+The run was stopped in the fourth round.
+
+To see whether the trunk rule was the cause, the same global route was run outside the flow on
+the run's tree database with the rule taken off all 41 trunk nets. It ended after 50 iterations
+with congestion everywhere in the hub:
+
+.. list-table:: Global route, 50 iterations
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Database
+     - Congested gcells
+     - Overflow (tracks)
+     - Wirelength (m)
+   * - run r28's placement (placed, before the tree stage)
+     - 3
+     - 3
+     - 4.57
+   * - run r29's tree database, no trunk rule
+     - 3,492
+     - 4,106
+     - 5.85
+
+.. image:: images/r29_tree_congestion.png
+   :width: 300
+   :alt: congested gcells on the tree database
+
+So the trunk rule is not the cause, and dropping it (a trial commit that was not kept) would not
+have let the stage route. The cause is what the tree stage adds to the hub:
+
+* The router counts 4,031 clock nets on the tree database against 118 on the placed one, and
+  4,469 more nets in all: trunks, taps, leaves, lifts, and 2,438 clock gate copies, 1,434 of them
+  in the hub. Each copy takes the gate's enable and test-enable nets and its own clock input.
+* In the hub's congested gcells the nets named most often are, after the logic's own and the
+  repair buffers', the test-mode and scan-enable trees to the gate copies (308 and 189 mentions),
+  the enables of the 20 FIFO entries' gates (40 to 67 each), the FIFO's read pointer (the read
+  select, 870), the AHB-Lite write data (231), and the configuration buses (``cfg_hold``,
+  ``g_phi``, ``cfg_active``, ``scan_cfg``).
+* The placement was judged by a global route of the placed database, which routes the undivided
+  clock nets and has no gate copies, so it did not see this demand (run r28).
+
+What was not done
+-----------------
+
+* No detailed routing, ECO, timing, clock check on routed wires, hand-off or sign-off ran, so
+  ``runs/signoff.csv`` still holds run r18's figures and ``signoff/pending`` still holds
+  ``clock_insertion`` with run r18's figure.
+* The placement was not yet judged on the tree database before this run; the trials of run r28
+  used the placed database only.

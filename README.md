@@ -28,30 +28,29 @@ trunk net routed on met1 and met2. Trunk nets now keep to met3 and met4.
 The RTL changed after its freeze at `54c3129` for two reasons: the AHB reset release (review case
 U1, `hresetn` now taken as AHB-Lite defines it) and the clock mux made of NAND stages (run r13).
 
-**Release 1.2 is in progress on `main`.** Its RTL keeps every path between `clk_bx` and the divided
-clocks inside a hub region at the inner corner, so that the far ends of the arms no longer tie
-the `clk_bx` tree to the divided trees (*Ludvika-RTAG specification*, section Crossings at the
-hub, review cases H1 to H4). All twelve bench runs pass on it. The workload run keeps 1,000 hits
-per 1,000 cycles with a worst latency of 2,732 cycles. Run r19 measured 0.177 ns of room for the
-`clk_bx` crossing ends at the tree stage before the RTL changed. The design has been taken through
-placement and the tree stage (runs r20, r21 and r24), not yet through routing, so the figures
-below are still those of release 1.1. On run r21's placement the clock stage now meets every
-tree-stage target (run r25: `clk_bx` 2.932 to 3.341 ns, divided clocks 3.251 to 3.697 ns,
-crossing pairs 0.238 and 0.243 ns), with 4 to 12 ps to spare. On run r24's placement, which the
-flow now builds, the latest divided sink before any lift is 3.858 ns instead of 3.681 ns, so
-`clk_bx` ends at 3.45 ns at the tree stage, and the hub is too dense to route: a short global route
-counted over 20,000 congested gcells, against 3,135 on run r18's tree database (run r24).
-Laying the hub's registers out bit by bit removed 44% of that overflow (run r26), but the block
-still had 53% more wire than release 1.1, because the registers held in the hub's columns pulled
-their logic toward them. Run r27 places the design in two passes instead: the hub's registers,
-with the configuration's `hclk` registers that load them, are spread evenly over the hub from
-where a free first pass put them, and a second pass places the rest around them. A
-three-iteration global route then counts 9,990 tracks of overflow with 3.90 m of wire
-(run r26: 68,330 and 5.06 m; release 1.1: 2,906 and 3.32 m), but 50 iterations still left 456
-tracks in the hub's west half, and at the tree stage `clk_bx` ends at 3.58 ns against its 3.35 ns target (divided clocks up to
-3.89 ns, worst crossing pair 0.262 ns). The divided trunks reach
-their farthest taps through up to seven inverters, and the hub's local density is too high to
-route. No routed run of release 1.2 exists yet.
+**Release 1.2 is in progress on `main` and has not been released.** Its RTL keeps every path
+between `clk_bx` and the divided clocks inside a hub region at the inner corner, so that the far
+ends of the arms no longer tie the `clk_bx` tree to the divided trees (*Ludvika-RTAG
+specification*, section Crossings at the hub, review cases H1 to H4). All twelve bench runs pass
+on it, and the workload run keeps 1,000 hits per 1,000 cycles with a worst latency of 2,732
+cycles. The figures in the table below are still those of release 1.1.
+
+The release 1.2 flow reaches the tree stage but does not route yet:
+
+- Placement aims at 50% of each bin with one free site beside every cell. A global route of the
+  placed design then converges to 3 tracks of overflow, against 456 without the padding
+  (run r28).
+- The clock trunks are walked longest branch first, with an inverter at each side branch and at
+  near-equal branches. At the tree stage (run r28) `clk_bx` ends at 3.384 ns against its 3.35 ns
+  target, and the divided clocks at 3.684 ns (target 3.85). The `clk_mem` skew is 0.490 ns against
+  0.45, and the crossing pairs are 0.265 and 0.246 ns against 0.25. The `clk_bx` miss comes from
+  the balance's smallest lift (about 0.25 ns at ss), which sets the `scan_cfg` taps at the hub
+  0.2 to 0.3 ns above their window, and their `clk_bx` partners follow them.
+- The release run of commit `a4a0552` (run r29), from a fresh clone, was stopped in its first
+  global route. After the tree stage the hub overflows: 3,492 congested gcells and 4,106 tracks of
+  overflow, even with the trunk rule taken off. The tree's 2,438 clock-gate copies, 1,434 of them
+  in the hub, bring their enable and test-enable nets, and the FIFO's read select adds its own.
+  The placement had been judged on the placed database, which does not show that demand.
 
 ## Targets and results
 
@@ -129,10 +128,10 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `ce6455f`, passed all ten steps in 1,480 s (25 minutes)
-in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 1,013 s of it,
+placed database. Its last run, at commit `a4a0552`, passed all ten steps in 1,519 s (25 minutes)
+in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 1,017 s of it,
 against about 10 minutes for release 1.1, since the hub's registers need two global placements.
-Later commits change only the README and run record r27.
+Later commits change only the documents and run records.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
@@ -144,7 +143,9 @@ takes about three hours at four threads. Single stages are `make synth`, `floorp
 bench run. `make route-probe` judges a placement before the later stages: a global route of three
 congestion iterations with the route stage's settings, and a map of its overflow in
 `build/probe/congestion.png` (`flow/congestion_map.py`, which fails on a report line that it
-can't read). A stage runs again when the content of its inputs changes.
+can't read). `PROBE_DB=build/flow/cts.odb make route-probe` judges the tree database instead,
+whose clock nets and gate copies the placed one lacks (run r29). A stage runs again when the
+content of its inputs changes.
 
 Tools: the `signoff` command installed on the build machine is the project's sign-off
 (`signoff run signoff/ludvika_rtag.toml`, configuration in `signoff/`, locked limits in
