@@ -23,7 +23,7 @@ help:
 	@echo "make coverage    sign-off: line and branch coverage"
 	@echo "make ci          what CI runs"
 	@echo "make place       synthesis to detailed placement"
-	@echo "make route-probe three-iteration global route of the placement, with a congestion map"
+	@echo "make route-probe global route of the placement (PROBE_DB, PROBE_ITERATIONS), with a congestion map"
 	@echo "make signoff     the whole flow, the project's own checks, hand-off views and the full sign-off run"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make xcheck      four-state reset check of the final netlist (xcheck-rtl: of the RTL)"

@@ -1,9 +1,14 @@
-# Ludvika-RTAG route probe: a short global route of a placed database
+# Ludvika-RTAG route probe: a global route of a placed database
 #
-# Judges a placement before the tree and routing stages are run: the route
-# stage's layers and adjustments, three congestion iterations, and the
-# congestion report, which flow/congestion_map.py draws. Nothing is
-# written back to the database.
+# Judges a placement before the routing stage is run: the route stage's
+# layers and adjustments, three congestion iterations unless
+# PROBE_ITERATIONS gives more, and the congestion report, which
+# flow/congestion_map.py draws. Nothing is written back to the database.
+# PROBE_DB names another database; the tree database (build/flow/cts.odb)
+# carries the clock nets and gate copies that the placed one lacks. Three
+# iterations did not separate the placements of run r28, and only the
+# route stage's 50 did: 3 tracks of overflow on run r28's placed database
+# against 4,106 on run r29's tree database.
 
 set stage_input [expr {[info exists ::env(PROBE_DB)] ? $::env(PROBE_DB) : "build/flow/place.odb"}]
 set probe_dir [expr {[info exists ::env(PROBE_DIR)] ? $::env(PROBE_DIR) : "build/probe"}]
@@ -18,7 +23,11 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
-global_route -congestion_iterations 3 -congestion_report_file $probe_dir/congestion.rpt -allow_congestion -verbose
+set probe_iterations [expr {[info exists ::env(PROBE_ITERATIONS)] ? $::env(PROBE_ITERATIONS) : 3}]
+if {![string is integer -strict $probe_iterations] || $probe_iterations < 1} {
+    error "route probe: PROBE_ITERATIONS must be a positive whole number, not '$probe_iterations'"
+}
+global_route -congestion_iterations $probe_iterations -congestion_report_file $probe_dir/congestion.rpt -allow_congestion -verbose
 
 # Macro outlines for the map
 set file [open $probe_dir/macros.txt w]

@@ -143,9 +143,11 @@ takes about three hours at four threads. Single stages are `make synth`, `floorp
 bench run. `make route-probe` judges a placement before the later stages: a global route of three
 congestion iterations with the route stage's settings, and a map of its overflow in
 `build/probe/congestion.png` (`flow/congestion_map.py`, which fails on a report line that it
-can't read). `PROBE_DB=build/flow/cts.odb make route-probe` judges the tree database instead,
-whose clock nets and gate copies the placed one lacks (run r29). A stage runs again when the
-content of its inputs changes.
+can't read). `PROBE_DB=build/flow/cts.odb` makes it judge the tree database instead, whose clock
+nets and gate copies the placed one lacks, and `PROBE_ITERATIONS=50` gives it the route stage's
+50 iterations; three did not separate the placements of run r28, and the placed database did not
+show the overflow that stopped run r29. A stage runs again when the content of its inputs
+changes.
 
 Tools: the `signoff` command installed on the build machine is the project's sign-off
 (`signoff run signoff/ludvika_rtag.toml`, configuration in `signoff/`, locked limits in
