@@ -13,7 +13,7 @@ V9 come from a review of the revised clock section, macro placement and ``hreset
 reviewer who had only the requirements, the specification and the interface. Cases H1 to H4 come
 from a review of the release 1.2 revision, which moves every crossing between ``clk_bx`` and the
 divided clocks to the hub, by a reviewer who had the requirements, the plan and the specification.
-Every fix
+Case H5 comes from the reports of run r29. Every fix
 below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -396,8 +396,22 @@ marked not yet run has no result so far.
        3.87 ns before lifting, which left 0.18 to 0.25 ns for the ``clk_bx`` crossing ends against
        a 0.22 ns ``clkbuf_4`` step.
      - serious
-     - The divided latest is pulled down first by the trunk rule, each tap is lifted to its own
-       target in steps of about 0.1 ns or less, and the input-pin ``clk_bx`` registers stay near
-       the bottom of their window. The room is measured at the tree stage before the RTL change.
-     - run r19 (measurement), project clock check at the tree stage (runs r21, r25); final
+     - The divided latest is pulled down first by the trunk rule and, since run r28, by the
+       trunk walk (longest branch first, an inverter at each side branch and at near-equal
+       branches), each tap is lifted to its own target, and the input-pin ``clk_bx`` registers
+       stay near the bottom of their window. The room is measured at the tree stage before the
+       RTL change. Not yet met: lifts lie 0.05 ns apart or closer only from 0.5 ns up, and none
+       is under 0.17 ns plus the end cells' offset, so a tap that needs less overshoots by 0.2 to
+       0.3 ns or stays below its window (run r28).
+     - run r19 (measurement), project clock check at the tree stage (runs r21, r25, r28); final
        database not yet run
+   * - H5
+     - The hub's routing demand after the tree stage. The placed design routes globally with 3
+       tracks of overflow, but the tree stage adds 4,031 clock nets and 2,438 clock gate copies,
+       1,434 of them in the hub, each with the gate's enable and test-enable nets, and the same
+       global route of the tree database leaves 4,106 tracks in the hub.
+     - serious
+     - Open. The placement is to be judged on the tree database with the route stage's 50
+       iterations (``make route-probe`` with ``PROBE_DB`` and ``PROBE_ITERATIONS``); the hub's
+       density and the gate copies' nets are the causes to remove.
+     - run r29 (measurement); fix not yet run
