@@ -407,8 +407,8 @@ marked not yet run has no result so far.
        database not yet run
    * - H5
      - The hub's routing demand after the tree stage. The placed design routes globally with 3
-       tracks of overflow, but the tree stage adds 4,031 clock nets and 2,438 clock gate copies,
-       1,434 of them in the hub, each with the gate's enable and test-enable nets, and the same
+       tracks of overflow, but the tree stage adds 4,031 clock nets and 2,331 clock gate copies
+       (2,438 gates, 1,434 of them in the hub), each with the gate's enable and test-enable nets, and the same
        global route of the tree database leaves 4,106 tracks in the hub.
      - serious
      - Open. The placement is to be judged on the tree database with the route stage's 50

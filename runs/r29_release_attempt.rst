@@ -60,8 +60,8 @@ So the trunk rule is not the cause, and dropping it (a trial commit that was not
 have let the stage route. The cause is what the tree stage adds to the hub:
 
 * The router counts 4,031 clock nets on the tree database against 118 on the placed one, and
-  4,469 more nets in all: trunks, taps, leaves, lifts, and 2,438 clock gate copies, 1,434 of them
-  in the hub. Each copy takes the gate's enable and test-enable nets and its own clock input.
+  4,469 more nets in all: trunks, taps, leaves, lifts, and 2,331 clock gate copies (2,438 gates, 1,434
+  of them in the hub). Each copy takes the gate's enable and test-enable nets and its own clock input.
 * In the hub's congested gcells the nets named most often are, after the logic's own and the
   repair buffers', the test-mode and scan-enable trees to the gate copies (308 and 189 mentions),
   the enables of the 20 FIFO entries' gates (40 to 67 each), the FIFO's read pointer (the read
@@ -69,6 +69,45 @@ have let the stage route. The cause is what the tree stage adds to the hub:
   ``g_phi``, ``cfg_active``, ``scan_cfg``).
 * The placement was judged by a global route of the placed database, which routes the undivided
   clock nets and has no gate copies, so it did not see this demand (run r28).
+
+Trials after the stop
+---------------------
+
+Each trial rebuilt the tree stage and ran the same 50-iteration global route, without the trunk
+rule, on its tree database. They are measurements, not changes of the flow:
+
+.. list-table:: Global route of the tree database, 50 iterations, no trunk rule
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Tree database
+     - Congested gcells
+     - Overflow (tracks)
+     - Wirelength (m)
+   * - run r29 (2,438 gates with their copies, up to 10 registers within 70 um)
+     - 3,492
+     - 4,106
+     - 5.85
+   * - the same placement, up to 40 registers within 280 um (493 gates with their copies)
+     - 1,065
+     - 1,163
+     - 5.35
+   * - placement at 50% with two free sites
+     - 3,565
+     - 4,064
+     - 6.10
+   * - placement at 40% with two free sites
+     - 2,576
+     - 2,855
+     - 6.54
+
+The larger gate groups break the clock-pin slew limit at tt that sets the gate size (150 ps), so
+that trial only measures the gate copies' share: about three quarters of the overflow. A second
+free site beside every cell does not help: at 50% the overflow stays, and at 40% it falls by a
+third while the wire grows by 0.7 m. With two free sites the tree stage ended with ``clk_bx`` at
+3.514 ns (50%) and 3.555 ns (40%), against 3.384 ns with one. The trunk rule was left on for
+these two trees' first global routes as well, and each dropped it from one ``clk_mem`` trunk
+net without converging, as run r29 did.
 
 What was not done
 -----------------

@@ -48,9 +48,11 @@ The release 1.2 flow reaches the tree stage but does not route yet:
   0.2 to 0.3 ns above their window, and their `clk_bx` partners follow them.
 - The release run of commit `a4a0552` (run r29), from a fresh clone, was stopped in its first
   global route. After the tree stage the hub overflows: 3,492 congested gcells and 4,106 tracks of
-  overflow, even with the trunk rule taken off. The tree's 2,438 clock-gate copies, 1,434 of them
-  in the hub, bring their enable and test-enable nets, and the FIFO's read select adds its own.
-  The placement had been judged on the placed database, which does not show that demand.
+  overflow, even with the trunk rule taken off. The tree's 2,331 clock-gate copies (2,438 gates, 1,434
+  of them in the hub) bring their enable and test-enable nets, and the FIFO's read select adds its own.
+  The placement had been judged on the placed database, which does not show that demand. With
+  gate groups four times larger, which break the clock-pin slew limit and so only measure the
+  copies' share, the overflow fell to 1,163 tracks (run r29, trials).
 
 ## Targets and results
 
@@ -128,8 +130,8 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `a4a0552`, passed all ten steps in 1,519 s (25 minutes)
-in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 1,017 s of it,
+placed database. Its last run, at commit `2204344`, passed all ten steps in 1,308 s (22 minutes)
+in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 857 s of it,
 against about 10 minutes for release 1.1, since the hub's registers need two global placements.
 Later commits change only the documents and run records.
 
