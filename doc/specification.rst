@@ -908,11 +908,21 @@ Hub region
 ----------
 
 Every register that launches or captures a path between ``clk_bx`` and a divided clock is placed
-in the hub region, a rectangle from (1,000, 1,310) to (1,690, 1,840) um. It reaches from the top
-of the west-arm banks to the foot of the tower maps and bank 2, and its east side runs along the
-notch edge, where ``clk_bx`` enters and the dividers sit. Outside it every register belongs to one
-readout clock only (see Crossings at the hub), so the far ends of the arms tie no two trees
-together.
+in the hub region, which is made of two rectangles. The first, from (1,000, 1,310) to
+(1,690, 1,840) um, reaches from the top of the west-arm banks to the foot of the tower maps and
+bank 2, and its east side runs along the notch edge, where ``clk_bx`` enters and the dividers sit.
+The second, from (1,690, 1,560) to (2,400, 1,840) um, continues east above the notch and under
+bank 2. Outside the hub every register belongs to one readout clock only (see Crossings at the
+hub), so the far ends of the arms tie no two trees together.
+
+The hub holds about half of the block's standard-cell area. With the first rectangle alone, its
+cells covered 70% of it after the tree stage, and a global route of the tree database (without
+the trunk rule) with the route stage's 50 iterations kept 4,106 tracks of overflow there (run
+r29). Widened to the west instead, the hub routed with 10 to 14 tracks of overflow, but it pushed
+the cluster finder out past the tower maps, and the latest ``clk_mem`` sink moved from 3.68 to
+3.94 ns or later (run r30). The second rectangle takes space that only wires and the SRAM pin
+cells used before. With it, the same global route kept 11 gcells one track over, and the latest
+``clk_mem`` sink stayed at 3.64 ns (run r30).
 
 The placement stage (``flow/place.tcl``) finds these registers from the timer, with every
 distinct launch register of each capture register. With them go the hclk registers of the
@@ -921,8 +931,8 @@ hold registers and the staging registers that the AHB-Lite port writes. Held by 
 the staging registers sent about 220 nets across the row of tower maps between those pins and the
 hub (run r27). The design is placed globally in two passes. The first, driven by wirelength,
 places every cell freely. The hub's registers are then spread evenly over the region, 30 um inside
-its edges: sorted by x into 20 um columns of equal count, and each column by y, so that they keep
-their order from the first pass. They are held there, and the second pass, driven by timing,
+its outer edges: sorted by x into 20 um columns, each column taking a share in proportion to its
+height, and each column by y, so that they keep their order from the first pass. They are held there, and the second pass, driven by timing,
 places the rest of the logic around them. All of it is then legalised together, except the two
 dividers, which keep the place that the floorplan gave them. The registers that
 drive the output bus and the AHB-Lite outputs, and those that take the AHB-Lite inputs other than
@@ -1035,6 +1045,12 @@ the trunk layers set, the same net's guides came out on met3 and met4 at 0.13 pF
 ``clk_bx`` sink on the guides moved from 4.16 to 3.96 ns. In run r18, the first full run with the trunk
 layers set, every routed crossing met its 0.4 ns skew limit (0.362 ns to ``clk_mem``, 0.370 ns to
 ``clk_out``), and the latest ``clk_bx`` sink was at 3.881 ns.
+
+Global routing runs 50 congestion iterations on the tree database. The route stage stops before
+detailed routing when more than 50 gcells overflow, or any gcell by more than one track, because
+detailed routing then runs for hours (run r29 kept 3,492 gcells, up to 5 tracks over). A few gcells
+one track over are left to the detailed router, and its remaining markers are reported with the
+stage and judged by sign-off.
 
 The repairs after placement and on the guides keep a signal wire under 1 mm between repeaters. In
 run r14 two scan hops of 1.9 and 2.1 mm, each driven by a single ``buf_16``, reached 2.40 and 1.80

@@ -171,7 +171,6 @@ proc pin_location {pin_name} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
-lassign $hub_region hub_left hub_bottom hub_right hub_top
 set hub_lines {}
 set outside 0
 set pair_lines {}
@@ -182,7 +181,7 @@ dict for {key skew} $crossing_pairs {
     foreach pin [list $launch $capture] {
         lassign [pin_location $pin] x y
         lappend ends $x $y
-        if {$x < $hub_left || $x > $hub_right || $y < $hub_bottom || $y > $hub_top} {
+        if {![in_hub $x $y]} {
             set place "OUTSIDE"
         }
     }
@@ -197,7 +196,7 @@ if {$stage_mode eq "func"} {
         set status FAIL
         incr failures
     }
-    set hub_lines [list [format "hub %s um: %d crossing pairs, %d with an end outside   %s" $hub_region \
+    set hub_lines [list [format "hub %s um: %d crossing pairs, %d with an end outside   %s" [join $hub_region " and "] \
         [dict size $crossing_pairs] $outside $status]]
     set listed 0
     foreach line [lsort $pair_lines] {

@@ -498,22 +498,24 @@ if {[llength $lengths] == $spec_chains} {
 # Check the hub
 # Both registers of every path between clk_bx and a divided clock lie in
 # the hub region.
-lassign $hub_region hub_left hub_bottom hub_right hub_top
+# A box lies in the hub where its four corners do.
 set crossing_cells [crossing_instances]
 set far {}
 dict for {name inst} $crossing_cells {
     set box [$inst getBBox]
-    if {[$box xMin] < $hub_left * $dbu || [$box xMax] > $hub_right * $dbu ||
-            [$box yMin] < $hub_bottom * $dbu || [$box yMax] > $hub_top * $dbu} {
-        lappend far $name
+    foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMax]] {
+        if {![in_hub [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]} {
+            lappend far $name
+            break
+        }
     }
 }
 if {![dict size $crossing_cells]} {
     miss "no crossing between clk_bx and a divided clock found"
 } elseif {[llength $far]} {
-    miss "[llength $far] of [dict size $crossing_cells] crossing registers lie outside the hub $hub_region, for example [lindex $far 0]"
+    miss "[llength $far] of [dict size $crossing_cells] crossing registers lie outside the hub, for example [lindex $far 0]"
 } else {
-    pass "[dict size $crossing_cells] crossing registers inside the hub $hub_region"
+    pass "[dict size $crossing_cells] crossing registers inside the hub"
 }
 
 if {$misses} {

@@ -535,10 +535,6 @@ proc build_trunk {clock root_net} {
 # with them on the main trunks, the latest divided sink before lifting was
 # 4.03 ns, against 3.91 ns on run r18's placement, and a clk_bx trunk to
 # the west of the hub took ten stages.
-lassign $hub_region hub_left hub_bottom hub_right hub_top
-proc in_hub {x y} {
-    return [expr {$x >= $::hub_left && $x <= $::hub_right && $y >= $::hub_bottom && $y <= $::hub_top}]
-}
 
 set tap_sinks {}
 set tap_clock {}

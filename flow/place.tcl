@@ -75,13 +75,17 @@ foreach name [dict keys $crossing_cells] {
 puts "hub: [dict size $companions] hclk registers load the crossing registers, directly or through another"
 
 # Report the crossing registers' share of the hub
-lassign $hub_region hub_left hub_bottom hub_right hub_top
 set crossing_area 0.0
 dict for {name inst} $crossing_cells {
     set master [$inst getMaster]
     set crossing_area [expr {$crossing_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-set hub_share [expr {$crossing_area / (($hub_right - $hub_left) * ($hub_top - $hub_bottom))}]
+set hub_area 0.0
+foreach box $hub_region {
+    lassign $box left bottom right top
+    set hub_area [expr {$hub_area + ($right - $left) * ($top - $bottom)}]
+}
+set hub_share [expr {$crossing_area / $hub_area}]
 puts [format "hub: %d crossing registers, %.0f um2, %.0f%% of the hub region" \
     [dict size $crossing_cells] $crossing_area [expr {100.0 * $hub_share}]]
 if {$hub_share > 0.5} {
@@ -154,18 +158,35 @@ puts "port registers held at their pins: [dict size $edge_registers]"
 # Place globally in two passes
 # A first pass, driven by wirelength, places every cell freely, the hub's
 # registers too. They are then spread evenly over the hub region, 30 um
-# inside its edges: sorted by x into 20 um columns of equal count, and
-# each column by y, so that they keep their order from the first pass.
-# They are held there, and a second pass, driven by timing, places the
-# rest around them. Held instead in columns at 85% in the order of their
-# names, the registers filled the hub on their own and pushed the logic
-# that joins them out of it (runs r24 and r26). The installed global
-# placer can't take the hub as a placement region (GPL-0305, run r26).
+# inside its outer edges: sorted by x into 20 um columns, each column
+# taking a share of them in proportion to its height, and each column by
+# y, so that they keep their order from the first pass. They are held
+# there, and a second pass, driven by timing, places the rest around
+# them. Held instead in columns at 85% in the order of their names, the
+# registers filled the hub on their own and pushed the logic that joins
+# them out of it (runs r24 and r26). The installed global placer can't
+# take the hub as a placement region (GPL-0305, run r26).
 set_placement_padding -global -right $place_padding
 global_placement -density $place_density -pad_left 0 -pad_right $place_padding
 set hub_margin 30.0
-set hub_columns [expr {int(($hub_right - $hub_left - 2 * $hub_margin) / 20.0)}]
-set column_pitch [expr {($hub_right - $hub_left - 2 * $hub_margin) / $hub_columns}]
+set hub_left [tcl::mathfunc::min {*}[lmap box $hub_region {lindex $box 0}]]
+set hub_right [tcl::mathfunc::max {*}[lmap box $hub_region {lindex $box 2}]]
+set hub_columns {}
+set hub_height 0.0
+for {set x [expr {$hub_left + $hub_margin + 10.0}]} {$x < $hub_right - $hub_margin} {set x [expr {$x + 20.0}]} {
+    set bottom {}
+    set top {}
+    foreach box $hub_region {
+        lassign $box left low right high
+        if {$x >= $left && $x < $right} {
+            set bottom [expr {$bottom eq "" ? $low : min($bottom, $low)}]
+            set top [expr {$top eq "" ? $high : max($top, $high)}]
+        }
+    }
+    if {$bottom eq ""} continue
+    lappend hub_columns [list $x [expr {$bottom + $hub_margin}] [expr {$top - $hub_margin}]]
+    set hub_height [expr {$hub_height + $top - $bottom - 2 * $hub_margin}]
+}
 set hub_cells [dict merge $crossing_cells $companions]
 set keyed {}
 dict for {name inst} $hub_cells {
@@ -174,18 +195,21 @@ dict for {name inst} $hub_cells {
 }
 set keyed [lsort -integer -index 0 $keyed]
 set count [llength $keyed]
-for {set column 0} {$column < $hub_columns} {incr column} {
-    set first [expr {$column * $count / $hub_columns}]
-    set last [expr {($column + 1) * $count / $hub_columns - 1}]
+set first 0
+set height 0.0
+foreach column $hub_columns {
+    lassign $column x bottom top
+    set height [expr {$height + $top - $bottom}]
+    set last [expr {round($count * $height / $hub_height) - 1}]
     set members [lsort -integer -index 1 [lrange $keyed $first $last]]
     set size [llength $members]
     set rank 0
     foreach entry $members {
-        dict set spread [lindex $entry 2] x [expr {$hub_left + $hub_margin + ($column + 0.5) * $column_pitch}]
-        dict set spread [lindex $entry 2] y \
-            [expr {$hub_bottom + $hub_margin + ($rank + 0.5) / $size * ($hub_top - $hub_bottom - 2 * $hub_margin)}]
+        dict set spread [lindex $entry 2] x $x
+        dict set spread [lindex $entry 2] y [expr {$bottom + ($rank + 0.5) / $size * ($top - $bottom)}]
         incr rank
     }
+    set first [expr {$last + 1}]
 }
 set bins {}
 dict for {name inst} $hub_cells {
@@ -196,10 +220,10 @@ dict for {name inst} $hub_cells {
     $inst setLocation [expr {round($x / 0.46) * round(0.46 * $dbu)}] \
         [expr {round((round(($y - $row_origin) / $row_height) * $row_height + $row_origin) * $dbu)}]
     $inst setPlacementStatus FIRM
-    dict incr bins "[expr {int(($x - $hub_left) / 20.0)}],[expr {int(($y - $hub_bottom) / 20.0)}]"
+    dict incr bins "[expr {int($x / 20.0)}],[expr {int($y / 20.0)}]"
 }
 set fullest [tcl::mathfunc::max {*}[dict values $bins]]
-puts "hub: [dict size $hub_cells] registers spread over [dict size $bins] bins of 20 um, at most $fullest in one"
+puts "hub: [dict size $hub_cells] registers spread over [llength $hub_columns] columns and [dict size $bins] bins of 20 um, at most $fullest in one"
 global_placement -timing_driven -density $place_density -pad_left 0 -pad_right $place_padding
 
 # Release the held cells

@@ -46,19 +46,43 @@ if {$ruled == 0} {
 }
 puts "route: $clock_trunk_rule on $ruled trunk nets, $marked of them marked here"
 
+# Read the congestion report
+# Returns the number of congested gcells and the largest overflow in
+# tracks at any of them. A marker without its overflow line stops the
+# stage, since the report would then be misread.
+proc read_congestion {report} {
+    if {![file exists $report]} {
+        return {0 0}
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set gcells [regexp -all -line {^violation type} $text]
+    set overflows [regexp -all -inline -line {overflow:(\d+)} $text]
+    if {[llength $overflows] != 2 * $gcells} {
+        error "route: $gcells congestion markers but [expr {[llength $overflows] / 2}] overflow figures in $report"
+    }
+    set worst 0
+    foreach {match tracks} $overflows {
+        set worst [expr {max($worst, $tracks)}]
+    }
+    return [list $gcells $worst]
+}
+
 # Route globally
-# Overflow is judged here, before any detailed routing, and the stage
-# stops on it with the congestion report.
+# Overflow is judged here, before any detailed routing. The stage stops
+# where more than congestion_limit gcells overflow, or any gcell by more
+# than one track, because detailed routing then runs for hours: run r29's
+# tree database kept 3,492 congested gcells. Fewer gcells, each one track
+# over, are left to the detailed router, whose remaining markers the
+# report counts and sign-off judges. With the hub in two rectangles, a
+# global route of the tree database kept 11 such gcells (run r30).
+set congestion_limit 50
 set congestion_report $flow_dir/reports/congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
-set overflow_markers 0
-if {[file exists $congestion_report]} {
-    set file [open $congestion_report]
-    set overflow_markers [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
-puts "global route: $overflow_markers congested gcells"
+lassign [read_congestion $congestion_report] overflow_markers worst_overflow
+puts "global route: $overflow_markers congested gcells, at most $worst_overflow tracks over"
 
 # Repair on the guides
 # Slew, capacitance and setup are repaired again with wire estimates from
@@ -83,12 +107,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-if {[file exists $congestion_report]} {
-    set file [open $congestion_report]
-    set overflow_markers [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
-puts "global route after repair: $overflow_markers congested gcells"
+lassign [read_congestion $congestion_report] overflow_markers worst_overflow
+puts "global route after repair: $overflow_markers congested gcells, at most $worst_overflow tracks over"
 
 # Repair antennas on the guides
 # The SRAM LEF copies carry a gate area on every input, so nets into the
@@ -129,11 +149,7 @@ if {$repair_after_antennas ne "not run, left to the ECO stage"} {
 puts "route: repair after the antenna passes $repair_after_antennas"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-if {[file exists $congestion_report]} {
-    set file [open $congestion_report]
-    set overflow_markers [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
+lassign [read_congestion $congestion_report] overflow_markers worst_overflow
 set diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
@@ -148,6 +164,7 @@ set global_tns [total_negative_slack -max]
 
 set report [open $flow_dir/reports/global_route.txt w]
 puts $report "congested gcells       $overflow_markers"
+puts $report "worst overflow         $worst_overflow tracks"
 puts $report "repair after antennas  $repair_after_antennas"
 puts $report "antenna diodes         $diodes"
 puts $report "setup WNS at ss        [format %.3f $global_wns] ns (guides, estimated)"
@@ -155,9 +172,12 @@ puts $report "setup TNS at ss        [format %.3f $global_tns] ns"
 close $report
 puts [exec cat $flow_dir/reports/global_route.txt]
 write_db $flow_dir/global_route.odb
-if {$overflow_markers > 0} {
+if {$overflow_markers > $congestion_limit || $worst_overflow > 1} {
     puts "route: global routing overflows, see $congestion_report; stopping before detailed routing"
     exit 1
+}
+if {$overflow_markers > 0} {
+    puts "route: $overflow_markers gcells one track over, left to the detailed router"
 }
 
 # Route in detail

@@ -25,10 +25,27 @@ set hub_band 250.0
 
 # Hub region
 # Both registers of every path between clk_bx and a divided clock are
-# placed in this rectangle at the inner corner, as x0 y0 x1 y1 in um. It
+# placed in the hub, two rectangles given as x0 y0 x1 y1 in um. The first
 # runs from the top of the west-arm banks to the foot of the upper-arm
-# macros, and its east side is the notch edge where clk_bx enters.
-set hub_region {1000.0 1310.0 1690.0 1840.0}
+# macros, and its east side is the notch edge where clk_bx enters. The
+# second continues east above the notch, under bank 2. Held to the first
+# alone, the hub's cells covered 70% of it after the tree stage and global
+# routing overflowed there (run r29). Widened west instead, the hub pushed
+# the cluster finder out beyond the tower maps, and the latest clk_mem sink
+# moved from 3.68 to 3.94 ns or later (run r30).
+set hub_region {
+    {1000.0 1310.0 1690.0 1840.0}
+    {1690.0 1560.0 2400.0 1840.0}
+}
+proc in_hub {x y} {
+    foreach box $::hub_region {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return 1
+        }
+    }
+    return 0
+}
 set busier_clock {
     sky130_sram_2kbyte_1rw1r_32x512_8 clk1
     sky130_sram_1kbyte_1rw1r_32x256_8 clk1
