@@ -13,7 +13,7 @@ V9 come from a review of the revised clock section, macro placement and ``hreset
 reviewer who had only the requirements, the specification and the interface. Cases H1 to H4 come
 from a review of the release 1.2 revision, which moves every crossing between ``clk_bx`` and the
 divided clocks to the hub, by a reviewer who had the requirements, the plan and the specification.
-Case H5 comes from the reports of run r29. Every fix
+Case H5 comes from the reports of run r29, and its fix from run r30. Every fix
 below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -411,7 +411,10 @@ marked not yet run has no result so far.
        (2,438 gates, 1,434 of them in the hub), each with the gate's enable and test-enable nets, and the same
        global route of the tree database leaves 4,106 tracks in the hub.
      - serious
-     - Open. The placement is to be judged on the tree database with the route stage's 50
-       iterations (``make route-probe`` with ``PROBE_DB`` and ``PROBE_ITERATIONS``); the hub's
-       density and the gate copies' nets are the causes to remove.
-     - run r29 (measurement); fix not yet run
+     - The hub gains a second rectangle above the notch, under bank 2, which takes the
+       packer's FIFO, so its cells cover 51.7% of it after the tree stage against 69.7%. The
+       same global route keeps 11 gcells one track over, which the route stage leaves to
+       detailed routing. Widening the hub west instead pushed the cluster finder out and the
+       latest ``clk_mem`` sink to 3.94 ns or later.
+     - run r29 (measurement), run r30 (tree database, global route); detailed routing in the
+       release run

@@ -35,24 +35,20 @@ specification*, section Crossings at the hub, review cases H1 to H4). All twelve
 on it, and the workload run keeps 1,000 hits per 1,000 cycles with a worst latency of 2,732
 cycles. The figures in the table below are still those of release 1.1.
 
-The release 1.2 flow reaches the tree stage but does not route yet:
+The release 1.2 flow reaches the tree stage, and the hub in two rectangles makes it routable:
 
-- Placement aims at 50% of each bin with one free site beside every cell. A global route of the
-  placed design then converges to 3 tracks of overflow, against 456 without the padding
-  (run r28).
-- The clock trunks are walked longest branch first, with an inverter at each side branch and at
-  near-equal branches. At the tree stage (run r28) `clk_bx` ends at 3.384 ns against its 3.35 ns
-  target, and the divided clocks at 3.684 ns (target 3.85). The `clk_mem` skew is 0.490 ns against
-  0.45, and the crossing pairs are 0.265 and 0.246 ns against 0.25. The `clk_bx` miss comes from
-  the balance's smallest lift (about 0.25 ns at ss), which sets the `scan_cfg` taps at the hub
-  0.2 to 0.3 ns above their window, and their `clk_bx` partners follow them.
-- The release run of commit `a4a0552` (run r29), from a fresh clone, was stopped in its first
-  global route. After the tree stage the hub overflows: 3,492 congested gcells and 4,106 tracks of
-  overflow, even with the trunk rule taken off. The tree's 2,331 clock-gate copies (2,438 gates, 1,434
-  of them in the hub) bring their enable and test-enable nets, and the FIFO's read select adds its own.
-  The placement had been judged on the placed database, which does not show that demand. With
-  gate groups four times larger, which break the clock-pin slew limit and so only measure the
-  copies' share, the overflow fell to 1,163 tracks (run r29, trials).
+- Placement aims at 50% of each bin with one free site beside every cell (run r28).
+- The hub was a single rectangle in run r29, whose release run was stopped in its first global
+  route: after the tree stage the hub's cells covered 70% of it, and a global route of the tree
+  database kept 4,106 tracks of overflow. The hub now has a second rectangle above the notch,
+  under bank 2, which takes the packer's FIFO. Its cells then cover 52% of it, and the same
+  global route keeps 11 gcells one track over, which the route stage leaves to detailed routing
+  (run r30).
+- At the tree stage (run r30) `clk_bx` ends at 3.463 ns against its 3.35 ns target, and the
+  divided clocks at 3.638 ns (target 3.85). The `clk_mem` skew is 0.475 ns against 0.45, and the
+  crossing pairs are 0.233 and 0.223 ns against 0.25. The `clk_bx` miss comes from the `clk_mem`
+  hub branch, whose taps arrive 3.16 to 3.53 ns before lifting: the late ones hold the
+  `scan_cfg` registers, and their `cfg_active` partners in `clk_bx` follow them.
 
 ## Targets and results
 
