@@ -1408,8 +1408,12 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    latest divided sink before the balance was 3.896 ns, and 3.748 ns with both changes (run
    r28). On run r28's placement the split at two near-equal branches brought it from 3.91 to
    3.73 ns, where the second branch had taken a repeater 17 um from the root and another 80 um
-   further on. The loads in the hub region hang on a ``clkbuf_16`` of their own at the root with a
-   trunk of their own, so that they do not load the trunks to the far sinks. The divided trunk
+   further on. The loads in the hub region have a trunk of their own, so that they do not load the
+   trunks to the far sinks, with taps on a 125 um pitch. The ``clk_bx`` hub trunk starts at a
+   ``clkbuf_16`` of its own at the root. A divided hub trunk starts at the mux output beside the
+   main trunk, because its taps carry crossing ends, and a late one sets the ``clk_bx`` latest:
+   behind a ``clkbuf_16`` of their own the ``clk_mem`` hub taps arrived at 3.16 to 3.53 ns before
+   the balance, and ``clk_bx`` ended at 3.463 ns, against 3.382 ns without it (run r30). The divided trunk
    nets are drawn at twice the width and twice the spacing on met3 and met4, a rule that routing
    keeps.
 #. Each clock mux's test input is wired from the pin. Where the

@@ -379,8 +379,9 @@ proc input_load {master} {
     return [get_property [lindex $pin 0] capacitance]
 }
 
-proc build_trunk {clock root_net} {
+proc build_trunk {clock root_net {pitch ""}} {
     global tree children below reach
+    set pitch [expr {$pitch eq "" ? $::tap_pitch : $pitch}]
     array unset tree
     array unset children
     array unset below
@@ -392,7 +393,7 @@ proc build_trunk {clock root_net} {
     set squares {}
     foreach member [net_sinks $root_net] {
         lassign [lrange $member 1 2] sx sy
-        dict lappend squares "[expr {int($sx / $::tap_pitch)}],[expr {int($sy / $::tap_pitch)}]" $member
+        dict lappend squares "[expr {int($sx / $pitch)}],[expr {int($sy / $pitch)}]" $member
     }
 
     # Place the taps at their loads' centroids, nearest first
@@ -536,6 +537,10 @@ proc build_trunk {clock root_net} {
 # 4.03 ns, against 3.91 ns on run r18's placement, and a clk_bx trunk to
 # the west of the hub took ten stages.
 
+# Hub taps
+# The hub is dense with crossing ends, so its taps are drawn on half the
+# pitch, which keeps the spread of arrivals under each tap smaller.
+set hub_tap_pitch 125.0
 set tap_sinks {}
 set tap_clock {}
 foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_out_mux?u_cell
@@ -574,8 +579,27 @@ foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_ou
             $iterm connect [output_net $hub_root]
         }
         odb::dbNet_destroy $feed
-        set sinks [build_trunk ${clock}_hub [output_net $hub_root]]
+        set sinks [build_trunk ${clock}_hub [output_net $hub_root] $hub_tap_pitch]
         set tap_sinks [dict merge $tap_sinks $sinks]
+
+        # Feed a divided hub branch from the mux itself
+        # The divided hub taps carry crossing ends, which are lifted into a
+        # window that their clk_bx partners follow, so a late hub tap sets
+        # the clk_bx latest. Behind the hub root buffer the clk_mem hub taps
+        # arrived at 3.16 to 3.53 ns before lifting, and clk_bx ended at
+        # 3.463 ns; fed from the mux, with the hub's taps on hub_tap_pitch,
+        # clk_bx ended at 3.382 ns (run r30). The hub trunk's first inverter
+        # then loads the mux output beside the main trunk's.
+        if {$clock ne "clk_bx"} {
+            set hub_net [output_net $hub_root]
+            foreach iterm [$hub_net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                $iterm disconnect
+                $iterm connect $root_net
+            }
+            odb::dbInst_destroy $hub_root
+            odb::dbNet_destroy $hub_net
+        }
         foreach tap [lsort -unique [dict values $sinks]] {
             dict set tap_clock $tap $clock
         }
