@@ -1046,11 +1046,18 @@ the trunk layers set, the same net's guides came out on met3 and met4 at 0.13 pF
 layers set, every routed crossing met its 0.4 ns skew limit (0.362 ns to ``clk_mem``, 0.370 ns to
 ``clk_out``), and the latest ``clk_bx`` sink was at 3.881 ns.
 
-Global routing runs 50 congestion iterations on the tree database. The route stage stops before
-detailed routing when more than 50 gcells overflow, or any gcell by more than one track, because
-detailed routing then runs for hours (run r29 kept 3,492 gcells, up to 5 tracks over). A few gcells
-one track over are left to the detailed router, and its remaining markers are reported with the
-stage and judged by sign-off.
+Global routing runs 50 congestion iterations on the tree database and holds back 45%, 35%, 10%
+and 5% of the tracks on met1 to met4, more on the lower layers because the cell pins and the met1
+rails crowd them. With 15% and 10% on met3 and met4, run r32's tree database kept 18 gcells one
+track over, and none with 10% and 5%. The route stage stops before detailed routing when more than
+50 gcells overflow, or any gcell by more than one track, because detailed routing then runs for
+hours (run r29 kept 3,492 gcells, up to 5 tracks over). A few gcells one track over are left to the
+detailed router, and its remaining markers are reported with the stage and judged by sign-off.
+
+The repairs after global routing use wire estimates from the guides. Where global routing has left
+a congested gcell, they use placement estimates instead, because on congested guides every cell
+that a repair adds makes the router reroute the nets through the congested gcells: in run r31,
+with 18 of them, ``repair_design`` had reported nothing past its first progress line after 30 minutes.
 
 The repairs after placement and on the guides keep a signal wire under 1 mm between repeaters. In
 run r14 two scan hops of 1.9 and 2.1 mm, each driven by a single ``buf_16``, reached 2.40 and 1.80

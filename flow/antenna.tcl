@@ -82,7 +82,7 @@ proc repair_round {pins round} {
     }
 
     # Route the nets again
-    foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
+    foreach {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 # The guides take the routing stage's layer adjustments. Pin swaps, gate
 # clones and buffer removal are left out, because they move the pins of
 # cells that stay where they are, and those wires would not be rerouted.
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
+foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental

@@ -10,13 +10,10 @@ source flow/utilization.tcl
 # Set the routing resources
 # Signals and clocks use met1 to met4, and met5 carries only the grid.
 # Trunk nets of the clock trees keep to met3 and met4.
-# The lower layers are derated more, because the cell pins and the met1
-# rails crowd them and detailed routing slows where they run full.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Keep the trunk rule on the divided trunks
@@ -84,6 +81,15 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 lassign [read_congestion $congestion_report] overflow_markers worst_overflow
 puts "global route: $overflow_markers congested gcells, at most $worst_overflow tracks over"
 
+# Choose the repairs' wire estimates
+# On congested guides every cell that a repair adds makes the global
+# router reroute the nets through the congested gcells: in run r31, with
+# 18 of them, repair_design reported nothing past its first progress line
+# in 30 minutes. The repairs then work on placement estimates, and the nets that
+# they change are rerouted once at the end of each repair.
+set repair_estimate [expr {$overflow_markers > 0 ? "-placement" : "-global_routing"}]
+puts "route: repairs on [expr {$overflow_markers > 0 ? {placement estimates} : {the guides}}]"
+
 # Repair on the guides
 # Slew, capacitance and setup are repaired again with wire estimates from
 # the guides, and the guides are mended around the changed cells. Clock
@@ -94,7 +100,7 @@ puts "global route: $overflow_markers congested gcells, at most $worst_overflow 
 # was 0.62 to 1.20 times the extracted one, 0.79 or more on nine in ten of
 # them, so repair_design works to limits 20% below the Liberty's.
 set electrical_margin 20
-estimate_parasitics -global_routing
+estimate_parasitics $repair_estimate
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
@@ -102,7 +108,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
+estimate_parasitics $repair_estimate
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
@@ -128,7 +134,7 @@ check_placement -verbose
 # extracted wires. The report says which was done.
 set repair_after_antennas "on the guides"
 estimate_parasitics -placement
-estimate_parasitics -global_routing
+estimate_parasitics $repair_estimate
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
@@ -166,6 +172,7 @@ set report [open $flow_dir/reports/global_route.txt w]
 puts $report "congested gcells       $overflow_markers"
 puts $report "worst overflow         $worst_overflow tracks"
 puts $report "repair after antennas  $repair_after_antennas"
+puts $report "repair estimates       [string range $repair_estimate 1 end]"
 puts $report "antenna diodes         $diodes"
 puts $report "setup WNS at ss        [format %.3f $global_wns] ns (guides, estimated)"
 puts $report "setup TNS at ss        [format %.3f $global_tns] ns"

@@ -19,10 +19,9 @@ file mkdir $probe_dir
 
 # The route stage's layers and adjustments (flow/route.tcl)
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set probe_iterations [expr {[info exists ::env(PROBE_ITERATIONS)] ? $::env(PROBE_ITERATIONS) : 3}]
 if {![string is integer -strict $probe_iterations] || $probe_iterations < 1} {
     error "route probe: PROBE_ITERATIONS must be a positive whole number, not '$probe_iterations'"

@@ -73,6 +73,13 @@ set horizontal_pin_layer met3
 set signal_layers met1-met4
 set top_signal_layer met4
 
+# Global routing capacity held back per layer
+# The lower layers are derated more, because the cell pins and the met1
+# rails crowd them and detailed routing slows where they run full. With
+# met3 at 0.15 and met4 at 0.10, the tree database of run r32 kept 18
+# gcells one track over; with met3 at 0.10 and met4 at 0.05 none.
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.05}
+
 # Clock nets between tree cells
 # The global router keeps a clock net that reaches no register on these
 # layers. In run r15 a 480 um clk_bx trunk net went on met1 and met2 at
