@@ -924,23 +924,23 @@ the cluster finder out past the tower maps, and the latest ``clk_mem`` sink move
 cells used before. With it, the same global route kept 11 gcells one track over, and the latest
 ``clk_mem`` sink stayed at 3.64 ns (run r30).
 
-The placement stage (``flow/place.tcl``) finds these registers from the timer, with every
-distinct launch register of each capture register. With them go the hclk registers of the
-configuration that load them, directly or through one other hclk register (672 in run r27): the
-hold registers and the staging registers that the AHB-Lite port writes. Held by the north pins,
-the staging registers sent about 220 nets across the row of tower maps between those pins and the
-hub (run r27). The design is placed globally in two passes. The first, driven by wirelength,
-places every cell freely. The hub's registers are then spread evenly over the region, 30 um inside
-its outer edges: sorted by x into 20 um columns, each column taking a share in proportion to its
-height, and each column by y, so that they keep their order from the first pass. They are held there, and the second pass, driven by timing,
-places the rest of the logic around them. All of it is then legalised together, except the two
-dividers, which keep the place that the floorplan gave them. The registers that
-drive the output bus and the AHB-Lite outputs, and those that take the AHB-Lite inputs other than
-the configuration's, are held beside their pins on the east and north edges (run r24). The stage
-stops if the crossing registers would fill more than half of the region. Held instead in columns
-filled to 85% (runs r24 and r26), the registers filled the hub on their own and pushed the logic
-that joins them out of it, and a short global route found 68,330 tracks of overflow, against
-9,990 with the two passes (run r27).
+The placement stage (``flow/place.tcl``) finds these registers from the timer, with every distinct
+launch register of each capture register. With them go the hclk registers of the configuration that
+load them, directly or through one other hclk register (672 in run r27): the hold registers and the
+staging registers that the AHB-Lite port writes. Held by the north pins, the staging registers sent
+about 220 nets across the row of tower maps between those pins and the hub (run r27). The design is
+placed globally in two passes. The first, driven by wirelength, places every cell freely. The hub's
+registers are then spread evenly over the region, 30 um inside its outer edges: sorted by x into 20
+um columns, each column taking a share in proportion to its height, and each column by y, so that
+they keep their order from the first pass. They are held there, and the second pass, driven by
+timing, places the rest of the logic around them. All of it is then legalised together, except the
+two dividers, which keep the place that the floorplan gave them. The registers that drive the output
+bus and the AHB-Lite outputs, and those that take the AHB-Lite inputs other than the
+configuration's, are held beside their pins on the east and north edges (run r24). The stage stops
+if the crossing registers would fill more than half of the region. Held instead in columns filled to
+85% (runs r24 and r26), the registers filled the hub on their own and pushed the logic that joins
+them out of it, and a short global route found 68,330 tracks of overflow, against 9,990 with the two
+passes (run r27).
 
 Both passes aim at 50% of each bin and keep one site free to the right of every cell, and the
 legaliser keeps that site too. The standard cells take about 11% of the core that the macros leave
@@ -1054,10 +1054,10 @@ track over, and none with 10% and 5%. The route stage stops before detailed rout
 hours (run r29 kept 3,492 gcells, up to 5 tracks over). A few gcells one track over are left to the
 detailed router, and its remaining markers are reported with the stage and judged by sign-off.
 
-The repairs after global routing use wire estimates from the guides. Where global routing has left
-a congested gcell, they use placement estimates instead, because on congested guides every cell
-that a repair adds makes the router reroute the nets through the congested gcells: in run r31,
-with 18 of them, ``repair_design`` had reported nothing past its first progress line after 30 minutes.
+The repairs after global routing use wire estimates from the guides. Where global routing has left a
+congested gcell, they use placement estimates instead, because on congested guides every cell that a
+repair adds makes the router reroute the nets through the congested gcells: in run r31, with 18 of
+them, ``repair_design`` had reported nothing past its first progress line after 30 minutes.
 
 The repairs after placement and on the guides keep a signal wire under 1 mm between repeaters. In
 run r14 two scan hops of 1.9 and 2.1 mm, each driven by a single ``buf_16``, reached 2.40 and 1.80
@@ -1402,27 +1402,26 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
 #. The other registers of each 250 um square are clustered, at most 24 within 160 um, each
    cluster driven by a ``clkbuf_16`` (``clkbuf_8`` for 8 registers or fewer). Each SRAM clock
    pin has a ``clkbuf_8`` of its own.
-#. These first-level loads are grouped into taps of at most 12 loads. A trunk from the mux
-   output (from the root buffer for ``clk_bx``) runs on a 20 um grid through the channels to every
-   tap, with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. The trunk
-   is walked longest branch first, so that the path to the farthest taps takes each net's budget
-   and a side branch that comes later starts with a stage of its own. A side branch of 200 um or
-   more that is shorter than the main branch by at least 500 um starts with a ``clkinv_16`` of its
-   own, so that its wire does not load the path to the farthest taps. Two long branches whose
-   reach differs by 200 um or less each start with a ``clkinv_16`` where they part. Each tap is a
-   ``clkbuf_16``, or a ``clkinv_8`` behind an odd number of inverters. On run r27's placement,
-   walked shortest branch first with a ``clkbuf_16`` (0.46 ns at ss) at each side branch, the
-   latest divided sink before the balance was 3.896 ns, and 3.748 ns with both changes (run
-   r28). On run r28's placement the split at two near-equal branches brought it from 3.91 to
-   3.73 ns, where the second branch had taken a repeater 17 um from the root and another 80 um
-   further on. The loads in the hub region have a trunk of their own, so that they do not load the
-   trunks to the far sinks, with taps on a 125 um pitch. The ``clk_bx`` hub trunk starts at a
-   ``clkbuf_16`` of its own at the root. A divided hub trunk starts at the mux output beside the
-   main trunk, because its taps carry crossing ends, and a late one sets the ``clk_bx`` latest:
-   behind a ``clkbuf_16`` of their own the ``clk_mem`` hub taps arrived at 3.16 to 3.53 ns before
-   the balance, and ``clk_bx`` ended at 3.463 ns, against 3.382 ns without it (run r30). The divided trunk
-   nets are drawn at twice the width and twice the spacing on met3 and met4, a rule that routing
-   keeps.
+#. These first-level loads are grouped into taps of at most 12 loads. A trunk from the mux output
+   (from the root buffer for ``clk_bx``) runs on a 20 um grid through the channels to every tap,
+   with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. The trunk is
+   walked longest branch first, so that the path to the farthest taps takes each net's budget and a
+   side branch that comes later starts with a stage of its own. A side branch of 200 um or more that
+   is shorter than the main branch by at least 500 um starts with a ``clkinv_16`` of its own, so
+   that its wire does not load the path to the farthest taps. Two long branches whose reach differs
+   by 200 um or less each start with a ``clkinv_16`` where they part. Each tap is a ``clkbuf_16``,
+   or a ``clkinv_8`` behind an odd number of inverters. On run r27's placement, walked shortest
+   branch first with a ``clkbuf_16`` (0.46 ns at ss) at each side branch, the latest divided sink
+   before the balance was 3.896 ns, and 3.748 ns with both changes (run r28). On run r28's placement
+   the split at two near-equal branches brought it from 3.91 to 3.73 ns, where the second branch had
+   taken a repeater 17 um from the root and another 80 um further on. The loads in the hub region
+   have a trunk of their own, so that they do not load the trunks to the far sinks, with taps on a
+   125 um pitch. The ``clk_bx`` hub trunk starts at a ``clkbuf_16`` of its own at the root. A
+   divided hub trunk starts at the mux output beside the main trunk, because its taps carry crossing
+   ends, and a late one sets the ``clk_bx`` latest: behind a ``clkbuf_16`` of their own the
+   ``clk_mem`` hub taps arrived at 3.16 to 3.53 ns before the balance, and ``clk_bx`` ended at 3.463
+   ns, against 3.382 ns without it (run r30). The divided trunk nets are drawn at twice the width
+   and twice the spacing on met3 and met4, a rule that routing keeps.
 #. Each clock mux's test input is wired from the pin. Where the
    mux lies more than 300 um away, the wire to it starts at a ``clkbuf_16`` at the pin and is
    repeated by a ``clkinv_16`` every 500 um, an even number of inverters in all, along a path on the

@@ -29,3 +29,5 @@ r27,r27_two_pass_placement.rst,two-pass global placement spreads the hub registe
 r28,r28_padding_and_trunk_splits.rst,placement at 50% with one site of padding; trunks walked longest branch first with clkinv_16 side branches and splits at near-equal branches; out_clk hold in shift,"tree stage, hold passes and a 50-iteration global route (clk_bx 2.961 to 3.384 ns; divided 3.194 to 3.684 ns; crossings 0.265 and 0.246 ns; overflow 3 tracks)",52,32574,47.11,0.844 (tree stage),0.000 (tree stage),0.096 (func; tree stage),3 tracks after 50 iterations,not run,494835
 r29,r29_release_attempt.rst,release run of a4a0552 from a fresh clone with an empty build/ and HOME,"stopped in the route stage's first global route after 84 minutes (tree stage as r28; 3,492 congested gcells and 4,106 tracks of overflow on its tree database without the trunk rule)",52,32574,47.11,0.844 (tree stage),0.000 (tree stage),0.096 (func; tree stage),4106 tracks after 50 iterations on the tree database,not run,494835
 r30,r30_hub_area.rst,hub in two rectangles (west of the notch and above it); route stage stops only above 50 congested gcells or on a gcell more than one track over,"tree stage, hold passes and a 50-iteration global route of the tree database (clk_bx 3.053 to 3.463 ns; divided 3.163 to 3.638 ns; crossings 0.233 and 0.223 ns; 11 gcells one track over)",52,32574,47.13,0.811 (tree stage),0.000 (tree stage),0.096 (func; tree stage),11 tracks after 50 iterations on the tree database,not run,496136
+r31,r31_repair_on_congested_guides.rst,release run of 5fd62bb (hub in two rectangles) from a fresh clone with an empty build/ and HOME,"stopped in the route stage's first repair after 33 minutes without progress (tree stage as r30: clk_bx 3.053 to 3.463 ns; global route 18 gcells one track over)",52,32574,47.13,0.811 (tree stage),0.000 (tree stage),0.096 (func; tree stage),18 gcells one track over,not run,496136
+r32,r31_repair_on_congested_guides.rst,release run of 4917b14 (divided hub trunks from the mux; hub taps on 125 um) from a fresh clone with an empty build/ and HOME,"stopped in the route stage's first repair after 32 minutes without progress (tree stage: clk_bx 2.962 to 3.382 ns; divided 3.151 to 3.655 ns; global route 18 gcells one track over, none with met3 at 0.10 and met4 at 0.05)",52,32574,47.13,0.763 (tree stage),0.000 (tree stage),0.096 (func; tree stage),18 gcells one track over,not run,496136
