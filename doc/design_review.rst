@@ -13,7 +13,7 @@ V9 come from a review of the revised clock section, macro placement and ``hreset
 reviewer who had only the requirements, the specification and the interface. Cases H1 to H4 come
 from a review of the release 1.2 revision, which moves every crossing between ``clk_bx`` and the
 divided clocks to the hub, by a reviewer who had the requirements, the plan and the specification.
-Case H5 comes from the reports of run r29, and its fix from run r30. Every fix
+Case H5 comes from the reports of run r29, and its fix from run r30. Case H6 comes from run r33. Every fix
 below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -416,5 +416,15 @@ marked not yet run has no result so far.
        same global route keeps 11 gcells one track over, which the route stage leaves to
        detailed routing. Widening the hub west instead pushed the cluster finder out and the
        latest ``clk_mem`` sink to 3.94 ns or later.
-     - run r29 (measurement), run r30 (tree database, global route); detailed routing in the
-       release run
+     - run r29 (measurement), run r30 (tree database, global route), run r33 (detailed routing
+       with no marker)
+   * - H6
+     - Global routing detours around the congested north half of the first hub rectangle. In run
+       r33 a 350 um net from the matcher's ``kept_valid`` to the FIFO's write select was routed
+       several millimetres around the tower maps, and the repair on the guides buffered it along
+       that route with six ``buf_16`` cells. Setup at ss on extracted wires was -2.941 ns, and
+       -1.014 ns after the ECO stage, which repairs by sizing only.
+     - serious
+     - Open. The north half of the first rectangle is to be relieved, and the guides searched
+       for nets far longer than their pins' span before the repair buffers them.
+     - run r33 (measurement); fix not yet run

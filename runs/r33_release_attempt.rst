@@ -1,0 +1,145 @@
+==========================================================
+Run r33: release attempt, routed clean with a setup miss
+==========================================================
+
+Run r33 is one ``make signoff`` from a fresh clone of commit ``df70c06`` with an empty ``build/``
+and an empty ``HOME``, at 4 threads, meant as the release 1.2 run. It is the first release 1.2
+run that routes: global routing converged, detailed routing ended with no marker, and the ECO
+stage ran on the routed database. The extracted setup at ss misses by 1.014 ns after the ECO,
+on a net that global routing sent around the congested hub and that the repair on the guides
+then buffered along that detour, so release 1.2 is not made.
+
+.. image:: images/r33_route.png
+   :width: 420
+   :alt: run r33 after routing
+
+Tree stage
+----------
+
+The tree stage reproduced run r32's (and run r30's trial of the same commit) exactly, on the
+estimated wires at ss:
+
+.. code-block:: text
+
+   tree          sinks    min ns    max ns   limit   skew ns   limit   status
+   clk_bx         7240     2.962     3.382     3.5     0.420    0.60   ok
+   clk_mem        1852     3.151     3.655     4.0     0.504    0.60   ok
+   clk_out         410     3.243     3.547     4.0     0.303    0.60   ok
+   crossing          pairs   skew ns   limit   status
+   clk_bx/clk_mem      774     0.206    0.40   ok
+   clk_bx/clk_out     3507     0.219    0.40   ok
+   hub ...: 4281 crossing pairs, 0 with an end outside   ok
+
+Against the tree-stage targets of release 1.2 it misses two: ``clk_bx`` ends at 3.382 ns against
+3.35 ns, and the ``clk_mem`` skew is 0.504 ns against 0.45 ns. The divided latest (3.655 ns) and
+both crossings meet theirs. The run was started with these two misses to measure the routed
+figures.
+
+Routing
+-------
+
+.. code-block:: text
+
+   global route: 0 congested gcells, at most 0 tracks over
+   route: repairs on the guides
+   global route after repair: 0 congested gcells, at most 0 tracks over
+   route: repair after the antenna passes on the guides
+   setup WNS at ss        -0.503 ns (guides, estimated)
+   route: 2 gcells one track over, left to the detailed router
+
+The first global route took 5 min. The antenna repair on the guides placed 9,054 diodes (5,611
+in run r18) and left two gcells one track over, which the detailed router cleared: its markers
+fell from 33,432 to 0 in seven iterations, and three antenna rounds (116, 12 and 1 nets) each
+routed again to 0 markers.
+
+.. code-block:: text
+
+   router DRC markers     0
+   antenna nets           0
+   antenna diodes         10048
+   utilization            49.45 %
+
+The track map (``images/r33_routing_map.png``) has 91.2% of the 20 um tiles under 50% of their
+tracks, 8.2% at 50 to 70%, 0.5% at 70 to 85% and none above. The wire is 1,240.6 mm on met1,
+1,350.8 on met2, 1,016.8 on met3 and 460.3 on met4.
+
+.. image:: images/r33_routing_map.png
+   :width: 300
+   :alt: routed track use of run r33
+
+The setup miss
+--------------
+
+On the extracted wires the ECO stage's first pass found::
+
+  before: setup WNS -2.941 ns, hold WNS -0.091 ns, 33 slew and 3 capacitance misses
+  cells new, resized or moved  103
+  after: setup WNS -1.014 ns, hold WNS 0.024 ns, 18 slew and 3 capacitance misses
+
+The ECO repairs setup by sizing only, and 103 cells took it to -1.014 ns. The worst paths all
+end at bit 88 of the FIFO entries and start at the matcher's ``kept_valid``:
+
+.. code-block:: text
+
+   Startpoint: u_regions.u_matcher.kept_valid$_DFF_PN0_ (clk_bx)
+   Endpoint: u_packer.u_fifo.g_entry[19].data_q[88]$_DFF_P_ (clk_bx)
+        Cap     Slew    Delay     Time
+                                 3.500   clock network delay (propagated)
+      0.025    0.348    0.921    4.420 ^ kept_valid$_DFF_PN0_/Q (sdfrtp_1)
+      0.128    0.218    0.483    4.903 ^ place11367/X (clkbuf_16)
+      0.203    0.327    0.460    5.363 ^ wire13788/X (buf_16)
+      0.178    0.250    0.401    5.764 ^ wire13787/X (buf_16)
+      0.142    0.227    0.620    6.384 ^ wire13786/X (buf_16)
+      0.155    0.256    0.518    6.902 ^ wire13785/X (buf_16)
+      0.204    0.327    0.462    7.364 ^ wire13784/X (buf_16)
+      0.188    0.305    0.536    7.901 ^ wire13783/X (buf_16)
+      ...
+      0.147    1.569    1.433   12.430 ^ _21002_/Y (o21ai_4)
+      0.195    0.604    1.053   13.483 ^ place9987/X (buf_6)
+                                13.538   data arrival time
+                                12.524   data required time
+                                -1.014   slack (VIOLATED)
+
+``kept_valid`` sits at (1,183, 1,499) um in the hub, and its four loads (the FIFO's write select
+and an event counter register) at (1,426 to 1,532, 1,681 to 1,695), 350 um away. At the tree stage
+one ``buf_4`` (``place11367``) drove all four directly. The global route then took this net on a
+detour of several millimetres around the congested north half of the first hub rectangle, and the
+route stage's repair on the guides buffered it along that route under the 1 mm wire limit: six
+``buf_16`` cells, at (787, 1,534), (376, 2,086) west of the tower maps, (1,014, 2,369) and (1,696,
+2,356) above them, (2,301, 2,105) beside bank 2 and (1,922, 1,564) above the notch, before the
+loads. The write select hangs at the end of that chain, 7.9 ns after the clock edge. On placement
+estimates the path had +0.335 ns at the tree stage, and -0.503 ns was the worst setup on the
+guides after the repairs.
+
+The other misses are slew at the same FIFO bit (1.57 ns against 1.5 at ``_21002_``) and on one
+net in the north half of the first hub rectangle, where ``_30645_`` (``a22oi_2``) drives
+``_30646_`` 140 um away with 2.10 ns of slew. That is where global routing had left its last
+congested gcells.
+
+The later passes had nothing to repair except hold at ff (func: -0.013 ns, one cell):
+
+.. code-block:: text
+
+   shift at slow:    setup WNS 8.381 ns, hold WNS 0.205 ns, nothing to repair
+   func at typical:  setup WNS 2.149 ns, hold WNS 0.016 ns, nothing to repair
+   shift at typical: setup WNS 8.570 ns, hold WNS 0.016 ns, nothing to repair
+   func at fast:     setup WNS 2.969 ns, hold WNS -0.013 ns, 1 cell
+
+Trial: tap cell swaps
+---------------------
+
+The balance has no lift under the smallest chain (about 0.17 ns plus its end offset), which
+keeps some taps below their window. A trial on run r32's placement (not in the flow) let each tap
+also take a weaker cell of its own kind (``clkbuf_8`` or ``clkbuf_4`` for a ``clkbuf_16``,
+``clkinv_4`` or ``clkinv_2`` for a ``clkinv_8``). Nine taps took one. The ``clk_mem`` skew at the
+tree stage fell from 0.504 to 0.460 ns, ``clk_bx`` stayed at 3.385 ns, the crossings were 0.205
+and 0.230 ns, and the worst slew at a register clock pin at tt on estimated wires stayed at
+126.5 ps (126.3 ps without the swaps).
+
+What was not done
+-----------------
+
+* Release 1.2 was not made, and ``signoff/pending`` keeps ``clock_insertion`` with run r18's
+  figure.
+* The detoured net was not rerouted or rebuffered, and the other nets of the route were not
+  searched for detours of the same kind.

@@ -35,20 +35,25 @@ specification*, section Crossings at the hub, review cases H1 to H4). All twelve
 on it, and the workload run keeps 1,000 hits per 1,000 cycles with a worst latency of 2,732
 cycles. The figures in the table below are still those of release 1.1.
 
-The release 1.2 flow reaches the tree stage, and the hub in two rectangles makes it routable:
+The release 1.2 flow now routes, but its release run misses setup:
 
-- Placement aims at 50% of each bin with one free site beside every cell (run r28).
 - The hub was a single rectangle in run r29, whose release run was stopped in its first global
-  route: after the tree stage the hub's cells covered 70% of it, and a global route of the tree
-  database kept 4,106 tracks of overflow. The hub now has a second rectangle above the notch,
-  under bank 2, which takes the packer's FIFO. Its cells then cover 52% of it, and the same
-  global route keeps 11 gcells one track over, which the route stage leaves to detailed routing
-  (run r30).
-- At the tree stage (run r30) `clk_bx` ends at 3.463 ns against its 3.35 ns target, and the
-  divided clocks at 3.638 ns (target 3.85). The `clk_mem` skew is 0.475 ns against 0.45, and the
-  crossing pairs are 0.233 and 0.223 ns against 0.25. The `clk_bx` miss comes from the `clk_mem`
-  hub branch, whose taps arrive 3.16 to 3.53 ns before lifting: the late ones hold the
-  `scan_cfg` registers, and their `cfg_active` partners in `clk_bx` follow them.
+  route: after the tree stage the hub's cells covered 70% of it. The hub now has a second
+  rectangle above the notch, under bank 2, which takes the packer's FIFO, and its cells cover 52%
+  of it (run r30).
+- The divided hub trunks start at the mux, and the hub's taps are drawn on a 125 um pitch. At the
+  tree stage `clk_bx` ends at 3.382 ns against its 3.35 ns target, the divided clocks at 3.655 ns
+  (target 3.85), the `clk_mem` skew is 0.504 ns against 0.45, and the crossing pairs are 0.206 and
+  0.219 ns against 0.25 (runs r30 and r33).
+- Global routing holds back less of met3 and met4, and the repairs after it use placement
+  estimates where the guides stay congested. With congested guides, runs r31 and r32 stalled in
+  the first repair.
+- The release run of commit `df70c06` (run r33), from a fresh clone with an empty `build/` and
+  `HOME`, routed with no router marker and no antenna net. On extracted wires setup at ss was
+  -2.941 ns, and -1.014 ns after the ECO stage: global routing sent a 350 um net from the
+  matcher's `kept_valid` to the FIFO's write select several millimetres around the congested
+  north half of the first hub rectangle, and the repair on the guides buffered it along that
+  detour (review case H6). Release 1.2 is therefore not made.
 
 ## Targets and results
 
@@ -126,8 +131,8 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `2204344`, passed all ten steps in 1,308 s (22 minutes)
-in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 857 s of it,
+placed database. Its last run, at commit `df70c06`, passed all ten steps in 1,357 s (23 minutes)
+in a fresh clone with an empty `HOME`, over its 20-minute aim: placement took 977 s of it,
 against about 10 minutes for release 1.1, since the hub's registers need two global placements.
 Later commits change only the documents and run records.
 
