@@ -13,7 +13,7 @@ V9 come from a review of the revised clock section, macro placement and ``hreset
 reviewer who had only the requirements, the specification and the interface. Cases H1 to H4 come
 from a review of the release 1.2 revision, which moves every crossing between ``clk_bx`` and the
 divided clocks to the hub, by a reviewer who had the requirements, the plan and the specification.
-Case H5 comes from the reports of run r29, and its fix from run r30. Case H6 comes from run r33. Every fix
+Case H5 comes from the reports of run r29, and its fix from run r30. Cases H6 and H7 come from run r33. Every fix
 below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
@@ -427,4 +427,14 @@ marked not yet run has no result so far.
      - serious
      - Open. The north half of the first rectangle is to be relieved, and the guides searched
        for nets far longer than their pins' span before the repair buffers them.
+     - run r33 (measurement); fix not yet run
+   * - H7
+     - A second routing ECO on the same database breaks the trunk-rule nets. In run r33 the
+       ``func`` pass at ss changed 103 cells and routed again without a marker, and the next pass
+       that changed a cell (``func`` at ff, one cell) stopped in detailed routing with DRT-0206 on
+       seven divided trunk nets that it had not touched. That pass, the ``shift`` pass at ff and
+       the antenna pass kept their input databases, so a hold miss of -0.013 ns at ff stayed.
+     - serious
+     - Open. The trunk nets' wires are to be held as they are through an ECO route, or the
+       passes merged into one route.
      - run r33 (measurement); fix not yet run

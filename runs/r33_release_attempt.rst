@@ -111,12 +111,19 @@ loads. The write select hangs at the end of that chain, 7.9 ns after the clock e
 estimates the path had +0.335 ns at the tree stage, and -0.503 ns was the worst setup on the
 guides after the repairs.
 
+The detour is not the only one. The route stage's first repair on the guides found 488 long
+wires, against 287 in run r18. A search of the guides that the stage left before detailed routing
+(a diagnostic outside the flow) found 37 nets of up to six pins whose guides are over 1 mm long and
+over three times their pins' span; the longest, ``net13780``, has 10.8 mm of guides over a 319 um
+span.
+
 The other misses are slew at the same FIFO bit (1.57 ns against 1.5 at ``_21002_``) and on one
 net in the north half of the first hub rectangle, where ``_30645_`` (``a22oi_2``) drives
 ``_30646_`` 140 um away with 2.10 ns of slew. That is where global routing had left its last
 congested gcells.
 
-The later passes had nothing to repair except hold at ff (func: -0.013 ns, one cell):
+The passes at ss and tt after the first had nothing to repair. The pass of ``func`` at ff
+resized one cell for a hold miss of -0.013 ns, and its detailed routing then stopped:
 
 .. code-block:: text
 
@@ -124,6 +131,24 @@ The later passes had nothing to repair except hold at ff (func: -0.013 ns, one c
    func at typical:  setup WNS 2.149 ns, hold WNS 0.016 ns, nothing to repair
    shift at typical: setup WNS 8.570 ns, hold WNS 0.016 ns, nothing to repair
    func at fast:     setup WNS 2.969 ns, hold WNS -0.013 ns, 1 cell
+   func at fast: FAILED, ERROR DRT-0206] checkConnectivity error., database kept
+   shift at fast: FAILED, ERROR DRT-0206] checkConnectivity error., database kept
+   antennas: FAILED, ERROR DRT-0206] checkConnectivity error., database kept
+
+The router found breaks only on trunk nets that carry the double-width, double-spacing rule, none
+of which the pass had touched (``clk_mem_trunk_2_out``, ``_7_out``, ``_9_out``, ``_13_out``,
+``_21_out``, ``_31_out`` and ``clk_out_trunk_0_out``, "pin not visited"). Each failed pass keeps
+its input database, so the final database is the one of the ``func`` pass at ss. In run r18 only
+that first pass changed anything, so no ECO routed a second time there.
+
+The timing stage on the final database:
+
+.. code-block:: text
+
+   func at ss:  setup WNS -1.014 ns, TNS -220.515 ns (817 endpoints, all clk_bx); hold +0.024 ns
+   func at ff:  setup WNS +2.969 ns; hold WNS -0.013 ns (one clk_mem endpoint)
+   shift at ss: setup WNS +8.381 ns; hold +0.205 ns
+   shift at ff: setup WNS +8.648 ns; hold WNS -0.013 ns (one endpoint)
 
 Trial: tap cell swaps
 ---------------------

@@ -53,7 +53,9 @@ The release 1.2 flow now routes, but its release run misses setup:
   -2.941 ns, and -1.014 ns after the ECO stage: global routing sent a 350 um net from the
   matcher's `kept_valid` to the FIFO's write select several millimetres around the congested
   north half of the first hub rectangle, and the repair on the guides buffered it along that
-  detour (review case H6). Release 1.2 is therefore not made.
+  detour (review case H6). The ECO stage's later passes then stopped in detailed routing on the
+  trunk-rule nets (DRT-0206, review case H7), which left one hold miss of -0.013 ns at ff. Release
+  1.2 is therefore not made.
 
 ## Targets and results
 
