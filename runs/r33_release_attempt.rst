@@ -150,6 +150,128 @@ The timing stage on the final database:
    shift at ss: setup WNS +8.381 ns; hold +0.205 ns
    shift at ff: setup WNS +8.648 ns; hold WNS -0.013 ns (one endpoint)
 
+Open trunk nets
+---------------
+
+The sign-off command's parasitics check found 17 of 41,971 nets with no or partial parasitics at
+every corner, all of them ``clk_mem`` and ``clk_out`` trunk nets (``clk_mem_trunk_2_out``,
+``_5_out``, ``_6_out``, ``_7_out`` and others). Their wires are those of the route stage up to the
+ECO stage's first pass and differ after it (``clk_mem_trunk_2_out``: 162 wire entries in the
+route stage's database, 110 after that pass), so the first ECO route changed them and left them
+open although it reported no marker. The later passes found the same nets broken (case H7).
+
+Clocks
+------
+
+The project's clock check on the final database, func at ss:
+
+.. code-block:: text
+
+   tree          sinks    min ns    max ns   limit   skew ns   limit   status
+   clk_bx         7240     3.049     3.617     3.5     0.568    0.60   FAIL
+   clk_mem        1852     2.999     3.905     4.0     0.906    0.60   FAIL
+   clk_out         410     3.228     3.535     4.0     0.308    0.60   ok
+   crossing          pairs   skew ns   limit   status
+   clk_bx/clk_mem      774     0.607    0.40   FAIL
+   clk_bx/clk_out     3507     0.295    0.40   ok
+   hub ...: 4281 crossing pairs, 0 with an end outside   ok
+
+The final database holds the open trunk nets above, so the same check was run again, outside
+``make signoff``, on the route stage's database with the ECO stage's extraction of it
+(``route_slow.spef``), whose trunk nets are whole:
+
+.. code-block:: text
+
+   tree          sinks    min ns    max ns   limit   skew ns   limit   status
+   clk_bx         7240     3.049     3.616     3.5     0.567    0.60   FAIL
+   clk_mem        1852     3.153     3.904     4.0     0.751    0.60   FAIL
+   clk_out         410     3.234     3.543     4.0     0.309    0.60   ok
+   crossing          pairs   skew ns   limit   status
+   clk_bx/clk_mem      774     0.607    0.40   FAIL
+   clk_bx/clk_out     3507     0.292    0.40   ok
+
+Only the earliest ``clk_mem`` sinks (bank 0, lane 1) differ, by 0.15 ns. The latest ``clk_bx``
+sinks are the ``u_counters.snapshot`` registers at 3.616 ns, 0.265 ns below run r18's 3.881 ns,
+and the latest ``clk_mem`` sinks the hub's ``scan_cfg`` registers at 3.904 ns, 0.25 ns above
+their tree-stage figure. The worst crossing is ``cfg_active[24]`` to ``scan_cfg[24]``. The
+``scan_cfg`` registers sit in the north half of the first hub rectangle, where global routing
+left its last congested gcells and sent nets around them (case H6), and the ``clk_bx`` taps
+that follow their ``cfg_active`` partners, with the ``snapshot`` registers on them, end over
+3.5 ns. At ff every tree and crossing met its limit. The clock check's failing cases (tight
+limits, a planted far crossing) failed as expected.
+
+.. list-table:: Clock check at ss, func, routed (ns)
+   :header-rows: 1
+   :widths: 40 15 22 23
+
+   * - Figure
+     - Limit
+     - r18
+     - r33 (route stage)
+   * - ``clk_bx`` latest
+     - 3.5
+     - 3.881
+     - 3.616
+   * - ``clk_mem``, ``clk_out`` latest
+     - 4.0
+     - 3.811, 3.705
+     - 3.904, 3.543
+   * - skew in ``clk_bx``, ``clk_mem``, ``clk_out``
+     - 0.6
+     - 0.561, 0.397, 0.260
+     - 0.567, 0.751, 0.309
+   * - crossing skew to ``clk_mem``, ``clk_out``
+     - 0.4
+     - 0.362, 0.370
+     - 0.607, 0.292
+
+Sign-off
+--------
+
+The run took 2 h 54 min and ended::
+
+  SIGNOFF FAIL ludvika_rtag (not signed off): 21 passed; failed: routing, antenna, drc, lvs,
+  parasitics, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+* ``slack``: setup -1.018 ns in ``func`` at ss (822 endpoints), hold -0.016 ns in both modes at ff
+  (``scan_cfg[10]`` to ``scan_cfg[15]``).
+* ``electrical``: 18 pins over slew and 3 over capacitance at ss in both modes.
+* ``parasitics``, ``routing``, ``lvs``: the 17 open trunk nets; ``routing`` and ``drc`` also count
+  22 met3 and 8 met4 minimum-area markers on them.
+* ``antenna``: two nets over the ratio (``net9989`` on met3, 425.6 against 400).
+
+The bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, clocks,
+power and IR checks passed. The project's floorplan and scan check, the scan flush of all eight
+chains, the four-state reset checks and the hand-off read-back passed, each with its failing case
+rejected. The command recorded these figures; ``runs/signoff.csv`` keeps run r18's, the last
+signed run's:
+
+.. list-table:: Figures recorded by the sign-off command
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r18
+     - r33
+   * - sustained hits per 1,000 cycles, worst latency
+     - 1,000, 2,720
+     - 1,000, 2,732
+   * - cells after synthesis
+     - 29,587
+     - 32,564
+   * - cell area (um2)
+     - 483,086
+     - 588,376
+   * - wire length (m)
+     - 2.96
+     - 3.99
+   * - power on the workload (mW, estimate)
+     - 124.7
+     - 138.8
+   * - setup, hold slack (ns)
+     - +0.066, +0.085
+     - -1.018, -0.016
+
 Trial: tap cell swaps
 ---------------------
 
@@ -164,7 +286,8 @@ and 0.230 ns, and the worst slew at a register clock pin at tt on estimated wire
 What was not done
 -----------------
 
-* Release 1.2 was not made, and ``signoff/pending`` keeps ``clock_insertion`` with run r18's
-  figure.
+* Release 1.2 was not made. ``signoff/pending`` now holds this run's misses: ``clock_insertion``
+  with the route stage's figure above, and the seven failed checks of the sign-off command.
+* The hand-off views of this run were written and read back, but they are not a release.
 * The detoured net was not rerouted or rebuffered, and the other nets of the route were not
   searched for detours of the same kind.

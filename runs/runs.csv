@@ -31,3 +31,4 @@ r29,r29_release_attempt.rst,release run of a4a0552 from a fresh clone with an em
 r30,r30_hub_area.rst,hub in two rectangles (west of the notch and above it); route stage stops only above 50 congested gcells or on a gcell more than one track over,"tree stage, hold passes and a 50-iteration global route of the tree database (clk_bx 3.053 to 3.463 ns; divided 3.163 to 3.638 ns; crossings 0.233 and 0.223 ns; 11 gcells one track over)",52,32574,47.13,0.811 (tree stage),0.000 (tree stage),0.096 (func; tree stage),11 tracks after 50 iterations on the tree database,not run,496136
 r31,r31_repair_on_congested_guides.rst,release run of 5fd62bb (hub in two rectangles) from a fresh clone with an empty build/ and HOME,"stopped in the route stage's first repair after 33 minutes without progress (tree stage as r30: clk_bx 3.053 to 3.463 ns; global route 18 gcells one track over)",52,32574,47.13,0.811 (tree stage),0.000 (tree stage),0.096 (func; tree stage),18 gcells one track over,not run,496136
 r32,r31_repair_on_congested_guides.rst,release run of 4917b14 (divided hub trunks from the mux; hub taps on 125 um) from a fresh clone with an empty build/ and HOME,"stopped in the route stage's first repair after 32 minutes without progress (tree stage: clk_bx 2.962 to 3.382 ns; divided 3.151 to 3.655 ns; global route 18 gcells one track over, none with met3 at 0.10 and met4 at 0.05)",52,32574,47.13,0.763 (tree stage),0.000 (tree stage),0.096 (func; tree stage),18 gcells one track over,not run,496136
+r33,r33_release_attempt.rst,release run of df70c06 from a fresh clone with an empty build/ and HOME,"make signoff to the end, SIGNOFF FAIL (routing, antenna, drc, lvs, parasitics, slack, electrical): a 350 um net detoured around the congested hub misses setup, and the ECO stage's first route left 17 trunk-rule nets open; routed clk_bx 3.049 to 3.616 ns on the route stage's database",52,32564,49.46 (routed),-1.018,-223.6 (sign-off),-0.016 (func and shift),0 gcells after 50 iterations; 2 one track over left to detailed routing,0 router markers; 30 DRC markers at sign-off,588376

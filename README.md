@@ -17,9 +17,9 @@ back the hand-off views.
 In run r18 the sign-off command ends with **SIGNOFF PASS** (28 checks passed, in both modes at ss,
 tt and ff). The block still misses one target, which the command does not measure: the project's
 clock check finds `clk_bx` reaching its latest registers 3.881 ns after its pin at ss, against 3.5
-ns. That item stands in `signoff/pending` after the three attempts of run r13, and `make signoff`
-fails on it, so the block is **not signed off against every target**. Every other own check
-passes.
+ns. That item stood in `signoff/pending` after the three attempts of run r13, and `make signoff`
+failed on it, so the block is **not signed off against every target**. Every other own check
+passed.
 
 Release 1.0 (run r14) failed the command's electrical check. Runs r15 and r16 fixed that at its
 causes, and run r17 found why those runs then missed setup and the `clk_bx` port skew: a clock
@@ -87,15 +87,23 @@ views, the open items and the known weaknesses.
 
 ## Open items
 
-- `clock_insertion` (project's clock check): `clk_bx` insertion at ss, 3.881 ns against 3.5 ns in
-  run r18 (3.872 ns in run r14, whose crossings missed their limit). The divided clocks, the skew
-  in each tree and the crossing skew meet their limits. Three attempts were made in run r13: a
-  shorter fixed path ahead of the trunks (1.45 to 1.36 ns, where the kit's cells set a floor of
-  about 1.24 ns), macro images that bring the farther clock pin of
-  each macro nearer the dividers (2.70 to 2.30 mm), and a balance that lifts each tap only into the
-  skew windows of the limits. `clk_bx` must follow the latest divided crossing ends, which lie at
-  the far ends of the arms, to within 0.4 ns. Closing it needs the crossings kept local to the hub,
-  an architecture change (*Ludvika-RTAG specification*, section Clock insertion and skew).
+`signoff/pending` holds release 1.2's misses from run r33:
+
+- `clock_insertion` (project's clock check): `clk_bx` insertion at ss 3.616 ns on run r33's
+  routed database against 3.5 ns, the lowest routed so far (3.881 ns in run r18). In r33 the
+  `clk_mem` skew (0.751 ns against 0.6) and the `clk_bx`/`clk_mem` crossing skew (0.607 ns
+  against 0.4) miss too, which run r18 met. The latest `clk_bx` sinks follow the `cfg_active`
+  crossing ends, whose `scan_cfg` partners in the north half of the first hub rectangle routed
+  0.25 ns later than at the tree stage (review case H6).
+- `slack`, `electrical` (review case H6): setup at ss -1.018 ns and 18 slew and 3 capacitance
+  misses, on nets that global routing sent around the congested north half of the first hub
+  rectangle.
+- `parasitics`, `routing`, `lvs`, `drc`, `antenna` and hold at ff (review case H7): the ECO
+  stage's first detailed route left 17 trunk-rule nets open while reporting no marker, and the
+  later passes stopped on them.
+
+Release 1.1 (run r18) remains the last signed run, and its own open item was the `clk_bx`
+insertion (3.881 ns).
 
 On the release 1.2 RTL (CI at `4e51ab6`) the sign-off's mutation check catches 27 of 30 mutants
 and 18 of 20 control mutants (90% each), and no port can show the survivors.
