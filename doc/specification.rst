@@ -1480,10 +1480,13 @@ reasons that the tree changes tried here do not remove:
 Meeting 3.5 ns for ``clk_bx`` would take crossings kept local to the hub, with a ``clk_mem``
 register stage at the hub ahead of each far bank's write registers and the tower sums and one after
 the drain select, together with a shorter ``clk_bx`` path to the packer. Release 1.2 makes that
-change (see Crossings at the hub). At its tree stage in run r21 every insertion was within its
-limit (``clk_bx`` 2.728 to 3.367 ns, divided 3.173 to 3.753 ns), while the ``clk_bx`` skew
-(0.639 ns) and the crossing pairs (0.274 and 0.357 ns) still missed their tree-stage targets,
-because the balance did not settle. It has not yet been routed.
+change (see Crossings at the hub). At its tree stage in run r33 every insertion was within its limit
+(``clk_bx`` 2.962 to 3.382 ns, divided 3.151 to 3.655 ns), and so were the crossing pairs (0.206 and
+0.219 ns), while ``clk_bx`` and the ``clk_mem`` skew (0.504 ns) missed their tree-stage targets.
+Routed, ``clk_bx`` reached 3.616 ns, against 3.881 ns in release 1.1, and the ``clk_mem`` skew
+(0.751 ns) and its crossing skew (0.607 ns) missed their limits: the ``scan_cfg`` registers in the
+north half of the first hub rectangle routed 0.25 ns later than at the tree stage, and their
+``clk_bx`` partners had followed them (review case H6).
 
 .. list-table:: Trees at ss at the tree stage, estimated wires, func (run r13, ns)
    :header-rows: 1
