@@ -153,7 +153,7 @@ handoff-check-bad: $(HANDOFF_CASE)
 # at the end if any did.
 signoff: finish timing
 	@failed=0; \
-	for check in check check-bad scan-flush scan-flush-bad xcheck-rtl xcheck xcheck-bad; do \
+	for check in check check-bad hold-wires-bad scan-flush scan-flush-bad xcheck-rtl xcheck xcheck-bad; do \
 		$(MAKE) $$check || failed=1; \
 	done; \
 	$(MAKE) check-clocks CLOCK_DB=$(FLOW)/final.odb || failed=1; \

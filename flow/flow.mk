@@ -140,7 +140,7 @@ $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stamp,timing,$(TIMING_INPUTS)))
 
-.PHONY: cts route eco finish gds timing check-clocks check-clocks-bad
+.PHONY: cts route eco finish gds timing check-clocks check-clocks-bad hold-wires-bad
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
@@ -323,6 +323,15 @@ check-clocks: $(CLOCK_DB) $(CLOCK_CHECK_INPUTS)
 
 # The same check must fail with a tightened insertion limit, and with a
 # crossing register moved far from the hub
+# Failing case of the held-wire check of the ECO routes
+hold-wires-bad: $(FLOW)/route.odb flow/reroute.tcl tests/cases/held_wire_changed.tcl
+	@if STAGE_INPUT=$(FLOW)/route.odb $(OPENROAD) tests/cases/held_wire_changed.tcl > $(LOGS)/hold_wires_bad.log 2>&1 && \
+			grep -q "^held wire case: release stopped: reroute: the detailed route changed the held wires of 1 nets" $(LOGS)/hold_wires_bad.log; then \
+		grep "^held wire case" $(LOGS)/hold_wires_bad.log; echo "hold-wires-bad: the check failed as expected"; \
+	else \
+		tail -n 15 $(LOGS)/hold_wires_bad.log; echo "hold-wires-bad: the check did not stop on the changed wire"; exit 1; \
+	fi
+
 check-clocks-bad: $(CLOCK_DB) $(CLOCK_CHECK_INPUTS) tests/cases/clock_limits_tight.tcl tests/cases/clock_far_crossing.tcl
 	@if CHECK_DB=$(CLOCK_DB) CHECK_LIMITS=tests/cases/clock_limits_tight.tcl $(OPENROAD) flow/check_clocks.tcl \
 			> $(LOGS)/check_clocks_bad.log 2>&1; then \
