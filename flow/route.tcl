@@ -81,6 +81,46 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 lassign [read_congestion $congestion_report] overflow_markers worst_overflow
 puts "global route: $overflow_markers congested gcells, at most $worst_overflow tracks over"
 
+# Count the detours on the guides
+# A net of up to six pins whose guides run over twice its pins' span plus
+# 50 um, and over 300 um beyond it, went around congested gcells or a
+# macro. The repairs on the guides buffer such a net along its detour: in
+# run r33 a 350 um net in the hub got six buf_16 cells on a route of
+# several millimetres. The count is reported after the first global route
+# and again before detailed routing.
+proc detour_figures {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set nets 0
+    set excess 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set points {}
+        foreach iterm [$net getITerms] {
+            lappend points [[$iterm getInst] getLocation]
+        }
+        if {[llength $points] < 2 || [llength $points] > 6} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set length 0.0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set length [expr {$length + max([$box dx], [$box dy]) / double($dbu)}]
+        }
+        if {$length > 2.0 * ($span + 50.0) && $length - $span > 300.0} {
+            incr nets
+            set excess [expr {$excess + $length - $span}]
+        }
+    }
+    return [list $nets [expr {$excess / 1000.0}]]
+}
+lassign [detour_figures $block] first_detours first_detour_mm
+puts [format "global route: %d nets of up to six pins on detours, %.2f mm beyond their spans" \
+    $first_detours $first_detour_mm]
+
 # Choose the repairs' wire estimates
 # On congested guides every cell that a repair adds makes the global
 # router reroute the nets through the congested gcells: in run r31, with
@@ -163,6 +203,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+lassign [detour_figures $block] detours detour_mm
+
 # Estimate timing on the guides
 estimate_parasitics -global_routing
 set global_wns [worst_slack -max]
@@ -171,6 +213,8 @@ set global_tns [total_negative_slack -max]
 set report [open $flow_dir/reports/global_route.txt w]
 puts $report "congested gcells       $overflow_markers"
 puts $report "worst overflow         $worst_overflow tracks"
+puts $report [format "detours, first route   %d nets, %.2f mm" $first_detours $first_detour_mm]
+puts $report [format "detours, after repair  %d nets, %.2f mm" $detours $detour_mm]
 puts $report "repair after antennas  $repair_after_antennas"
 puts $report "repair estimates       [string range $repair_estimate 1 end]"
 puts $report "antenna diodes         $diodes"

@@ -74,11 +74,21 @@ set signal_layers met1-met4
 set top_signal_layer met4
 
 # Global routing capacity held back per layer
-# The lower layers are derated more, because the cell pins and the met1
-# rails crowd them and detailed routing slows where they run full. With
-# met3 at 0.15 and met4 at 0.10, the tree database of run r32 kept 18
-# gcells one track over; with met3 at 0.10 and met4 at 0.05 none.
-set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.05}
+# met1 is derated most, because the cell pins and the rails crowd it and
+# detailed routing slows where it runs full. With met3 at 0.15 and met4 at
+# 0.10, the tree database of run r32 kept 18 gcells one track over; with
+# met3 at 0.10 and met4 at 0.05 none. With met2 at 0.35, though, the first
+# global route of run r33's tree database started with 3,150 tracks of
+# vertical overflow in the hub, where the crossings and the trees' hub
+# roots crowd, and removed it in 41 iterations by detours: 391 nets of up
+# to six pins ran 0.68 m beyond their spans, the wire grew from 4.19 to
+# 4.99 m, and setup on those guides was -5.86 ns before any repair. With
+# met2 at 0.20 and met4 at 0 the hub started at 752 tracks, the route
+# converged in 13 iterations with 176 such nets (0.22 m) and 4.50 m of
+# wire, setup on the guides was -0.50 ns before the repairs and +0.199 ns
+# after them, and detailed routing ended with no marker in 8 iterations
+# (trials outside the flow on run r33's tree database).
+set routing_adjustments {met1 0.45 met2 0.20 met3 0.10 met4 0.0}
 
 # Clock nets between tree cells
 # The global router keeps a clock net that reaches no register on these
