@@ -76,9 +76,15 @@ if {$repair_electrical} {
 }
 set keep_wires {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # Setup is repaired by sizing alone, since a buffer's new net would be
-# timed without wires.
+# timed without wires. A resized cell keeps its old extracted wires until
+# its nets are routed again, and the new wires cost slack: on the routed
+# database of a trial of run r34, sizing two cells took setup at ss from
+# -0.575 to +0.113 ns in the session and to -0.020 ns once the pass was
+# routed and extracted. The repair therefore works to setup_margin above
+# zero; at 0.2 ns it sized three cells and ended at +0.119 ns extracted.
+set setup_margin 0.2
 if {$repair_setup} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffering {*}$keep_wires
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering {*}$keep_wires
 }
 
 # Drive the long nets that sizing left on failing paths
