@@ -13,8 +13,9 @@ V9 come from a review of the revised clock section, macro placement and ``hreset
 reviewer who had only the requirements, the specification and the interface. Cases H1 to H4 come
 from a review of the release 1.2 revision, which moves every crossing between ``clk_bx`` and the
 divided clocks to the hub, by a reviewer who had the requirements, the plan and the specification.
-Case H5 comes from the reports of run r29, and its fix from run r30. Cases H6 and H7 come from run r33. Every fix
-below is part of *Ludvika-RTAG specification*, *Ludvika-RTAG interface* or the flow scripts.
+Case H5 comes from the reports of run r29, and its fix from run r30. Cases H6 and H7 come from run
+r33, and case H8 from a trial of run r34's flow. Every fix below is part of *Ludvika-RTAG
+specification*, *Ludvika-RTAG interface* or the flow scripts.
 
 The last column names the testbench run (``test=``) or the flow run that shows each fix. A run
 marked not yet run has no result so far.
@@ -380,7 +381,7 @@ marked not yet run has no result so far.
      - The request passes a ``clk_mem`` stage at the hub, and its cycles are counted in the
        tokens, the latency and the bank release.
      - project clock check: crossing pairs and their locations, tree stage (runs r20 to r26);
-       final database not yet run
+       final database of run r34 (4,281 pairs, every end in the hub)
    * - H3
      - The finder's configuration still crossed at the finder. Its ``clk_mem`` logic read about
        340 bits of ``cfg_active``, and the ``clk_bx`` cluster counter sampled the finder's seed
@@ -404,7 +405,8 @@ marked not yet run has no result so far.
        is under 0.17 ns plus the end cells' offset, so a tap that needs less overshoots by 0.2 to
        0.3 ns or stays below its window (run r28).
      - run r19 (measurement), project clock check at the tree stage (runs r21, r25, r28); final
-       database not yet run
+       database of run r34 (``clk_bx`` 3.478 ns, crossings 0.208 and 0.217 ns), with the tree
+       stage's own windows still missed
    * - H5
      - The hub's routing demand after the tree stage. The placed design routes globally with 3
        tracks of overflow, but the tree stage adds 4,031 clock nets and 2,331 clock gate copies
@@ -425,9 +427,16 @@ marked not yet run has no result so far.
        that route with six ``buf_16`` cells. Setup at ss on extracted wires was -2.941 ns, and
        -1.014 ns after the ECO stage, which repairs by sizing only.
      - serious
-     - Open. The north half of the first rectangle is to be relieved, and the guides searched
-       for nets far longer than their pins' span before the repair buffers them.
-     - run r33 (measurement); fix not yet run
+     - The first global route began with 3,221 tracks of overflow in the hub, nearly all of it
+       vertical, and removed it in 41 congestion iterations by detours: 391 nets of up to six pins
+       ran 0.68 m beyond their spans, and setup on those guides was -5.86 ns before any repair.
+       Global routing now holds back 0.20 of met2 and none of met4 (0.35 and 0.05 before). On
+       the same tree database the hub begins with 809 tracks, the route converges in 13
+       iterations with 176 such nets (0.22 m), setup on the guides after the repairs is
+       +0.199 ns against -0.503 ns, and detailed routing ends with no marker. The route stage
+       reports the detoured nets after its first global route and before detailed routing.
+     - run r33 (measurement); trials on run r33's tree database; run r34 (setup +0.116 ns at ss,
+       no slew or capacitance miss)
    * - H7
      - A second routing ECO on the same database breaks the trunk-rule nets. In run r33 the
        ``func`` pass at ss changed 103 cells and routed again without a marker, and the next pass
@@ -435,6 +444,22 @@ marked not yet run has no result so far.
        seven divided trunk nets that it had not touched. That pass, the ``shift`` pass at ff and
        the antenna pass kept their input databases, so a hold miss of -0.013 ns at ff stayed.
      - serious
-     - Open. The trunk nets' wires are to be held as they are through an ECO route, or the
-       passes merged into one route.
-     - run r33 (measurement); fix not yet run
+     - The detailed router reads a routed net's wires back at the layer's default width and
+       skips the rule of each path, so in a new session every trunk-rule net looked too narrow
+       and was routed again: all 42 changed in run r33's first ECO route. Each ECO route now
+       marks those nets' wires ``FIXED``, which the router neither reroutes nor writes back,
+       with obstructions of the real width on their segments, marks them ``ROUTED`` again
+       afterwards and stops if a held wire changed. On run r33's routed database every pass
+       then completed with the 42 nets unchanged, and the ``func`` pass at ff repaired its hold
+       miss (+0.027 ns).
+     - ``make hold-wires-bad`` (a held wire changed between hold and release); ECO stage on run
+       r33's routed database; run r34 (both ECO routes held the 42 nets, no open at sign-off)
+   * - H8
+     - The ECO stage's setup sizing is timed on the resized cells' old extracted wires. On the
+       routed database of a trial that run r34 reproduced exactly, it reached +0.113 ns in its
+       session and ended at -0.020 ns once the pass was routed and extracted, on the clock gate
+       enable of the FIFO's entry 19.
+     - moderate
+     - The stage sizes for setup to 0.2 ns above zero. On the same database it sized one cell
+       more and ended at +0.119 ns extracted.
+     - trial on the same routed database; run r34 (+0.119 ns after the pass)

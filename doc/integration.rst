@@ -7,10 +7,9 @@ guide tells you what the hand-off contains and how to place, power, clock and ti
 The ports and their behaviour are specified in the *Ludvika-RTAG interface*, and the design
 itself in the *Ludvika-RTAG specification*.
 
-In run r18 the sign-off command passed every check (SIGNOFF PASS). The clock insertion delay of
-``clk_bx`` from its pin still exceeds its limit at the slow corner, 3.88 ns against 3.5 ns, so the
-block is not signed off against every target. Base the top-level clock on the figures given below,
-which are from run r18 unless stated.
+In run r34, release 1.2, the sign-off command passed every check (SIGNOFF PASS), and so did every
+check of the project's own, the clock insertion and skew check included. Base the top-level clock on
+the figures given below, which are from run r34 unless stated.
 
 Hand-off views
 ==============
@@ -80,7 +79,7 @@ in this order with each pin's layer and centre, as the database holds them, and 
 stops if the placed order differs from the groups. The read-back then checks the abstract
 against that file.
 
-.. list-table:: Pin order by edge (run r18's database)
+.. list-table:: Pin order by edge (run r34's database, as in release 1.1)
    :header-rows: 1
    :widths: 22 28 50
 
@@ -120,10 +119,11 @@ pins are its met5 straps: horizontal, 1.6 um wide, each net every 27.2 um, the t
 apart, across the full width of each arm. The abstract obstructs met5 over the arms too, so the
 chip's met5 straps must lie on these pins, at the same pitch and offset, to join them.
 
-Static IR drop inside the block is 0.69 mV (0.038% of 1.8 V) on the workload run of r18, with
-each rail fed at its met5 pins. The 2.5% limit is for the whole path from the chip's pads, so the
-top level may use the rest of it. The block draws about 124 mW at the typical corner on the
-workload (72 mW in the macros), an estimate because the SRAMs have a typical view only.
+Static IR drop inside the block is 0.69 mV (0.038% of 1.8 V) on ``vccd1`` and 0.47 mV on ``vssd1``
+on the workload run of r34, with each rail fed at its met5 pins. The 2.5% limit is for the whole
+path from the chip's pads, so the top level may use the rest of it. The block draws about 137 mW at
+the typical corner on the workload (72 mW in the macros), an estimate because the SRAMs have a
+typical view only.
 
 Clocks and resets
 =================
@@ -147,10 +147,10 @@ Clocks and resets
 
 ``clk_mem`` (``clk_bx`` divided by two) and ``clk_out`` are made inside the block and do not
 appear at its pins except as ``out_clk``. From the ``clk_bx`` pin the block's registers see
-``clk_bx`` 3.32 to 3.88 ns later at ss, so a top-level register that talks to the block should
+``clk_bx`` 2.94 to 3.48 ns later at ss, so a top-level register that talks to the block should
 receive ``clk_bx`` with about that much delay, or its paths will carry the difference. ``out_clk``
-leaves its pin 4.42 ns after the ``clk_bx`` edge at ss. ``hclk`` reaches its registers 1.85 to
-2.22 ns after its pin at ss.
+leaves its pin 3.83 ns (early) to 4.24 ns (late) after the ``clk_bx`` edge at ss. ``hclk`` reaches
+its registers 2.03 to 2.42 ns after its pin at ss.
 
 ``rst_n`` asserts asynchronously and is released through a synchroniser in each readout domain
 inside the block, so the chip's reset controller can release it at any time. Hold it for at least
@@ -175,8 +175,8 @@ internal pins, but OpenSTA ignores ``generated_clock`` groups, and OpenROAD's ne
 the pins of the abstract, so such a pin and every arc related to it are lost there. The models
 therefore declare only ``out_clk`` as ``clk_bx`` divided by four, and every port whose
 path starts or ends at a ``clk_mem`` or ``clk_out`` register has its arc from ``clk_bx``, with
-the divider and the tree included. In run r18 these are the output bus, ``out_ready`` and the
-scan ports whose chains end or start on the divided trees, 140 pins in all. A port bounded by
+the divider and the tree included. In run r34 these are the output bus, ``out_ready`` and the
+scan ports whose chains end or start on the divided trees, 142 pins in all. A port bounded by
 ``set_max_delay -ignore_clock_latency`` alone (``rst_n``) has setup values without the
 capture clock, so that the same bound at the top gives the block's own figure.
 
@@ -200,7 +200,7 @@ and ``ludvika_rtag_clocks_slow.txt`` and ``ludvika_rtag_clocks_fast.txt`` hold t
 The ``min_clock_tree_path`` of ``clk_bx`` in the models is the divider registers beside the pin,
 which clock no port, so do not balance against it.
 
-.. list-table:: Clock insertion from the clock pin in ns (run r18's database)
+.. list-table:: Clock insertion from the clock pin in ns (run r34's database)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -212,33 +212,33 @@ which clock no port, so do not balance against it.
      - ff mean
      - ff latest
    * - ``clk_bx``
-     - 3.320
-     - 3.557
-     - 3.881
-     - 1.207
-     - 1.330
-     - 1.466
+     - 2.943
+     - 3.196
+     - 3.478
+     - 1.125
+     - 1.220
+     - 1.338
    * - ``clk_mem``
-     - 3.414
-     - 3.581
-     - 3.811
-     - 1.208
-     - 1.308
-     - 1.390
+     - 3.151
+     - 3.442
+     - 3.662
+     - 1.118
+     - 1.245
+     - 1.353
    * - ``clk_out``
-     - 3.445
-     - 3.595
-     - 3.705
-     - 1.238
-     - 1.296
-     - 1.334
+     - 3.221
+     - 3.358
+     - 3.530
+     - 1.163
+     - 1.212
+     - 1.287
    * - ``hclk``
-     - 1.852
-     - 2.060
-     - 2.217
-     - 0.688
-     - 0.762
-     - 0.830
+     - 2.034
+     - 2.224
+     - 2.422
+     - 0.763
+     - 0.836
+     - 0.919
 
 ``clk_mem`` and ``clk_out`` count from the ``clk_bx`` pin, through the dividers. The earliest
 and latest sinks include the SRAM clock pins, and the mean is over registers only.
@@ -255,7 +255,7 @@ not tables.
 The read-back times every port in the trial top with the block's budgets in this way. Each
 budget against a reference register goes on a virtual clock whose latency is the mean insertion,
 derated as your tree would be. The table gives the worst slack of each port group at the top,
-with the block's own figure on its layout in brackets, on run r18's database.
+with the block's own figure on its layout in brackets, on run r34's database.
 
 .. list-table:: Worst port slack in ns, trial top (block)
    :header-rows: 1
@@ -267,39 +267,39 @@ with the block's own figure on its layout in brackets, on run r18's database.
      - ff setup
      - ff hold
    * - hit port and ``bx_sync``
-     - 0.428 (0.068)
-     - 0.721 (0.509)
-     - 3.757 (3.633)
-     - 0.202 (0.118)
+     - 0.606 (0.264)
+     - 0.765 (0.548)
+     - 3.844 (3.734)
+     - 0.199 (0.113)
    * - calorimeter
-     - 1.354 (1.066)
-     - 0.880 (0.665)
-     - 3.508 (3.398)
-     - 0.206 (0.124)
+     - 1.576 (1.300)
+     - 1.216 (1.016)
+     - 3.668 (3.570)
+     - 0.441 (0.366)
    * - AHB-Lite
-     - 7.000 (6.779)
-     - 0.730 (0.573)
-     - 9.353 (9.276)
-     - 0.209 (0.149)
+     - 5.822 (5.548)
+     - 0.720 (0.711)
+     - 8.810 (8.706)
+     - 0.185 (0.180)
    * - output bus and ``out_ready``
-     - 12.777 (12.344)
-     - 0.655 (0.467)
-     - 16.539 (16.426)
-     - 0.158 (0.085)
+     - 13.340 (13.006)
+     - 0.600 (0.448)
+     - 16.803 (16.723)
+     - 0.138 (0.092)
    * - ``scan_in``, ``scan_out``
-     - 2.159 (2.192)
-     - 1.577 (1.310)
-     - 5.084 (4.988)
-     - 0.574 (0.472)
+     - 2.259 (2.200)
+     - 1.272 (1.042)
+     - 5.199 (5.183)
+     - 0.452 (0.363)
    * - ``rst_n``, ``hresetn``
-     - 6.110 (5.806)
-     - 0.793 (0.569)
-     - 8.793 (8.680)
-     - 0.329 (0.244)
+     - 4.239 (3.830)
+     - 1.827 (1.566)
+     - 8.071 (7.917)
+     - 0.683 (0.584)
 
-Most top figures are higher because the block derates its own side of each path. The block's
+Every top figure is higher because the block derates its own side of each path. The block's
 output budgets count from the reference register's late arrival, while your tree is derated
-early for capture, which puts ``scan_out[5]`` 0.033 ns lower at ss. ``rst_n`` is also bounded
+early for capture. ``rst_n`` is also bounded
 to a pin without a clock inside the block, which no arc of a model can hold. The models give each
 arc one late value, which hold uses as well. ``scan_in[7]`` is captured by ``clk_mem`` in the
 block, with 0.610 ns of setup uncertainty, and by ``clk_bx`` at the top, with 0.305 ns. Eighteen
@@ -318,7 +318,7 @@ after their minimum lengths, and then apply ``scan_clk`` on the ``clk_bx`` port 
 clock muxes can pass a short pulse when ``test_mode`` changes, which the resets make harmless. ``scan_en`` at 1 shifts and at 0 captures one cycle.
 With ``test_mode`` at 1 every clock of the block, ``hclk`` included, comes from the ``clk_bx``
 port, the reset synchronisers pass ``rst_n`` straight through and every clock gate is open. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, 1,106 or 1,107 flops each (8,851 in all, run r18), and
+``scan_out[i]``, 1,278 or 1,279 flops each (10,225 in all, run r34), and
 ``ludvika_rtag_scan_chains.txt`` lists their order. Where a chain passes from one clock tree to
 another it goes through a lockup latch, which adds no shift cycle. Inputs and outputs in shift
 have 10 ns of budget each way against ``scan_clk``.

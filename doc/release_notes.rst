@@ -1,12 +1,13 @@
 =========================
-Ludvika-RTAG release 1.1
+Ludvika-RTAG release 1.2
 =========================
 
-Release 1.1 of ``ludvika_rtag`` is the block at commit ``ab9a959``, built and checked by run r18
-(one ``make signoff`` from a fresh clone with an empty ``build/``, which also runs ``make
-handoff``). The sign-off command passed all 28 of its checks in both modes at ss, tt and ff
-(SIGNOFF PASS). The project's clock check still finds ``clk_bx`` 0.381 ns over its insertion limit
-at ss (see Open items), so the block is not signed off against every target.
+Release 1.2 of ``ludvika_rtag`` is the block at commit ``1204d05``, built and checked by run r34
+(one ``make signoff`` from a fresh clone with an empty ``build/`` and ``HOME``, which also runs
+``make handoff``). The sign-off command passed all 28 of its checks in both modes at ss, tt and ff
+(SIGNOFF PASS), every own check of the project passed, the clock insertion and skew check
+included, and ``signoff/pending`` is empty. The block is signed off against every target of the
+requirements.
 
 What the block delivers
 =======================
@@ -20,7 +21,7 @@ forwarded ``out_clk``, only if a live region covers it, or if its frame is kept 
 table was full. An AHB-Lite slave on ``hclk`` holds the thresholds, windows, the phi-to-module map
 and twelve event counters.
 
-.. list-table:: Function and layout figures (run r18)
+.. list-table:: Function and layout figures (run r34)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -32,16 +33,25 @@ and twelve event counters.
      - 1,000
    * - worst hit latency in ``clk_bx`` cycles
      - 3,620
-     - 2,720
+     - 2,732
    * - worst setup slack at ss, func
      - 0
-     - +0.066 ns
+     - +0.116 ns
    * - worst hold slack, func and shift at every corner
      - 0
-     - +0.085 ns (func at ff)
+     - +0.075 ns (func and shift at ff)
+   * - latest ``clk_bx`` register from its pin at ss
+     - 3.5 ns
+     - 3.478 ns
+   * - latest divided register from the ``clk_bx`` pin at ss
+     - 4.0 ns
+     - 3.662 ns
+   * - skew at ss: in a domain; ``clk_bx`` to divided at crossings
+     - 0.6 ns; 0.4 ns
+     - 0.535 ns; 0.217 ns
    * - power on the workload run, typical corner (estimate, SRAMs typical only)
      - none
-     - 124.7 mW, 71.6 mW in the macros
+     - 136.8 mW, 71.6 mW in the macros
    * - static IR drop per rail
      - 2.5%
      - 0.038%
@@ -50,8 +60,29 @@ The block has full scan in eight chains, clock gating through ``sky130_fd_sc_hd_
 scan shift mode at 25 MHz through the ``clk_bx`` pin. How to place, power, clock and time it is in
 the *Ludvika-RTAG integration notes*, and its ports in the *Ludvika-RTAG interface*.
 
-Changes since release 1.0
+Changes since release 1.1
 =========================
+
+* Every path between ``clk_bx`` and ``clk_mem`` or ``clk_out`` starts and ends in a hub region
+  around the dividers and the ``clk_bx`` pin, and outside it each group of registers belongs to
+  one readout clock (*Ludvika-RTAG specification*, section Crossings at the hub). Hit writes, the
+  drain's request and return, the tower path, the finder's regions, seed pulse and ``scan_done``,
+  a ``clk_mem`` copy of the finder's configuration, and the packer's FIFO and read register cross
+  at the hub; a ``clk_out`` stage carries the words to the output registers at the east edge. The
+  FIFO holds 20 words. In release 1.1 the crossings ended in the arms, and ``clk_bx`` reached
+  3.881 ns against its 3.5 ns limit; it now reaches 3.478 ns.
+* The hub is two placement rectangles, from the top of the west-arm banks to the foot of the
+  upper-arm macros and on above the notch, and the project's clock check fails on a crossing end
+  outside it (review cases H1 to H5).
+* A hold cell is kept only where setup still holds through it in both modes at every corner
+  (run r22). Global routing holds back less of met2 and met4, so the hub's nets no longer detour
+  (case H6), ECO routes keep the divided trunks' wires as they are (case H7), and the ECO stage
+  sizes for setup with a 0.2 ns margin (case H8).
+* The hand-off views and pins are as in release 1.1; the clock insertion changed (see the
+  *Ludvika-RTAG integration notes*).
+
+Changes in release 1.1
+======================
 
 * A ``buf_4`` sits beside every SRAM read pin, so each read net is about 13 um long. In release
   1.0 five read outputs were over their capacitance limit (run r15).
@@ -108,40 +139,33 @@ Views
      - the flops of each chain in shift order
 
 The trial top of the read-back met every port budget through the models at ss and ff, and the
-GDS's pins, labels and boundary matched the abstract (run r18). The figures and their differences
+GDS's pins, labels and boundary matched the abstract (run r34). The figures and their differences
 from the block's own are in the *Ludvika-RTAG integration notes*, section Timing model.
 
 Open items
 ==========
 
-.. list-table:: Open items (``signoff/pending``)
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - Item
-     - Figure (run r18)
-     - Cause
-   * - ``clk_bx`` insertion (project's clock check)
-     - 3.881 ns at ss (limit 3.5; 3.872 ns in run r14, whose crossings missed); every other
-       insertion, skew and crossing figure met, at ff too
-     - The latest divided crossing ends lie at the far ends of the arms, and ``clk_bx`` must follow
-       them to within 0.4 ns. Three attempts were made (run r13), and closing it needs crossings
-       local to the hub.
+``signoff/pending`` is empty. Nothing that the requirements ask for is open.
 
 Known weaknesses
 ================
 
-* Four mutants of the sign-off's mutation check survive, and no test at the ports can show them.
-  ``slot_index[7]`` inverted on its flop's output flips back at the next ``clk_bx`` edge, the same
-  edge at which the bank's ``clk_mem`` register first reads it, so only a simulation with real
-  delays could see it. ``row_start_sum[8]`` sits on its register's hold path and flips on every
-  ``clk_mem`` cycle in which it is not loaded, and a scan streams its 256 map words without a gap,
-  so exactly 14 flips separate load and use. ``ack_q`` stuck at 0 only repeats the apply of a value
-  already in force, because the hold register cannot change while the request is high.
+* Five mutants of the sign-off's mutation check survive in run r34, and no test at the ports can
+  show them. ``slot_index[7]`` inverted on its flop's output flips back at the edge at which its
+  ``clk_mem`` reader first samples it, so only a simulation with real delays could see it.
+  ``row_start_sum[8]`` flips exactly 14 times between load and use, because a scan streams its
+  256 map words without a gap. ``deposit_address[0]`` stuck at 0 while the tower stage holds
+  changes only a field that nothing reads without its valid bit. Of the control mutants,
   ``out_phase`` stuck at 0 sends some words one ``out_clk`` period earlier, with the same content
-  and order, which the interface leaves free. A fifth, ``frame_empty`` without reset, is set aside
-  by the check's own rule. The bench's new check that the AHB-Lite outputs change only at a rising
-  ``hclk`` edge kills the mutant that inverts the ``hclk`` mux input.
+  and order, which the interface leaves free, and ``frame_empty`` without reset survives with no
+  run that shows it. The check still passes (90% of each draw caught).
+* Faults in the FIFO depth or the ``drain_hold`` level are not visible at the ports in the
+  bench's runs, which fill the FIFO to at most 6 words. The RTL's own overflow assertion catches
+  a much smaller FIFO.
+* The interface allows a partial word after eight idle cycles under back-pressure and also says
+  that a frame sends at most 256 words. Both cannot hold for a frame of 1,024 kept hits that
+  stalls; release 1.2 sent 256 words under the bench's stimulus, but nothing in the specification
+  guarantees it.
 * The bench holds at most twelve runs, so the ``ahb_reset`` run took the place of the second
   random seed. Coverage and the mutation check pass without it.
 * The SRAMs have a typical view only. They carry a 10% derate, and every figure that passes through
@@ -151,14 +175,16 @@ Known weaknesses
   clocks are single values at the block's 20 fF load. ``clk_mem`` and ``clk_out`` are internal and
   not declared, so their ports' arcs start at ``clk_bx``. The trial top derates its own logic and
   not the model, because the model cannot remove the clock-path pessimism that the bus shares with
-  ``out_clk`` (0.026 ns of bus hold at ff otherwise).
-* The ECO stage repairs hold one mode at a time, so a hold buffer that one mode needs can take
-  setup slack that the other mode needs. In run r16 a hold buffer of the ``shift`` pass at tt cost
-  ``calo_valid`` 1.17 ns of setup in ``func`` at ss. In run r18 no hold pass after routing
-  repaired anything.
+  ``out_clk``.
+* The tree stage balances on estimated wires and misses two of its own windows, which keep
+  0.15 ns of each limit for routing: ``clk_bx`` ends at 3.382 ns against 3.35 ns and the
+  ``clk_mem`` skew is 0.504 ns against 0.45 ns. Routed, ``clk_bx`` ends at 3.478 ns, 0.022 ns
+  inside its limit, so a change that adds delay to the hub's trees can take the block over it.
 * The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired only
   by the ECO stage, on extracted wires.
+* ECO routes keep new wires at the LEF's spacing from the divided trunks' wide metal, not at the
+  trunk rule's double spacing.
 * The clock muxes can pass a short pulse when ``test_mode`` changes, so the interface asks for both
   resets to be asserted while it changes.
-* The block has 29,587 cells after synthesis at 52 region slots, against about 35,000 planned. The
+* The block has 32,564 cells after synthesis at 52 region slots, against about 35,000 planned. The
   size was corrected in the specification, with neither padding nor cut function.

@@ -1455,8 +1455,8 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
 ``hclk`` gets the same structure from its mux. The balance uses placement estimates, and the
 routed figures come from the project's clock check on the final database.
 
-Where the limits are missed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Limits missed before release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Until run r12 every divided tap was lifted to the latest one and ``clk_bx`` was then lifted to the
 divided mean, so every tree sat at about 4.0 to 4.2 ns. Run r13 tried, at the tree stage, a shorter
@@ -1486,7 +1486,10 @@ change (see Crossings at the hub). At its tree stage in run r33 every insertion 
 Routed, ``clk_bx`` reached 3.616 ns, against 3.881 ns in release 1.1, and the ``clk_mem`` skew
 (0.751 ns) and its crossing skew (0.607 ns) missed their limits: the ``scan_cfg`` registers in the
 north half of the first hub rectangle routed 0.25 ns later than at the tree stage, and their
-``clk_bx`` partners had followed them (review case H6).
+``clk_bx`` partners had followed them (review case H6). With the global routing derates of release
+1.2 the same trees routed in run r34 to ``clk_bx`` 2.943 to 3.478 ns, ``clk_mem`` 3.151 to
+3.662 ns (skew 0.510 ns) and ``clk_out`` 3.221 to 3.530 ns, with crossing skews of 0.208 and
+0.217 ns, every figure within its limit at ss and at ff.
 
 .. list-table:: Trees at ss at the tree stage, estimated wires, func (run r13, ns)
    :header-rows: 1

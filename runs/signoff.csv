@@ -1,18 +1,18 @@
 name,figure,value
 ludvika_rtag,bench_hits_per_kcycle,1000
-ludvika_rtag,bench_latency_max_cycles,2720
-ludvika_rtag,bench_steady_from_ns,79551
-ludvika_rtag,bench_steady_to_ns,214694
-ludvika_rtag,cell_area_um2,483086
+ludvika_rtag,bench_latency_max_cycles,2732
+ludvika_rtag,bench_steady_from_ns,79673
+ludvika_rtag,bench_steady_to_ns,214816
+ludvika_rtag,cell_area_um2,572742
 ludvika_rtag,core_area_um2,8.86264e+06
 ludvika_rtag,die_area_um2,8.99e+06
 ludvika_rtag,excepted_endpoints,772
 ludvika_rtag,exceptions,10
-ludvika_rtag,hold_slack_ns,0.085004
+ludvika_rtag,hold_slack_ns,0.074902
 ludvika_rtag,max_delays_ns,10
 ludvika_rtag,period_ns,10.152
-ludvika_rtag,power_mw,124.662
-ludvika_rtag,setup_slack_ns,0.065952
-ludvika_rtag,synth_cells,29587
-ludvika_rtag,timed_endpoints,45516
-ludvika_rtag,wire_length_um,2.96161e+06
+ludvika_rtag,power_mw,136.765
+ludvika_rtag,setup_slack_ns,0.116243
+ludvika_rtag,synth_cells,32564
+ludvika_rtag,timed_endpoints,53046
+ludvika_rtag,wire_length_um,3.63648e+06
