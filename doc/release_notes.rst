@@ -6,8 +6,7 @@ Release 1.2 of ``ludvika_rtag`` is the block at commit ``1204d05``, built and ch
 (one ``make signoff`` from a fresh clone with an empty ``build/`` and ``HOME``, which also runs
 ``make handoff``). The sign-off command passed all 28 of its checks in both modes at ss, tt and ff
 (SIGNOFF PASS), every own check of the project passed, the clock insertion and skew check
-included, and ``signoff/pending`` is empty. The block is signed off against every target of the
-requirements.
+included, and ``signoff/pending`` is empty. No target of the block is missed.
 
 What the block delivers
 =======================

@@ -16,9 +16,8 @@ back the hand-off views.
 
 In run r34 the sign-off command ends with **SIGNOFF PASS** (28 checks passed, in both modes at ss,
 tt and ff), every own check of the project passes, the clock insertion and skew check included,
-and `signoff/pending` is empty. The block is signed off against every target of the
-requirements: `clk_bx` reaches its latest registers 3.478 ns after its pin at ss against 3.5 ns
-(3.881 ns in release 1.1).
+and `signoff/pending` is empty. No target in the table below is missed: `clk_bx` reaches its
+latest registers 3.478 ns after its pin at ss against 3.5 ns (3.881 ns in release 1.1).
 
 Release 1.2 keeps every path between `clk_bx` and the divided clocks inside a hub region at the
 inner corner, so that the far ends of the arms no longer tie the `clk_bx` tree to the divided
@@ -121,8 +120,9 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit @@CICOMMIT@@, passed all ten steps in @@CISECS@@ s
-(@@CIMIN@@ minutes) in a fresh clone with an empty `HOME`; placement took @@CIPLACE@@ s of it.
+placed database. Its last run, at commit `79239e6`, passed all ten steps in 1,008 s
+(17 minutes) in a fresh clone with an empty `HOME`; placement took 661 s of it. Later commits
+change only the README and the release notes.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
