@@ -35,3 +35,4 @@ r33,r33_release_attempt.rst,release run of df70c06 from a fresh clone with an em
 r34,r34_release.rst,"release run of 1204d05 from a fresh clone with an empty build/ and HOME: met2 and met4 derated less in global routing (H6), trunk-rule wires held through ECO routes (H7), ECO setup sized to a 0.2 ns margin (H8), signoff/pending empty","make signoff to the end, SIGNOFF PASS (28 checks) and every own check passed; routed clk_bx 2.943 to 3.478 ns at ss, crossings 0.208 and 0.217 ns; release 1.2",52,32564,49.23 (routed),0.116,0.000,0.075 (func and shift),0 gcells after 13 iterations,0 router markers; 0 DRC markers at sign-off,572742
 r35,r35_tree_trims.rst,run of b6917d8 from a fresh clone with an empty build/ and HOME: divided taps trimmed in place at the tree stage; route stage gated on the tree-stage targets,"make signoff to the end, SIGNOFF PASS (28 checks); tree stage met every target (clk_bx 2.936 to 3.300 ns, clk_mem skew 0.438 ns); own clock check failed on hclk skew 0.649 ns at ss (one hclk trunk net routed on a detour); routed clk_bx 2.918 to 3.387 ns; not a release",52,32564,49.25 (routed),0.197,0.000,0.049 (shift),0 gcells after 19 iterations,0 router markers; 0 DRC markers at sign-off,574141
 r36,r36_clock_detours.rst,make signoff at 553cc0a reusing run r35's databases up to routing (inputs unchanged): the ECO stage first takes few-pin clock nets off global-route detours (H9),"make signoff to the end, SIGNOFF PASS (28 checks) and every own check passed; hclk skew 0.379 ns at ss (0.649 in r35); routed clk_bx 2.918 to 3.387 ns; not a fresh-clone run, not a release",52,32564,49.25 (routed),0.198,0.000,0.074,as in r35,0 router markers; 0 DRC markers at sign-off,574150
+r37,r37_release.rst,"release run of fe383ad from a fresh clone with an empty build/ and HOME: tree trims and tree-target gate (r35), clock nets taken off detours in the ECO stage (r36); databases identical to r35 up to routing and to r36 after the ECO stage","make signoff to the end, SIGNOFF PASS (28 checks) and every own check passed; tree stage met every target (clk_bx 3.300 ns, clk_mem skew 0.438 ns); routed clk_bx 2.918 to 3.387 ns, hclk skew 0.379 ns at ss; release 1.2",52,32564,49.25 (routed),0.198,0.000,0.074,0 gcells after 19 iterations,0 router markers; 0 DRC markers at sign-off,574151
