@@ -412,7 +412,8 @@ The last column names the testbench run (``test=``) or the flow run that shows e
      - run r19 (measurement), project clock check at the tree stage (runs r21, r25, r28); final
        database of run r34 (``clk_bx`` 3.478 ns, crossings 0.208 and 0.217 ns), whose tree stage
        missed two targets; run r35 (tree stage: ``clk_bx`` 3.300 ns, ``clk_mem`` skew 0.438 ns,
-       crossings 0.205 and 0.228 ns; routed ``clk_bx`` 3.387 ns)
+       crossings 0.205 and 0.228 ns; routed ``clk_bx`` 3.387 ns); run r37, the release run (the same
+       figures)
    * - H5
      - The hub's routing demand after the tree stage. The placed design routes globally with 3
        tracks of overflow, but the tree stage adds 4,031 clock nets and 2,331 clock gate copies
@@ -481,4 +482,5 @@ The last column names the testbench run (``test=``) or the flow run that shows e
        macro, and routes it again. An incremental global route had kept the old guides, since it
        reroutes only nets whose pins changed gcells. On run r35's routed database the net routed
        in 526 um with no marker.
-     - run r35 (the miss); run r36 (``hclk`` skew 0.379 ns at ss, every own check passed)
+     - run r35 (the miss); run r36 (``hclk`` skew 0.379 ns at ss, every own check passed); run r37,
+       the release run (the same)

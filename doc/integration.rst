@@ -7,9 +7,9 @@ guide tells you what the hand-off contains and how to place, power, clock and ti
 The ports and their behaviour are specified in the *Ludvika-RTAG interface*, and the design
 itself in the *Ludvika-RTAG specification*.
 
-In run r34, release 1.2, the sign-off command passed every check (SIGNOFF PASS), and so did every
+In run r37, release 1.2, the sign-off command passed every check (SIGNOFF PASS), and so did every
 check of the project's own, the clock insertion and skew check included. Base the top-level clock on
-the figures given below, which are from run r34 unless stated.
+the figures given below, which are from run r37 unless stated.
 
 Hand-off views
 ==============
@@ -79,7 +79,7 @@ in this order with each pin's layer and centre, as the database holds them, and 
 stops if the placed order differs from the groups. The read-back then checks the abstract
 against that file.
 
-.. list-table:: Pin order by edge (run r34's database, as in release 1.1)
+.. list-table:: Pin order by edge (run r37's database, as in release 1.1 and run r34)
    :header-rows: 1
    :widths: 22 28 50
 
@@ -120,7 +120,7 @@ apart, across the full width of each arm. The abstract obstructs met5 over the a
 chip's met5 straps must lie on these pins, at the same pitch and offset, to join them.
 
 Static IR drop inside the block is 0.69 mV (0.038% of 1.8 V) on ``vccd1`` and 0.47 mV on ``vssd1``
-on the workload run of r34, with each rail fed at its met5 pins. The 2.5% limit is for the whole
+on the workload run of r37, with each rail fed at its met5 pins. The 2.5% limit is for the whole
 path from the chip's pads, so the top level may use the rest of it. The block draws about 137 mW at
 the typical corner on the workload (72 mW in the macros), an estimate because the SRAMs have a
 typical view only.
@@ -147,10 +147,10 @@ Clocks and resets
 
 ``clk_mem`` (``clk_bx`` divided by two) and ``clk_out`` are made inside the block and do not
 appear at its pins except as ``out_clk``. From the ``clk_bx`` pin the block's registers see
-``clk_bx`` 2.94 to 3.48 ns later at ss, so a top-level register that talks to the block should
+``clk_bx`` 2.92 to 3.39 ns later at ss, so a top-level register that talks to the block should
 receive ``clk_bx`` with about that much delay, or its paths will carry the difference. ``out_clk``
-leaves its pin 3.83 ns (early) to 4.24 ns (late) after the ``clk_bx`` edge at ss. ``hclk`` reaches
-its registers 2.03 to 2.42 ns after its pin at ss.
+leaves its pin 3.86 ns (early) to 4.28 ns (late) after the ``clk_bx`` edge at ss. ``hclk`` reaches
+its registers 2.03 to 2.41 ns after its pin at ss.
 
 ``rst_n`` asserts asynchronously and is released through a synchroniser in each readout domain
 inside the block, so the chip's reset controller can release it at any time. Hold it for at least
@@ -175,7 +175,7 @@ internal pins, but OpenSTA ignores ``generated_clock`` groups, and OpenROAD's ne
 the pins of the abstract, so such a pin and every arc related to it are lost there. The models
 therefore declare only ``out_clk`` as ``clk_bx`` divided by four, and every port whose
 path starts or ends at a ``clk_mem`` or ``clk_out`` register has its arc from ``clk_bx``, with
-the divider and the tree included. In run r34 these are the output bus, ``out_ready`` and the
+the divider and the tree included. In run r37 these are the output bus, ``out_ready`` and the
 scan ports whose chains end or start on the divided trees, 142 pins in all. A port bounded by
 ``set_max_delay -ignore_clock_latency`` alone (``rst_n``) has setup values without the
 capture clock, so that the same bound at the top gives the block's own figure.
@@ -200,7 +200,7 @@ and ``ludvika_rtag_clocks_slow.txt`` and ``ludvika_rtag_clocks_fast.txt`` hold t
 The ``min_clock_tree_path`` of ``clk_bx`` in the models is the divider registers beside the pin,
 which clock no port, so do not balance against it.
 
-.. list-table:: Clock insertion from the clock pin in ns (run r34's database)
+.. list-table:: Clock insertion from the clock pin in ns (run r37's database)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -212,33 +212,33 @@ which clock no port, so do not balance against it.
      - ff mean
      - ff latest
    * - ``clk_bx``
-     - 2.943
-     - 3.196
-     - 3.478
-     - 1.125
-     - 1.220
-     - 1.338
+     - 2.918
+     - 3.174
+     - 3.387
+     - 1.116
+     - 1.213
+     - 1.320
    * - ``clk_mem``
-     - 3.151
-     - 3.442
-     - 3.662
-     - 1.118
-     - 1.245
-     - 1.353
+     - 3.144
+     - 3.467
+     - 3.703
+     - 1.113
+     - 1.254
+     - 1.369
    * - ``clk_out``
-     - 3.221
-     - 3.358
-     - 3.530
-     - 1.163
-     - 1.212
-     - 1.287
+     - 3.214
+     - 3.351
+     - 3.569
+     - 1.159
+     - 1.207
+     - 1.294
    * - ``hclk``
-     - 2.034
-     - 2.224
-     - 2.422
-     - 0.763
-     - 0.836
-     - 0.919
+     - 2.026
+     - 2.213
+     - 2.406
+     - 0.762
+     - 0.832
+     - 0.910
 
 ``clk_mem`` and ``clk_out`` count from the ``clk_bx`` pin, through the dividers. The earliest
 and latest sinks include the SRAM clock pins, and the mean is over registers only.
@@ -255,7 +255,7 @@ not tables.
 The read-back times every port in the trial top with the block's budgets in this way. Each
 budget against a reference register goes on a virtual clock whose latency is the mean insertion,
 derated as your tree would be. The table gives the worst slack of each port group at the top,
-with the block's own figure on its layout in brackets, on run r34's database.
+with the block's own figure on its layout in brackets, on run r37's database.
 
 .. list-table:: Worst port slack in ns, trial top (block)
    :header-rows: 1
@@ -267,35 +267,35 @@ with the block's own figure on its layout in brackets, on run r34's database.
      - ff setup
      - ff hold
    * - hit port and ``bx_sync``
-     - 0.606 (0.264)
-     - 0.765 (0.548)
-     - 3.844 (3.734)
-     - 0.199 (0.113)
+     - 1.276 (0.969)
+     - 0.724 (0.514)
+     - 4.157 (4.063)
+     - 0.193 (0.107)
    * - calorimeter
-     - 1.576 (1.300)
-     - 1.216 (1.016)
-     - 3.668 (3.570)
-     - 0.441 (0.366)
+     - 1.245 (0.967)
+     - 1.221 (1.022)
+     - 3.494 (3.387)
+     - 0.447 (0.372)
    * - AHB-Lite
-     - 5.822 (5.548)
-     - 0.720 (0.711)
-     - 8.810 (8.706)
-     - 0.185 (0.180)
+     - 5.946 (5.677)
+     - 0.727 (0.719)
+     - 8.839 (8.738)
+     - 0.187 (0.182)
    * - output bus and ``out_ready``
-     - 13.340 (13.006)
-     - 0.600 (0.448)
-     - 16.803 (16.723)
-     - 0.138 (0.092)
+     - 13.274 (12.935)
+     - 0.610 (0.461)
+     - 16.808 (16.728)
+     - 0.140 (0.096)
    * - ``scan_in``, ``scan_out``
-     - 2.259 (2.200)
-     - 1.272 (1.042)
-     - 5.199 (5.183)
-     - 0.452 (0.363)
+     - 2.278 (2.219)
+     - 1.324 (1.093)
+     - 5.187 (5.170)
+     - 0.464 (0.377)
    * - ``rst_n``, ``hresetn``
-     - 4.239 (3.830)
-     - 1.827 (1.566)
-     - 8.071 (7.917)
-     - 0.683 (0.584)
+     - 4.075 (3.657)
+     - 1.813 (1.551)
+     - 8.017 (7.861)
+     - 0.677 (0.578)
 
 Every top figure is higher because the block derates its own side of each path. The block's
 output budgets count from the reference register's late arrival, while your tree is derated
@@ -318,7 +318,7 @@ after their minimum lengths, and then apply ``scan_clk`` on the ``clk_bx`` port 
 clock muxes can pass a short pulse when ``test_mode`` changes, which the resets make harmless. ``scan_en`` at 1 shifts and at 0 captures one cycle.
 With ``test_mode`` at 1 every clock of the block, ``hclk`` included, comes from the ``clk_bx``
 port, the reset synchronisers pass ``rst_n`` straight through and every clock gate is open. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, 1,278 or 1,279 flops each (10,225 in all, run r34), and
+``scan_out[i]``, 1,278 or 1,279 flops each (10,225 in all, run r37), and
 ``ludvika_rtag_scan_chains.txt`` lists their order. Where a chain passes from one clock tree to
 another it goes through a lockup latch, which adds no shift cycle. Inputs and outputs in shift
 have 10 ns of budget each way against ``scan_clk``.

@@ -2,11 +2,15 @@
 Ludvika-RTAG release 1.2
 =========================
 
-Release 1.2 of ``ludvika_rtag`` is the block at commit ``1204d05``, built and checked by run r34
+Release 1.2 of ``ludvika_rtag`` is the block at commit ``fe383ad``, built and checked by run r37
 (one ``make signoff`` from a fresh clone with an empty ``build/`` and ``HOME``, which also runs
 ``make handoff``). The sign-off command passed all 28 of its checks in both modes at ss, tt and ff
 (SIGNOFF PASS), every own check of the project passed, the clock insertion and skew check
-included, and ``signoff/pending`` is empty. No target of the block is missed.
+included, and ``signoff/pending`` is empty. The tree stage met each of its own targets before
+routing. No target of the block is missed.
+
+Run r34, at commit ``1204d05``, was the first release 1.2 run. It also passed, but its tree stage
+missed two of its own targets and was routed anyway; run r37 replaces it.
 
 What the block delivers
 =======================
@@ -20,7 +24,7 @@ forwarded ``out_clk``, only if a live region covers it, or if its frame is kept 
 table was full. An AHB-Lite slave on ``hclk`` holds the thresholds, windows, the phi-to-module map
 and twelve event counters.
 
-.. list-table:: Function and layout figures (run r34)
+.. list-table:: Function and layout figures (run r37)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -35,22 +39,22 @@ and twelve event counters.
      - 2,732
    * - worst setup slack at ss, func
      - 0
-     - +0.116 ns
+     - +0.198 ns
    * - worst hold slack, func and shift at every corner
      - 0
-     - +0.075 ns (func and shift at ff)
+     - +0.074 ns (func and shift at ff)
    * - latest ``clk_bx`` register from its pin at ss
      - 3.5 ns
-     - 3.478 ns
+     - 3.387 ns
    * - latest divided register from the ``clk_bx`` pin at ss
      - 4.0 ns
-     - 3.662 ns
+     - 3.703 ns
    * - skew at ss: in a domain; ``clk_bx`` to divided at crossings
      - 0.6 ns; 0.4 ns
-     - 0.535 ns; 0.217 ns
+     - 0.558 ns; 0.225 ns
    * - power on the workload run, typical corner (estimate, SRAMs typical only)
      - none
-     - 136.8 mW, 71.6 mW in the macros
+     - 136.6 mW, 71.6 mW in the macros
    * - static IR drop per rail
      - 2.5%
      - 0.038%
@@ -69,7 +73,7 @@ Changes since release 1.1
   a ``clk_mem`` copy of the finder's configuration, and the packer's FIFO and read register cross
   at the hub; a ``clk_out`` stage carries the words to the output registers at the east edge. The
   FIFO holds 20 words. In release 1.1 the crossings ended in the arms, and ``clk_bx`` reached
-  3.881 ns against its 3.5 ns limit; it now reaches 3.478 ns.
+  3.881 ns against its 3.5 ns limit; it now reaches 3.387 ns.
 * The hub is two placement rectangles, from the top of the west-arm banks to the foot of the
   upper-arm macros and on above the notch, and the project's clock check fails on a crossing end
   outside it (review cases H1 to H5).
@@ -77,6 +81,9 @@ Changes since release 1.1
   (run r22). Global routing holds back less of met2 and met4, so the hub's nets no longer detour
   (case H6), ECO routes keep the divided trunks' wires as they are (case H7), and the ECO stage
   sizes for setup with a 0.2 ns margin (case H8).
+* The clock stage trims a divided tap in place where no lift lands it inside its window, and the
+  route stage stops unless the tree meets every tree-stage target (case H4, run r35). The ECO
+  stage first takes clock nets of up to six pins off global-route detours (case H9, run r36).
 * The hand-off views and pins are as in release 1.1; the clock insertion changed (see the
   *Ludvika-RTAG integration notes*).
 
@@ -138,7 +145,7 @@ Views
      - the flops of each chain in shift order
 
 The trial top of the read-back met every port budget through the models at ss and ff, and the
-GDS's pins, labels and boundary matched the abstract (run r34). The figures and their differences
+GDS's pins, labels and boundary matched the abstract (run r37). The figures and their differences
 from the block's own are in the *Ludvika-RTAG integration notes*, section Timing model.
 
 Open items
@@ -149,7 +156,7 @@ Open items
 Known weaknesses
 ================
 
-* Five mutants of the sign-off's mutation check survive in run r34, and no test at the ports can
+* Five mutants of the sign-off's mutation check survive in run r37, and no test at the ports can
   show them. ``slot_index[7]`` inverted on its flop's output flips back at the edge at which its
   ``clk_mem`` reader first samples it, so only a simulation with real delays could see it.
   ``row_start_sum[8]`` flips exactly 14 times between load and use, because a scan streams its
@@ -178,13 +185,13 @@ Known weaknesses
   not declared, so their ports' arcs start at ``clk_bx``. The trial top derates its own logic and
   not the model, because the model cannot remove the clock-path pessimism that the bus shares with
   ``out_clk``.
-* The tree stage balances on estimated wires and misses two of its own windows, which keep
-  0.15 ns of each limit for routing: ``clk_bx`` ends at 3.382 ns against 3.35 ns and the
-  ``clk_mem`` skew is 0.504 ns against 0.45 ns. Routed, ``clk_bx`` ends at 3.478 ns, 0.022 ns
-  inside its limit, so a change that adds delay to the hub's trees can take the block over it.
-  After this release the clock stage trims taps in place and meets both targets (run r35), and
-  the ECO stage takes clock nets of a few pins off routing detours (run r36, review case H9).
-  Neither run is a release run.
+* The tree stage balances on estimated wires, with targets that keep 0.15 ns of each limit for
+  routing. Routing added 0.12 ns to the ``clk_mem`` skew (0.438 ns at the tree stage, 0.558 ns
+  routed, against 0.6 ns) and 0.087 ns to the ``clk_bx`` latest (3.300 to 3.387 ns).
+* The route stage still sends the two-pin ``hclk`` trunk net ``hclk_trunk_2_out`` around the hub;
+  the ECO stage's first step reroutes it (525.5 um for a 503 um span). That step looks only at
+  clock nets of up to six pins. A probe outside the flow found no clock net of any pin count over
+  the route stage's detour rule on run r37's final database.
 * The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired only
   by the ECO stage, on extracted wires.
 * ECO routes keep new wires at the LEF's spacing from the divided trunks' wide metal, not at the

@@ -1510,7 +1510,8 @@ stage of run r35 met every target (``clk_bx`` 2.936 to 3.300 ns, ``clk_mem`` 3.2
 crossing pairs 0.205 and 0.228 ns), and ``clk_bx`` routed to 3.387 ns. In that run one ``hclk``
 trunk net was routed on a detour, and the ``hclk`` skew at ss reached 0.649 ns against 0.6 ns
 (review case H9). The ECO stage now takes such nets off their detours first, and in run r36 the
-``hclk`` skew at ss was 0.379 ns.
+``hclk`` skew at ss was 0.379 ns. Run r37, the release 1.2 run from a fresh clone, gave the same
+trees and figures at every stage.
 
 .. list-table:: Trees at ss at the tree stage, estimated wires, func (run r13, ns)
    :header-rows: 1

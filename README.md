@@ -8,16 +8,17 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r34_route.png" alt="routed layout of run r34" width="420">
+<img src="runs/images/r37_route.png" alt="routed layout of run r37" width="420">
 
-**Release 1.2**, at commit `1204d05`. The figures below come from run r34, one `make signoff`
+**Release 1.2**, at commit `fe383ad`. The figures below come from run r37, one `make signoff`
 from a fresh clone of that commit with an empty `build/` and `HOME`, which also writes and reads
 back the hand-off views.
 
-In run r34 the sign-off command ends with **SIGNOFF PASS** (28 checks passed, in both modes at ss,
+In run r37 the sign-off command ends with **SIGNOFF PASS** (28 checks passed, in both modes at ss,
 tt and ff), every own check of the project passes, the clock insertion and skew check included,
-and `signoff/pending` is empty. No target in the table below is missed: `clk_bx` reaches its
-latest registers 3.478 ns after its pin at ss against 3.5 ns (3.881 ns in release 1.1).
+and `signoff/pending` is empty. The tree stage meets every one of its own targets before routing,
+and no target in the table below is missed: `clk_bx` reaches its latest registers 3.387 ns after
+its pin at ss against 3.5 ns (3.881 ns in release 1.1).
 
 Release 1.2 keeps every path between `clk_bx` and the divided clocks inside a hub region at the
 inner corner, so that the far ends of the arms no longer tie the `clk_bx` tree to the divided
@@ -34,63 +35,55 @@ latency of 2,732 cycles. Its flow changes since the last failed release run (run
   (review case H7).
 - The ECO stage sizes for setup to 0.2 ns above zero, since its sizing is timed on the old wires
   of the cells that it resizes (review case H8).
+- The clock stage trims a divided tap in place where no lift lands it inside its window, and the
+  route stage stops unless the tree meets every tree-stage target (review case H4, run r35).
+- The ECO stage first takes clock nets of a few pins off global-route detours. In run r35 one
+  `hclk` trunk net routed on a detour put the `hclk` skew at ss at 0.649 ns against 0.6 ns
+  (review case H9, run r36).
 
 The RTL changed after its freeze at `54c3129` for three reasons: the AHB reset release (review
 case U1, `hresetn` now taken as AHB-Lite defines it), the clock mux made of NAND stages (run r13)
 and the crossings at the hub (release 1.2).
 
-The tree stage of release 1.2 misses two of its own targets on estimated wires, which keep
-0.15 ns of each limit for routing (*Ludvika-RTAG specification*, section Clock insertion and
-skew): `clk_bx` ends at 3.382 ns against 3.35 ns and the `clk_mem` skew is 0.504 ns against
-0.45 ns. The routed block meets the limits themselves.
-
-Since release 1.2 the clock stage trims a divided tap in place where no lift lands it inside its
-window, and the route stage stops unless the tree meets every tree-stage target (review case H4).
-Run r35, a `make signoff` from a fresh clone of commit `b6917d8`, meets them all (`clk_bx` 2.936
-to 3.300 ns, `clk_mem` skew 0.438 ns, crossings 0.205 and 0.228 ns) and ends with SIGNOFF PASS,
-with `clk_bx` routed to 3.387 ns, but one `hclk` trunk net was routed on a detour and the
-project's clock check found the `hclk` skew at ss at 0.649 ns against 0.6 ns (review case H9).
-The ECO stage now takes clock nets of a few pins off such detours. Run r36, a `make signoff` at
-commit `553cc0a` that reused run r35's databases up to routing, ends with SIGNOFF PASS and every
-own check passing, with the `hclk` skew at 0.379 ns. No release run from a fresh clone has been
-made at that commit yet, so release 1.2 remains commit `1204d05`.
+Run r34, a fresh clone of commit `1204d05`, was the first release 1.2 run and also ended with
+SIGNOFF PASS and every own check passing, but its tree stage missed two of its own targets
+(`clk_bx` 3.382 ns against 3.35 ns, the `clk_mem` skew 0.504 ns against 0.45 ns) and was routed
+anyway. Run r37 replaces it as the release run. Its route stage's DEF is run r35's and its final
+DEF run r36's, byte for byte (run r37 record).
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (run r18) | Release 1.2 (run r34) |
+| Target | Limit | Release 1.1 (run r18) | Release 1.2 (run r37) |
 |---|---|---|---|
 | Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 (bench `test=workload`) | met: 1,000 |
 | Worst hit latency | 3,620 `clk_bx` cycles | met: 2,720 | met: 2,732 |
-| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.066 ns (func); +8.328 ns (shift) | met: +0.116 ns (func); +8.342 ns (shift) |
-| Hold, func | 50 ps uncertainty | met: +0.406 ss, +0.183 tt, +0.085 ff | met: +0.284 ss, +0.177 tt, +0.075 ff |
-| Hold in scan shift | 50 ps uncertainty | met: +0.279 ss, +0.169 tt, +0.089 ff | met: +0.359 ss, +0.160 tt, +0.075 ff |
+| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.066 ns (func); +8.328 ns (shift) | met: +0.198 ns (func); +8.174 ns (shift) |
+| Hold, func | 50 ps uncertainty | met: +0.406 ss, +0.183 tt, +0.085 ff | met: +0.286 ss, +0.174 tt, +0.074 ff |
+| Hold in scan shift | 50 ps uncertainty | met: +0.279 ss, +0.169 tt, +0.089 ff | met: +0.335 ss, +0.148 tt, +0.074 ff |
 | Slew and capacitance | Liberty's and the SDC's | met: 0 pins over at every corner in both modes | met: 0 pins over at every corner in both modes |
-| Clock-pin slew at tt | 150 ps | met: 127.8 ps | met: 133.1 ps |
-| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.287 ns; 0.342 ns in shift | met: 0.217 ns; 0.409 ns in shift |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | **missed** for `clk_bx`: 3.881 ns; met for `clk_mem` 3.811 and `clk_out` 3.705 ns | met: `clk_bx` 3.478 ns, `clk_mem` 3.662 and `clk_out` 3.530 ns |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: domains 0.561, 0.397, 0.260 ns; crossings 0.362 and 0.370 ns | met: domains 0.535, 0.510, 0.309 ns; crossings 0.208 and 0.217 ns, every crossing pair in the hub |
-| Clock insertion and skew at ff | as at ss | met: every tree within 1.47 ns, crossings 0.205 and 0.124 ns | met: every tree within 1.36 ns, crossings 0.190 and 0.174 ns |
+| Clock-pin slew at tt | 150 ps | met: 127.8 ps | met: 132.7 ps |
+| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.287 ns; 0.342 ns in shift | met: 0.222 ns; 0.375 ns in shift |
+| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | **missed** for `clk_bx`: 3.881 ns; met for `clk_mem` 3.811 and `clk_out` 3.705 ns | met: `clk_bx` 3.387 ns, `clk_mem` 3.703 and `clk_out` 3.569 ns |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: domains 0.561, 0.397, 0.260 ns; crossings 0.362 and 0.370 ns | met: domains 0.469, 0.558, 0.355 ns, `hclk` 0.379 ns; crossings 0.225 and 0.212 ns, every crossing pair in the hub |
+| Clock insertion and skew at ff | as at ss | met: every tree within 1.47 ns, crossings 0.205 and 0.124 ns | met: every tree within 1.37 ns, crossings 0.153 and 0.136 ns |
 | Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um | met: as in r18 |
-| Utilization of the L core | 45% at the start | 46.32% placed, 47.89% routed | 45.59% at the floorplan, 47.13% placed, 49.23% routed |
-| Static IR drop | 2.5% per rail | met: 0.038% (0.69 mV), 124.7 mW | met: 0.038% (0.69 mV), 136.8 mW |
+| Utilization of the L core | 45% at the start | 46.32% placed, 47.89% routed | 45.59% at the floorplan, 47.13% placed, 49.25% routed |
+| Static IR drop | 2.5% per rail | met: 0.038% (0.69 mV), 124.7 mW | met: 0.038% (0.69 mV), 136.6 mW |
 | Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets | met: 0 congested gcells, 0 router markers, 0 antenna nets |
 | DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) | met (kit SRAMs as black boxes) |
 | Standard cells | about 35,000 planned | 29,587 after synthesis | 32,564 after synthesis |
 
 Runs are described in `runs/`, with their report excerpts and pictures. `runs/runs.csv` is the
 table of all of them, and `runs/signoff.csv` holds the figures that the sign-off command recorded
-in run r34.
+in run r37.
 The release notes (*Ludvika-RTAG release 1.2*, in `doc/`) list what the block delivers, its
 views, the open items and the known weaknesses.
 
 ## Open items
 
-`signoff/pending` is empty: nothing that the requirements ask for is open in run r34.
+`signoff/pending` is empty: nothing that the requirements ask for is open in run r37.
 
-The current commit has no release run from a fresh clone yet: run r36 reused run r35's databases
-up to routing, whose inputs it does not change.
-
-In run r34 the sign-off's mutation check catches 27 of 30 mutants and 18 of 20 control mutants
+In run r37 the sign-off's mutation check catches 27 of 30 mutants and 18 of 20 control mutants
 (90% each, against bars of 85% and 70%), and no port can show the survivors. `slot_index[7]`
 inverted on its flop's output flips back at the edge at which its `clk_mem` reader first samples
 it, so only real delays could show it. `row_start_sum[8]` flips exactly 14 times between load and
@@ -120,11 +113,13 @@ Known weaknesses of release 1.2:
   reads the fill, which sign-off does not allow in the bench itself). A FIFO of 7 words or fewer fails at
   the ports there, while one of 8 to 19 words passes every run. A `drain_hold` level of 4 in
   place of 3 is not visible at the ports.
-- The tree stage misses two of its windows (`clk_bx` 3.382 ns against 3.35, `clk_mem` skew
-  0.504 ns against 0.45): three lifted `clk_mem` hub taps land 0.10 to 0.12 ns above their
-  window, since no lift in the balance's menu lands nearer, and their `clk_bx` partners follow
-  them (run r34 record). The routed figures meet the limits, `clk_bx` with 0.022 ns to spare.
-  The trims of run r35 remove both misses.
+- Routing adds 0.12 ns to the `clk_mem` skew: 0.438 ns at the tree stage, 0.558 ns routed in run
+  r37, against 0.6 ns. The tree-stage target keeps 0.15 ns of the limit for routing.
+- The route stage still sends the two-pin `hclk` trunk net `hclk_trunk_2_out` around the hub
+  (2,125 um of guides for a 503 um span). The ECO stage's first step reroutes it in 525.5 um, but
+  that step looks only at clock nets of up to six pins. A probe outside the flow, not in the
+  repository, found no clock net of any pin count over the route stage's detour rule on run r37's
+  final database (run r37 record).
 - ECO routes keep new wires at the LEF's spacing from the wide trunk metal, not at the trunk
   rule's double spacing.
 
@@ -137,16 +132,17 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `58f9030`, passed all ten steps in 1,030 s
-(17 minutes) in a fresh clone with an empty `HOME`; placement took 674 s of it. Later commits
-change the ECO stage, which CI does not reach, the documents and the run records.
+placed database. Its last run, at commit `fe383ad`, the release commit, passed all ten steps in
+1,035 s (17 minutes) in a fresh clone with an empty `HOME`; placement took 682 s of it. Later
+commits change only the documents and the run records.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
 own checks (floorplan and scan, the wires that ECO routes hold, scan flush of every chain,
 four-state reset check, clock insertion and skew, each with a failing case from `tests/cases/`),
 writes and reads back the hand-off views (`make handoff`), and runs the full sign-off with
-`--record`. It fails if any of them fails. It took 2 h 01 min at four threads in run r34. Single stages are `make synth`, `floorplan`, `pdn`,
+`--record`. It fails if any of them fails. It took 2 h 28 min at four threads in run r37, with a CI run beside it for 17 minutes
+(2 h 01 min in run r34). Single stages are `make synth`, `floorplan`, `pdn`,
 `scan`, `place`, `cts`, `route`, `eco`, `finish` and `timing`, and `make sim TEST=name` runs one
 bench run. `make route-probe` judges a placement before the later stages: a global route of three
 congestion iterations with the route stage's settings, and a map of its overflow in
