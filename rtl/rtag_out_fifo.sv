@@ -25,12 +25,14 @@ module rtag_out_fifo (
 
   // Once the hold is raised, up to 17 more words can arrive: one for each of
   // the 12 drain tokens and 4 matcher tokens in flight, and a partial word
-  // closed on its timeout. The hold rises at 3 words used, because at the full
-  // sustained rate at most two words wait, and the depth covers the rest.
+  // closed on its timeout. The hold rises at 6 words used. After it falls,
+  // the drain's next word can first be read at the fifth clk_out edge after
+  // the read that lowered the fill, so the 5 words left keep the bus busy with
+  // one to spare.
   localparam int DRAIN_TOKENS = 12;
   localparam int MATCHER_TOKENS = 4;
   localparam int LATE_WORDS = DRAIN_TOKENS + MATCHER_TOKENS + 1;
-  localparam int HOLD_USED = 3;
+  localparam int HOLD_USED = 6;
   localparam int DEPTH = HOLD_USED + LATE_WORDS;
   localparam int INDEX_BITS = $clog2(DEPTH);
 
