@@ -321,7 +321,9 @@ module rtag_ahb_regs
     end
   end
 
-  // Start an apply when a write or the readout asks for one
+  // Start an apply when a write or the readout asks for one. The pending flag
+  // clears at the edge that loads the hold register, because a write that
+  // lands at the start edge is still taken into the copy there.
   assign apply_idle = ~load_q & ~loaded_q & ~cfg_req_q & ~cfg_ack_seen;
   assign apply_start = apply_idle & (pending_q | cfg_need_seen);
   assign apply_busy = pending_q | cfg_need_seen | load_q | loaded_q | cfg_req_q;
@@ -333,7 +335,7 @@ module rtag_ahb_regs
       loaded_q <= 1'b0;
       cfg_req_q <= 1'b0;
     end else begin
-      pending_q <= config_write | (pending_q & ~apply_start);
+      pending_q <= config_write | (pending_q & ~load_q);
       load_q <= apply_start;
       loaded_q <= load_q;
       cfg_req_q <= cfg_req_q ? ~cfg_ack_seen : loaded_q;
