@@ -125,19 +125,44 @@ write_sdc -no_timestamp $check_dir/ludvika_rtag_func_$stage_corner.sdc
 # Measure the clock insertion
 # Every sink from the clock's own pin, registers and SRAM clock pins as the
 # block's clock check counts them, and the mean register arrival that the
-# port budgets are set against.
+# port budgets are set against. Each sink's figure is the midpoint of its
+# early and late arrival, as the sign-off command counts it, so the latest
+# sink's late arrival, with the OCV derate, is given beside it.
 set sinks [sink_latencies]
 set clock_rows {}
 foreach clock {clk_bx clk_mem clk_out hclk} {
-    set latencies [dict values [dict get $sinks $clock]]
+    set latencies [dict get $sinks $clock]
+    set latest_pin ""
+    dict for {pin latency} $latencies {
+        if {$latest_pin eq "" || $latency > [dict get $latencies $latest_pin]} {
+            set latest_pin $pin
+        }
+    }
+    set vertex [lindex [[get_pins $latest_pin] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+        set edge rise
+    }
+    set late ""
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+        if {[lindex $key 0] eq $clock && ($late eq "" || $time > $late)} {
+            set late $time
+        }
+    }
+    if {$late eq ""} {
+        error "handoff: no late arrival of $clock at $latest_pin"
+    }
     set source [expr {$clock eq "hclk" ? "hclk" : "clk_bx"}]
-    lappend clock_rows [format "%-8s %-7s %8.3f %8.3f %8.3f" $clock $source \
-        [tcl::mathfunc::min {*}$latencies] [mean_clock_arrival $clock] [tcl::mathfunc::max {*}$latencies]]
+    lappend clock_rows [format "%-8s %-7s %8.3f %8.3f %8.3f %8.3f" $clock $source \
+        [tcl::mathfunc::min {*}[dict values $latencies]] [mean_clock_arrival $clock] \
+        [dict get $latencies $latest_pin] [expr {$late * 1e9}]]
 }
 set file [open $handoff_dir/ludvika_rtag_clocks_$stage_corner.txt w]
 puts $file "# ludvika_rtag clock insertion at $corner_name in ns, $source_note"
-puts $file "# The port budgets are set against the mean register arrival."
-puts $file [format "# %-6s %-7s %8s %8s %8s" clock from earliest mean latest]
+puts $file "# The port budgets are set against the mean register arrival. Each sink's"
+puts $file "# figure is the midpoint of its early and late arrival; late is the latest"
+puts $file "# sink's late arrival, with the OCV derate."
+puts $file [format "# %-6s %-7s %8s %8s %8s %8s" clock from earliest mean latest late]
 puts $file [join $clock_rows \n]
 close $file
 puts "handoff: clock insertion\n[join $clock_rows \n]"
@@ -348,7 +373,9 @@ set lines [list "  /* Clock insertion at $corner_name in ns, $source_note." \
     "     which clock no port. clk_mem and clk_out are clk_bx divided by" \
     "     [dict get $divided clk_mem] and [dict get $divided clk_out] inside the block and have no pin, so the arcs of" \
     "     their ports start at clk_bx." \
-    [format "     %-8s %-7s %8s %8s %8s" clock from earliest mean latest]]
+    "     Each sink's figure is the midpoint of its early and late arrival;" \
+    "     late is the latest sink's late arrival, with the OCV derate." \
+    [format "     %-8s %-7s %8s %8s %8s %8s" clock from earliest mean latest late]]
 foreach row $clock_rows {
     lappend lines "     $row"
 }
