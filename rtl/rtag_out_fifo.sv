@@ -23,13 +23,15 @@ module rtag_out_fifo (
   input  logic         read_ready
 );
 
-  // Once the hold is raised, up to 17 more words can arrive: one for each of
-  // the 12 drain tokens and 4 matcher tokens in flight, and a partial word
-  // closed on its timeout. The hold rises at 6 words used. After it falls,
-  // the drain's next word can first be read at the fifth clk_out edge after
-  // the read that lowered the fill, so the 5 words left keep the bus busy with
-  // one to spare.
-  localparam int DRAIN_TOKENS = 12;
+  // Once the hold is raised, up to 14 more words can arrive: one for each of
+  // the 9 drain tokens and 4 matcher tokens in flight, and a partial word
+  // closed on its timeout. The drain tokens are counted from the issue timing,
+  // since the lane 1 token of the issue at the hold edge comes nine clk_bx
+  // edges later and at most one token leaves at each edge. The hold rises at
+  // 6 words used. After it falls, the drain's next word can first be read at
+  // the fifth clk_out edge after the read that lowered the fill, so the 5
+  // words left keep the bus busy with one to spare.
+  localparam int DRAIN_TOKENS = 9;
   localparam int MATCHER_TOKENS = 4;
   localparam int LATE_WORDS = DRAIN_TOKENS + MATCHER_TOKENS + 1;
   localparam int HOLD_USED = 6;
