@@ -113,6 +113,7 @@ module ludvika_rtag_tb;
   rtag_scoreboard board;
   rtag_traffic    traffic;
   longint         cycle = 0;
+  realtime        cycle_time = 0;
   int             bench_crossing = 0;
   bit             running = 0;
   longint         frame0_cycle = 0;
@@ -203,6 +204,7 @@ module ludvika_rtag_tb;
     wait (traffic != null);
     forever begin
       @(negedge clk_bx);
+      cycle_time = $realtime;
       #0.1;
       cycle++;
       bench_crossing = int'(cycle % CROSSINGS);
@@ -1158,6 +1160,7 @@ module ludvika_rtag_tb;
 
   // Planned stall total, below the bank reuse margin
   localparam int STALL_BUDGET = 240;
+  localparam int SUSTAINED_STALLS[3] = '{2, 4, 8};
 
   bit stall_counting = 0;
   int stall_edges = 0;
@@ -1433,6 +1436,134 @@ module ludvika_rtag_tb;
         fail($sformatf("frame %0d was not accepted after stalls of %0d crossings, within the bank reuse margin", f,
                        4 * stall_edges));
     note($sformatf("%0d frames dropped", model.frames_dropped()));
+
+    sustained_stalls();
+  endtask
+
+  // Sustained workload under short stalls
+  localparam int SUSTAINED_LAST_FRAME = 15;
+  localparam int SUSTAINED_STALL_BUDGET = 300;
+
+  bit     sustained_watch = 0;
+  longint idle_cycles[$];
+
+  // Keep the out_clk edges at which out_ready is high and no word is presented
+  always @(posedge out_clk) begin
+    if (sustained_watch && rst_n === 1'b1 && sample_ready === 1'b1 && sample_valid !== 1'b1)
+      idle_cycles.push_back(cycle);
+  end
+
+  // Idle edges from the first word of frame 1 to the out_last word of the last full frame
+  function automatic void check_idle_bus();
+    longint first;
+    longint last;
+    int idle;
+    int first_frame;
+    int last_frame;
+    first_frame = 1;
+    while (first_frame < SUSTAINED_LAST_FRAME && !board.observed.exists(first_frame))
+      first_frame++;
+    last_frame = SUSTAINED_LAST_FRAME;
+    while (last_frame > first_frame && !board.observed.exists(last_frame))
+      last_frame--;
+    if (!board.observed.exists(first_frame) || !board.observed.exists(last_frame)
+        || board.observed[first_frame].hit_cycle.size() == 0) begin
+      fail("the sustained workload sent no full frame");
+      return;
+    end
+    first = board.observed[first_frame].hit_cycle[0];
+    last = board.observed[last_frame].closed_cycle;
+    idle = 0;
+    foreach (idle_cycles[i]) begin
+      if (idle_cycles[i] < first || idle_cycles[i] > last)
+        continue;
+      idle++;
+      if (idle <= 5)
+        note($sformatf("bus idle with out_ready high at cycle %0d (frame %0d crossing %0d)", idle_cycles[i],
+                       (idle_cycles[i] - frame0_cycle) / CROSSINGS, (idle_cycles[i] - frame0_cycle) % CROSSINGS));
+    end
+    note($sformatf("frames %0d to %0d: %0d idle clk_out edges with out_ready high", first_frame, last_frame, idle));
+    if (idle > 0)
+      fail($sformatf("the bus was idle at %0d clk_out edges with out_ready high while words waited", idle));
+  endfunction
+
+  task automatic check_counter_zero(int index);
+    logic [31:0] value;
+    int status;
+    read_counter(index, value, status);
+    if (status != STATUS_OKAY || value != 0)
+      fail($sformatf("%s is %0d (status %0d) after the sustained workload, expected 0", counter_name(index), value,
+                     status));
+  endtask
+
+  // A stall leaves one more word queued for good, because the bus has no spare
+  // capacity in the sustained workload. The stalls below add up to 296
+  // crossings, inside the bank reuse margin of 360.
+  task automatic sustained_stalls();
+    rtag_workload_traffic workload;
+    logic [31:0] value;
+    int status;
+    int waited;
+
+    // Power on again with keep_all in force before frame 0
+    note("sustained workload with short stalls");
+    workload = new();
+    workload.last_frame = SUSTAINED_LAST_FRAME;
+    @(negedge clk_bx);
+    rst_n = 1'b0;
+    repeat (RST_N_CYCLES) @(negedge clk_bx);
+    traffic = workload;
+    config_write(ADDR_CTRL, 32'h1);
+    wait_bench_crossing(100);
+    @(negedge clk_bx);
+    rst_n = 1'b1;
+    value = 32'h2;
+    for (waited = 0; value[1] !== 1'b0 && !running && waited < 200; waited++)
+      ahb_read(ADDR_STATUS, value, status);
+    if (value[1] !== 1'b0)
+      fail($sformatf("apply_pending still 1 after %0d STATUS reads, before frame 0", waited));
+    else if (running)
+      fail("frame 0 began before apply_pending was seen at 0");
+
+    // Take the hit offered in crossing 2 as well
+    traffic.offer_always = 1;
+    wait_running(4 * CROSSINGS);
+    wait_point(0, 5);
+    traffic.offer_always = 0;
+    idle_cycles.delete();
+    sustained_watch = 1;
+
+    // One stalled clk_out cycle in every 33, 60 times
+    wait_point(3, 700);
+    stall_edges = 0;
+    stall_edges_idle = 0;
+    stall_counting = 1;
+    note("out_ready low for one clk_out cycle in every 33, 60 times");
+    for (int k = 0; k < 60; k++) begin
+      stall(1);
+      repeat (31) @(posedge out_clk);
+    end
+    note("out_ready low for 2, 4 and 8 clk_out cycles");
+    foreach (SUSTAINED_STALLS[k]) begin
+      stall(SUSTAINED_STALLS[k]);
+      repeat (40) @(posedge out_clk);
+    end
+    stall_counting = 0;
+    note($sformatf("stalls add up to %0d clk_out cycles (%0d crossings)", stall_edges, 4 * stall_edges));
+    if (4 * stall_edges > SUSTAINED_STALL_BUDGET)
+      fail($sformatf("stalls add up to %0d crossings, more than the %0d planned", 4 * stall_edges,
+                     SUSTAINED_STALL_BUDGET));
+
+    // Drain and check
+    wait_point(SUSTAINED_LAST_FRAME + 1, 0);
+    finish_run(SUSTAINED_LAST_FRAME);
+    sustained_watch = 0;
+    check_counter_zero(EV_FRAMES_DROPPED);
+    check_counter_zero(EV_HITS_DROPPED_FRAME);
+    for (int f = 1; f <= SUSTAINED_LAST_FRAME; f++)
+      if (!board.observed.exists(f) || board.observed[f].hits.size() != CROSSINGS)
+        fail($sformatf("frame %0d of the sustained workload did not send its 1024 hits", f));
+    check_idle_bus();
   endtask
 
   // =====================================================================
@@ -1882,6 +2013,197 @@ module ludvika_rtag_tb;
     check_config_contrast(10);
     check_config_contrast(11);
     check_phi_low_bit(12, 8, 2);
+
+    apply_sweep();
+  endtask
+
+  // Apply timing at the ports. An apply returns about ten hclk cycles after
+  // its boundary. The limit allows 20, because STATUS is read every second cycle.
+  localparam int APPLY_RETURN_HCLK = 20;
+
+  realtime pending_time[$];
+  bit      pending_value[$];
+  int      whole_frame[$];
+  bit      whole_expected[$];
+  string   whole_case[$];
+  int      hits_planned_upto = -1;
+
+  // Time of the clk_bx edge that ends crossing 0 of frame f, valid right after wait_point
+  function automatic realtime boundary_time(int f);
+    longint crossings_ahead;
+    crossings_ahead = longint'(f) * CROSSINGS - (longint'(frame) * CROSSINGS + crossing);
+    return cycle_time + (real'(crossings_ahead) + 0.5) * period_ns;
+  endfunction
+
+  // A few hits in every frame up to the one given, in modules that no region covers
+  function automatic void plan_sparse_hits(int upto);
+    for (int f = hits_planned_upto + 1; f <= upto; f++)
+      if (f > frame)
+        for (int c = 50; c < CROSSINGS; c += 80)
+          traffic.add_hit_if_free(f, c, hit_word(random_range(0, 511), c));
+    if (upto > hits_planned_upto)
+      hits_planned_upto = upto;
+  endfunction
+
+  // Read STATUS back to back until the given time. A read returns
+  // apply_pending as it stood at the edge that ends its wait state.
+  task automatic sample_pending(realtime end_time);
+    logic [31:0] value;
+    int status;
+    @(negedge hclk);
+    #1;
+    while ($realtime < end_time) begin
+      ahb.transfer(ADDR_STATUS, 0, 32'h0, 3'd2, 1, value, status);
+      if (status != STATUS_OKAY) begin
+        fail($sformatf("STATUS read ended with status %0d while watching an apply", status));
+        return;
+      end
+      pending_time.push_back($realtime - hclk_period_ns / 2.0 - 1.0);
+      pending_value.push_back(value[1]);
+    end
+  endtask
+
+  // apply_pending reads 1 up to the boundary, falls within APPLY_RETURN_HCLK
+  // after it and stays 0 to the last read
+  function automatic void check_apply_return(string what, realtime boundary);
+    int fall;
+    real delay;
+    fall = -1;
+    foreach (pending_value[i])
+      if (fall < 0 && pending_value[i] == 0)
+        fall = i;
+    if (fall < 0) begin
+      fail($sformatf("%s: apply_pending still 1 at %0.1f hclk cycles after the boundary", what,
+                     (pending_time[$] - boundary) / hclk_period_ns));
+      return;
+    end
+    delay = (pending_time[fall] - boundary) / hclk_period_ns;
+    if (delay <= 0.0)
+      fail($sformatf("%s: apply_pending fell %0.1f hclk cycles before the boundary", what, -delay));
+    else if (delay > APPLY_RETURN_HCLK)
+      fail($sformatf("%s: apply_pending fell %0.1f hclk cycles after the boundary, limit %0d", what, delay,
+                     APPLY_RETURN_HCLK));
+    for (int i = fall + 1; i < pending_value.size(); i++) begin
+      if (pending_value[i] == 1) begin
+        fail($sformatf("%s: apply_pending rose again %0.1f hclk cycles after the boundary", what,
+                       (pending_time[i] - boundary) / hclk_period_ns));
+        break;
+      end
+    end
+    note($sformatf("%s: apply_pending fell %0.1f hclk cycles after the boundary", what, delay));
+  endfunction
+
+  function automatic void expect_whole(string what, int f, bit whole);
+    whole_case.push_back(what);
+    whole_frame.push_back(f);
+    whole_expected.push_back(whole);
+  endfunction
+
+  // Every frame named above sent all of its stored hits, or none
+  function automatic void check_whole_frames();
+    int sent;
+    int stored;
+    foreach (whole_frame[i]) begin
+      stored = model.frames.exists(whole_frame[i]) ? model.frames[whole_frame[i]].stored() : 0;
+      sent = board.observed.exists(whole_frame[i]) ? board.observed[whole_frame[i]].hits.size() : -1;
+      if (stored == 0 || sent != (whole_expected[i] ? stored : 0))
+        fail($sformatf("%s: frame %0d sent %0d of its %0d hits, expected %s", whole_case[i], whole_frame[i],
+                       sent, stored, whole_expected[i] ? "all" : "none"));
+    end
+  endfunction
+
+  // Put the model where apply_pending showed the apply: the registers as
+  // they read now are in force from frame f
+  function automatic void model_applied(int f);
+    model.configuration.active = model.configuration.registers;
+    model.configuration.frame_config[f] = model.configuration.registers;
+    model.configuration.in_flight = 0;
+    model.configuration.pending = 0;
+    model.frames[f].keep_all = model.configuration.registers.keep_all;
+  endfunction
+
+  // Frame f runs on the registers without keep_all, and the registers as they
+  // read now follow at the next boundary
+  function automatic void model_applied_next(int f);
+    config_t copy;
+    copy = model.configuration.registers;
+    copy.keep_all = 0;
+    model.configuration.active = copy;
+    model.configuration.frame_config[f] = copy;
+    model.configuration.in_flight = 1;
+    model.configuration.in_flight_value = model.configuration.registers;
+    model.configuration.in_flight_frame = f + 1;
+    model.configuration.pending = 0;
+    model.frames[f].keep_all = 0;
+  endfunction
+
+  // A write that lands as an earlier apply returns. SEED starts an apply that
+  // waits for boundary B1, and WINDOW is still pending when that apply returns,
+  // so a second copy is taken then. CTRL = 1 is written with its address phase
+  // at hclk edge k from B1 (edge 0 is the first after B1). Whichever copy takes
+  // it, the frame that begins where it is applied must be sent whole, and
+  // apply_pending must fall about ten hclk cycles after that same boundary.
+  task automatic apply_sweep();
+    logic [31:0] ignored;
+    int status;
+    int n;
+    int target;
+    string what;
+    realtime b1;
+    realtime b2;
+    realtime b3;
+    bit second_copy;
+    n = frame + 2;
+    for (int k = -2; k <= 20; k++) begin
+      plan_sparse_hits(n + 2);
+
+      // Apply 1 for B1, and a change that waits for its return
+      wait_point(n - 1, 600);
+      config_write(ADDR_CTRL, 32'h0);
+      config_write(ADDR_SEED, 32'(300 + k));
+      wait_point(n - 1, 800);
+      config_write(ADDR_WINDOW, window_value(10 + k + 2, 12));
+
+      // CTRL at hclk edge k from B1
+      wait_point(n - 1, 1008);
+      b1 = boundary_time(n);
+      b2 = boundary_time(n + 1);
+      b3 = boundary_time(n + 2);
+      target = int'(hclk_edges) + int'($ceil((b1 - hclk_rise_time) / hclk_period_ns)) + k;
+      while (hclk_edges < target - 1)
+        @(negedge hclk);
+      if (hclk_edges != target - 1 || ahb.busy)
+        fail($sformatf("CTRL write missed hclk edge %0d from B1", k));
+      ahb.transfer(ADDR_CTRL, 1, 32'h1, 3'd2, 1, ignored, status);
+      if (status != STATUS_OKAY)
+        fail($sformatf("CTRL write at hclk edge %0d from B1 ended with status %0d", k, status));
+      model.configuration.write(ADDR_CTRL, 32'h1, running, frame);
+
+      // Which copy took it, as apply_pending shows after B2
+      pending_time.delete();
+      pending_value.delete();
+      sample_pending(b2 + APPLY_RETURN_HCLK * hclk_period_ns);
+      second_copy = pending_value.size() > 0 && pending_value[$] == 0;
+      what = $sformatf("CTRL at hclk edge %0d from B1 (frame %0d), with the copy for B%0d", k, n,
+                       second_copy ? 2 : 3);
+      if (second_copy) begin
+        model_applied(n + 1);
+        sample_pending(b2 + 590 * period_ns);
+        check_apply_return(what, b2);
+        expect_whole(what, n + 1, 1);
+        n += 2;
+      end else begin
+        model_applied_next(n + 1);
+        sample_pending(b3 + 590 * period_ns);
+        check_apply_return(what, b3);
+        expect_whole(what, n + 1, 0);
+        expect_whole(what, n + 2, 1);
+        n += 3;
+      end
+    end
+
+    finish_run(hits_planned_upto);
+    check_whole_frames();
   endtask
 
   // A seed at phi 9 takes the lower edge of its module window from PHI_MAP[8].
@@ -2473,7 +2795,6 @@ module ludvika_rtag_tb;
     int status;
     generator = new();
     generator.first_frame = 1;
-    generator.quiet_frame = 4;
     generator.last_frame = 6;
     traffic = generator;
     board.latency_limit = LATENCY_LIMIT;
@@ -2507,23 +2828,117 @@ module ludvika_rtag_tb;
     first_cycle_counter_read();
 
     // The write meets hresetn in its wait state and is lost with the register
-    // values. The write at the first edge then sets keep_all. Whether the first
-    // copy after the reset holds it is left open, so the readout applies it at
-    // frame 4 or 5. Frame 4 stores no hits, which makes both look the same.
+    // values. The write at the first edge then sets keep_all, and the copy that
+    // follows the reset holds it, so frame 4 runs on the defaults with keep_all.
     note("hresetn in a wait state of a configuration write");
     hresetn_in_transfer(ADDR_SEED, 1, 1, status);
     first_cycle_write(ADDR_CTRL, 32'h1, 1);
+    join_reset_copy();
     config_check_all();
     check_status(1, 1);
     check_live_counters();
-    note("expecting frame 3 on its own configuration, frame 4 on the defaults and keep_all from frame 5");
+    note("expecting frame 3 on its own configuration and frame 4 on the defaults with keep_all");
 
     // The apply of keep_all has returned
-    wait_point(5, 300);
+    wait_point(4, 300);
     check_status(1, 0);
-    wait_point(7, 0);
-    finish_run(6);
+
+    // CTRL written at edges 1 to 4 after hresetn
+    wait_point(7, 300);
+    config_write(ADDR_CTRL, 32'h0);
+    host_reset_applies(8);
+    finish_run(hits_planned_upto);
+    check_keep_all_contrast(4);
+    check_whole_frames();
   endtask
+
+  // The write goes with the copy that follows the reset
+  function automatic void join_reset_copy();
+    model.configuration.in_flight_value = model.configuration.registers;
+    model.configuration.pending = 0;
+  endfunction
+
+  // Write with its address phase at the given hclk edge after the hresetn release
+  task automatic write_at_edge(int edge_number, logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    int status;
+    do
+      @(negedge hclk);
+    while (hclk_edges < release_edge + edge_number - 1);
+    if (hclk_edges != release_edge + edge_number - 1 || ahb.busy)
+      fail($sformatf("write to %h missed hclk edge %0d after the hresetn release", address, edge_number));
+    ahb.transfer(address, 1, data, 3'd2, 1, ignored, status);
+    if (status != STATUS_OKAY || ahb.last_wait_cycles != 1)
+      fail($sformatf("write to %h at hclk edge %0d after hresetn: status %0d, %0d wait states", address,
+                     edge_number, status, ahb.last_wait_cycles));
+    model.configuration.write(address, data, running, frame);
+  endtask
+
+  // hresetn in crossing 300 of a frame, then CTRL = 1 at hclk edge e after the
+  // release. Writes at edges 1 and 2 go with the copy that follows the reset
+  // and keep the next frame whole. Later writes go with the copy after that,
+  // one frame later.
+  task automatic host_reset_applies(int first_frame);
+    int n;
+    int whole;
+    string what;
+    realtime boundary;
+    n = first_frame;
+    for (int e = 1; e <= 4; e++) begin
+      plan_sparse_hits(n + 2);
+      wait_point(n, 300);
+      whole = e <= 2 ? n + 1 : n + 2;
+      boundary = boundary_time(whole);
+      what = $sformatf("CTRL at hclk edge %0d after hresetn in frame %0d", e, n);
+      note(what);
+      pulse_hresetn();
+      write_at_edge(e, ADDR_CTRL, 32'h1);
+      if (e <= 2)
+        join_reset_copy();
+
+      // apply_pending falls only after the boundary that applies the write
+      pending_time.delete();
+      pending_value.delete();
+      sample_pending(boundary + 300 * period_ns);
+      check_apply_return(what, boundary);
+      expect_whole(what, n + 1, e <= 2);
+      if (e > 2)
+        expect_whole(what, n + 2, 1);
+
+      // Back to CTRL 0 before the next case
+      config_write(ADDR_CTRL, 32'h0);
+      wait_point(whole + 1, 100);
+      check_status(1, 0);
+      n = whole + 1;
+    end
+  endtask
+
+  // Frame d holds hits that no region covers, so keep_all decides what it sends
+  function automatic void check_keep_all_contrast(int d);
+    rtag_frame target;
+    rtag_frame scan;
+    int uncovered;
+    bit covered;
+    uncovered = 0;
+    if (model.frames.exists(d)) begin
+      target = model.frames[d];
+      foreach (target.hits[i]) begin
+        covered = 0;
+        for (int g = d - 1; g <= d + 1; g++) begin
+          if (!model.frames.exists(g))
+            continue;
+          scan = model.frames[g];
+          foreach (scan.regions[r])
+            covered |= scan.regions[r].covers(d, target.hits[i]);
+        end
+        if (!covered)
+          uncovered++;
+      end
+    end
+    note($sformatf("frame %0d: %0d stored hits that only keep_all sends", d, uncovered));
+    if (uncovered == 0)
+      fail($sformatf("frame %0d does not show whether keep_all was in force", d));
+  endfunction
 
   // =====================================================================
   initial begin : main
@@ -2541,8 +2956,12 @@ module ludvika_rtag_tb;
     #1;
     $display("[%s] seed %0d, clk_bx period %0.3f ns", test_name, seed, period_ns);
 
-    // Watchdog
+    // Watchdog, longer for the second power-on of backpressure and the apply sweep of config
+    if (test_name == "config")
+      max_frames = 100;
     watchdog_ns = real'(max_frames + 6) * CROSSINGS * period_ns;
+    if (test_name == "backpressure")
+      watchdog_ns = 2.0 * watchdog_ns;
     fork
       begin
         #(watchdog_ns);
