@@ -181,17 +181,29 @@ proc free_cell {x y} {
 }
 
 # Join a tap to the trunk
-# A breadth-first search from the tap reaches the nearest cell of the trunk
-# so far; the path found becomes a new branch. tree(cell) is the cell's
-# parent toward the hub.
+# A breadth-first search from the tap reaches the trunk so far, and the path
+# found becomes a new branch. The branch joins the nearest trunk cell whose
+# path on to the hub, the search's own steps and the trunk's steps from that
+# cell, is at most detour_steps longer than the shortest such path, so that
+# branches still share the trunk. Joined at the first trunk cell reached, a
+# tap west of the hub took a branch that ran 350 um north and back, seven
+# inverters out, and the finder's registers were the latest of clk_mem at
+# 4.11 ns before the balance (run r38's placement). tree(cell) is the cell's
+# parent toward the hub and depth(cell) its steps to the hub.
+set detour_steps 10
+
 proc attach {start} {
-    upvar #0 tree tree
+    upvar #0 tree tree depth depth
     if {[info exists tree($start)]} {
         return
     }
     set previous($start) ""
     set frontier [list $start]
-    while {[llength $frontier]} {
+    set steps 0
+    set reached {}
+    set shortest ""
+    while {[llength $frontier] && ($shortest eq "" || $steps < $shortest)} {
+        incr steps
         set next {}
         foreach cell $frontier {
             lassign [split $cell ,] c r
@@ -201,21 +213,35 @@ proc attach {start} {
                 if {![inside_grid {*}[split $n ,]]} continue
                 set previous($n) $cell
                 if {[info exists tree($n)]} {
-                    set at $cell
-                    set up $n
-                    while {$at ne ""} {
-                        set tree($at) $up
-                        set up $at
-                        set at $previous($at)
+                    set cost [expr {$steps + $depth($n)}]
+                    lappend reached [list $n $cost]
+                    if {$shortest eq "" || $cost < $shortest} {
+                        set shortest $cost
                     }
-                    return
+                    continue
                 }
                 lappend next $n
             }
         }
         set frontier $next
     }
-    error "tap at $start can't reach the trunk"
+    if {$shortest eq ""} {
+        error "tap at $start can't reach the trunk"
+    }
+
+    # Take the first cell reached within the detour allowance
+    foreach candidate $reached {
+        lassign $candidate join cost
+        if {$cost <= $shortest + $::detour_steps} break
+    }
+    set up $join
+    set level $depth($join)
+    for {set at $previous($join)} {$at ne ""} {set at $previous($at)} {
+        incr level
+        set tree($at) $up
+        set depth($at) $level
+        set up $at
+    }
 }
 
 # Split sinks into clusters of at most limit
@@ -380,15 +406,17 @@ proc input_load {master} {
 }
 
 proc build_trunk {clock root_net {pitch ""}} {
-    global tree children below reach
+    global tree depth children below reach
     set pitch [expr {$pitch eq "" ? $::tap_pitch : $pitch}]
     array unset tree
+    array unset depth
     array unset children
     array unset below
     array unset reach
     lassign [pin_centre [$root_net getFirstOutput]] x y
     set hub [free_cell $x $y]
     set tree($hub) ""
+    set depth($hub) 0
 
     set squares {}
     foreach member [net_sinks $root_net] {
