@@ -143,7 +143,7 @@ Clocks and resets
      - output, ``clk_bx`` divided by four, forwarded with the output bus
    * - ``hclk``
      - 20.0 ns
-     - AHB-Lite clock, asynchronous to ``clk_bx``
+     - AHB-Lite clock, any phase to ``clk_bx``; other periods are outside the interface
 
 ``clk_mem`` (``clk_bx`` divided by two) and ``clk_out`` are made inside the block and do not
 appear at its pins except as ``out_clk``. From the ``clk_bx`` pin the block's registers see
@@ -241,7 +241,13 @@ which clock no port, so do not balance against it.
      - 0.910
 
 ``clk_mem`` and ``clk_out`` count from the ``clk_bx`` pin, through the dividers. The earliest
-and latest sinks include the SRAM clock pins, and the mean is over registers only.
+and latest sinks include the SRAM clock pins, and the mean is over registers only. Each sink's
+figure is the midpoint of its early and late arrival at its corner, without the 5% OCV derate, as
+the sign-off command's own clock figures are. The hand-off now also writes the late arrival of
+each clock's latest sink, with the derate, in a column ``late`` of
+``ludvika_rtag_clocks_slow.txt`` and ``ludvika_rtag_clocks_fast.txt``, so that you can balance
+against either. Run r37's hand-off predates that column, and its database was not kept, so the
+table has no late figure.
 
 The models carry no derates, and the block's own sign-off covers its side of every budget with
 its 5% OCV. Derate your own logic and tree, and not the block, for example with

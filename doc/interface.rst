@@ -91,7 +91,7 @@ way against ``scan_clk``.
      - own
      - north
      - 20.0 period
-     - AHB-Lite clock, asynchronous to ``clk_bx``
+     - AHB-Lite clock, any phase to ``clk_bx``; other periods are outside this interface
    * - ``hresetn``
      - in
      - 1
@@ -496,7 +496,8 @@ Every accepted frame ends with exactly one word that has ``out_last`` at 1. This
 word with hits when that word closes at the frame end, which includes a full word whose fourth hit
 is the frame's last stored hit. When the frame's last word with hits has
 already left (full, or on the idle rule), or the frame kept no hit, or it stored none, an empty word
-with ``out_mask`` 0000 and ``out_data`` 0 carries ``out_last``. A frame sends at most 256 words.
+with ``out_mask`` 0000 and ``out_data`` 0 carries ``out_last``. Without back-pressure a frame sends
+at most 256 words. Under back-pressure each pause of the drain can close one more, partial, word.
 Dropped frames send nothing.
 
 Order
@@ -739,13 +740,19 @@ frame and every scan therefore uses one complete configuration, and a write is n
      - by the scan of frame G, with the values in force in frame G + 1, in which that scan runs
 
 A write to ``CTRL``, ``SEED``, ``WINDOW`` or ``PHI_MAP`` reads back its new value at once and sets
-``apply_pending``. The register side takes a copy of all configuration registers at the first
-``hclk`` edge at which a change is pending and the previous apply has fully returned. The copy holds
-every write whose data phase ended before that edge. The readout applies the copy at the next frame
-boundary at which it sees the copy's request, which is any boundary at least four ``clk_bx`` cycles
-after the copy (nearer boundaries may or may not take it). Before frame 0 the copy is applied as
-soon as the request is seen. The apply then returns to rest on both sides, which takes about ten
-``hclk`` cycles, and ``apply_pending`` falls unless another write is pending.
+``apply_pending``. Its register changes at the ``hclk`` edge before the one that ends its data
+phase, because the slave inserts one wait state. An apply starts at the first ``hclk`` edge S that
+follows a cycle in which a change is pending and the previous apply has fully returned, and the
+register side copies all configuration registers at edge S + 1, as they stand after edge S. The
+copy therefore holds every write whose data phase ends at edge S + 1 or earlier, and a write whose
+data phase ends at edge S + 2 or later stays pending and goes with the next copy. When a write
+arrives while no apply is in flight, S is the edge that ends its data phase, and the copy holds
+that write and every earlier one. The readout applies the copy at the next frame boundary at which
+it sees the copy's request, which is any boundary at least four ``clk_bx`` cycles after the copy
+(nearer boundaries may or may not take it). Before frame 0 the copy is applied as soon as the
+request is seen. ``apply_pending`` then falls three to five ``hclk`` cycles after the boundary,
+unless a write that the copy does not hold is pending, and the apply returns to rest on both sides
+about ten ``hclk`` cycles after the boundary.
 
 It follows that:
 
@@ -758,7 +765,10 @@ It follows that:
   already passed.
 
 After ``hresetn`` the register defaults are applied by the same mechanism, at the first frame
-boundary after the copy that follows the reset. After ``rst_n`` the readout fetches the current
+boundary after the copy that follows the reset. With ``clk_bx`` running, that apply starts at edge
+3 after the release (edge S = 3, see Resets), so its copy holds a write whose address phase is at
+edge 1 or 2, with its data phase ending at edge 3 or 4. A write whose address phase is at edge 3 or
+later goes with the next copy. After ``rst_n`` the readout fetches the current
 registers before frame 0 (see Start-up).
 
 
@@ -814,8 +824,10 @@ Twelve 32-bit counters live in the readout. They count from 0 after ``rst_n``, w
 
 The four hit counters ``HITS_IN``, ``HITS_TOO_LATE``, ``HITS_DROPPED_FRAME`` and
 ``HITS_BANK_FULL`` add up to the number of transferred hits. ``TOWERS_IN`` and ``TOWERS_TOO_LATE``
-add up to the number of towers taken. Each counter increments a few cycles after the event at the
-ports.
+add up to the number of towers taken. Each counter increments within 8 ``clk_bx`` cycles of its
+event: the transfer at the port for the hit, tower and ``bx_sync`` counters, crossing 0 for
+``FRAMES_DROPPED``, the hit leaving the matcher for ``HITS_KEPT``, the closing of the ``out_last``
+word for ``FRAMES_DONE``, and the scan for ``CLUSTERS`` and ``TABLE_FULL``.
 
 Every counter read takes a fresh snapshot of all twelve counters at one ``clk_bx`` edge and returns
 the addressed one. The snapshot holds every event counted before that edge, and an event counted at
@@ -826,9 +838,9 @@ time. ``clk_bx`` must run for a counter read to complete. Two reads see two diff
 a testbench compares exact counts while the streams are idle and, during traffic, checks that a
 count lies between the model's counts at the address phase and at the data phase.
 
-A counter read while the readout is in reset ends with ERROR, and so does one during which
-``rst_n`` is asserted. A read that starts within 60 ns of the assertion may still complete with
-OKAY and the count from before the reset.
+A counter read while the readout is in reset ends with ERROR. A read that completes within three
+``hclk`` cycles (60 ns) of the assertion of ``rst_n`` may still end with OKAY and the count of a
+snapshot taken before it. Every other read during which ``rst_n`` is asserted ends with ERROR.
 
 
 Start-up
@@ -842,7 +854,10 @@ hold:
 * The configuration has been applied once since the release, which needs ``hresetn`` released and
   ``hclk`` running and takes about ten ``hclk`` cycles after both resets are released.
 
-The first ``bx_sync`` sampled while the block is armed starts frame 0. The cycle in which that
+The first ``bx_sync`` sampled while the block is armed starts frame 0. Counting ``clk_bx`` rising
+edges from the release of ``rst_n`` (edge 1 is the first), a ``bx_sync`` sampled at edge 522 starts
+frame 0 once the configuration has been applied, and one sampled at edge 521 or earlier never
+does. The cycle in which that
 ``bx_sync`` is 1 at the port is crossing 0 of frame 0. ``hit_ready`` is first 1 in crossing 2 of
 frame 0, and the first tower is taken in crossing 2 as well. From the ports you find frame 0 as the
 ``bx_sync`` two cycles before ``hit_ready`` first rose. ``STATUS.running`` shows it too.
@@ -858,14 +873,13 @@ frame 0, and the first tower is taken in crossing 2 as well. From the ports you 
    * - calorimeter stream
      - crossing 2 of frame 0
    * - output bus
-     - the first word of frame 0, no earlier than about 2,660 ``clk_bx`` cycles after frame 0
-       begins
+     - the first word of frame 0, no earlier than 2,660 ``clk_bx`` cycles after frame 0 begins
    * - AHB-Lite, configuration registers
      - the address phase at the first rising ``hclk`` edge after ``hresetn`` is released, also while
        ``rst_n`` is asserted
    * - AHB-Lite, counters
      - an address phase at least 100 ns after ``rst_n`` is released (and after the ``hresetn``
-       rule above)
+       rule above). An earlier counter read ends with ERROR or returns 0.
 
 
 Resets
@@ -877,6 +891,10 @@ resets the register side on ``hclk``. It is the AHB-Lite HRESETn, asserted async
 deasserted synchronously to ``hclk``. The register side takes it without a synchroniser, so its
 rising edge must meet the same input budget as the other AHB-Lite inputs (see Ports). You can assert
 either reset alone, or both in any overlap, and release them in either order.
+
+``clk_bx`` and ``hclk`` may each stop between edges and restart at their period. The block resumes
+where it stopped, and a counter read or an apply waits while ``clk_bx`` is stopped. Stop ``hclk``
+only with no AHB-Lite transfer in progress.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -893,7 +911,8 @@ either reset alone, or both in any overlap, and release them in either order.
      - set to 1
    * - active configuration in the readout
      - reset values, then fetched before frame 0
-     - kept until the apply after the reset
+     - kept until the apply after the reset; a copy already requested may still be applied at a
+       frame boundary within three ``clk_bx`` cycles of the assertion
    * - crossing count, frame number, frame 0 state
      - cleared, waits for a new frame 0
      - kept
@@ -912,7 +931,7 @@ either reset alone, or both in any overlap, and release them in either order.
    * - output FIFO and word in assembly
      - cleared, not sent
      - kept
-   * - counters and their snapshot
+   * - counters
      - cleared
      - kept
    * - AHB-Lite transfer in progress
@@ -1053,8 +1072,8 @@ Where requests meet
      - the read returns the count at its snapshot edge, and an increment at that edge appears in the
        next read
    * - a counter read and the assertion of ``rst_n``
-     - ERROR, or OKAY with the count from before the reset if the read started within 60 ns of the
-       assertion
+     - OKAY with the count of a snapshot taken before the assertion if the read completes within
+       three ``hclk`` cycles (60 ns) of it, otherwise ERROR
    * - a region presented when the table is full while slots are being freed
      - a slot freed in that same cycle is not used, the region is lost without retry, its frames
        become keep-whole, and ``TABLE_FULL`` counts the scan once
