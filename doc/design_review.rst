@@ -368,14 +368,18 @@ The last column names the testbench run (``test=``) or the flow run that shows e
    * - H1
      - The output FIFO had no spare entry. 13 words could still arrive after ``drain_hold`` rose,
        so a 16-word FIFO raised it at 3 words used. Each ``clk_mem`` stage added on the drain adds
-       two tokens. A lower threshold would stall the sustained workload in almost every ``clk_out``
-       cycle until a frame is dropped, and more tokens than entries would overwrite a word.
+       two tokens. More tokens than entries would overwrite a word. A level of 3 words is also too
+       low: once a one-cycle ``out_ready`` stall leaves two words waiting in the sustained workload,
+       every word write raised the hold for one issue, the drain lost two to four issues per stall
+       and the bus idled for them, so 60 such stalls (240 crossings) dropped four frames.
      - serious
-     - The FIFO is deepened by two words for each added stage, to 20 words, with ``drain_hold`` at
-       the same 3 words used. The specification recounts the tokens in flight (section Output FIFO
-       depth).
-     - test=workload (1,000 hits per 1,000 cycles, no frame dropped), test=backpressure (run r23;
-       its deepest phase fills 8 entries and fails at the ports with a 7-word FIFO)
+     - ``drain_hold`` rises at 6 words used, one word above the least that keeps the bus busy
+       while the drain restarts, and the FIFO holds the 14 words that the issue timing lets arrive
+       after the hold (20 words). The specification derives both (section Output FIFO depth).
+     - test=workload (1,000 hits per 1,000 cycles, no frame dropped), test=backpressure (its
+       sustained-workload phase with 74 stalled cycles: no frame dropped, no idle bus cycle while
+       words wait; fails on the release 1.2 RTL with four frames dropped; its deepest phase fills
+       9 entries)
    * - H2
      - The drain's read request still crossed at the far banks. Its ``clk_bx`` issue registers at
        the hub fed each bank's ``clk_mem`` read registers beside the macro, where ``clk_mem``
@@ -484,3 +488,15 @@ The last column names the testbench run (``test=``) or the flow run that shows e
        in 526 um with no marker.
      - run r35 (the miss); run r36 (``hclk`` skew 0.379 ns at ss, every own check passed); run r37,
        the release run (the same)
+   * - H10
+     - The trunk search joined each tap to the first trunk cell that it reached. On the placement
+       of the release 1.3 RTL a ``clk_mem`` branch ran 350 um north of the root and back to reach
+       the taps under the finder, seven inverters out, and the divided latest before the balance
+       was 4.11 and 4.21 ns in runs r38 and r39, against 3.76 ns for release 1.2's placement.
+     - serious
+     - Each tap joins the first trunk cell reached whose path on to the root is at most 200 um
+       longer than the shortest that the tap can reach. The divided latest before the balance is
+       3.811 ns on run r39's placement. The tree then met every tree-stage target but the
+       ``clk_bx``/``clk_out`` crossing pair, 2 ps over its 0.25 ns, which is still open.
+     - runs r38 and r39 (the miss); trials of the tree stage on three placements; run r40 (tree
+       stage, ``signoff/pending``)

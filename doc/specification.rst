@@ -342,7 +342,7 @@ east edge registers, one ``clk_out`` cycle late, so a skid register beside the o
 takes the one word that the read register can send while the bus stalls. The output registers load
 from the skid register before they take a new word, so no word is lost, repeated or reordered. With
 ``out_ready`` held at 1 the skid register stays empty and the bus takes one word in every
-``clk_out`` cycle. ``drain_hold`` rises at the edge after which 3 or more words are used in the FIFO
+``clk_out`` cycle. ``drain_hold`` rises at the edge after which 6 or more words are used in the FIFO
 (see Output FIFO depth).
 
 .. list-table:: Registers of the packer
@@ -1127,8 +1127,7 @@ so ``REGION_SLOTS`` is 52. At 52 slots the block synthesises to 29,583 cells (ru
 its corrected planned size. The cluster finder takes about 1,200 cells instead of 5,000, because it
 compares each arriving tower with its earlier neighbours instead of buffering whole windows, and
 the packer takes about 7,800 instead of 3,000, because its output FIFO holds every word that can be
-in flight when the drain is held. That FIFO had 16 words in release 1.1 and has 20 in release 1.2
-(see Output FIFO depth). Release 1.2 also adds the hub stages of the hit store and the tower path,
+in flight when the drain is held. That FIFO holds 20 words (see Output FIFO depth). Release 1.2 also adds the hub stages of the hit store and the tower path,
 the finder's configuration copy at the hub, and the packer's read and skid registers.
 
 Latency
@@ -1204,9 +1203,10 @@ Every stage runs at exactly one hit per crossing, and there is no spare capacity
 stages of release 1.2 add latency but no idle cycle. A full frame of 1,024 hits takes 1,024
 ``clk_bx`` cycles to drain, which is why the drain has no idle cycle between frames. The read
 register passes one word to the output stage in every ``clk_out`` cycle, and the skid register lets
-it do so although it sees ``out_ready`` one cycle late. A frame sends at most 256 words. In the
-sustained workload every crossing carries a hit and every hit is kept. Each frame then sends exactly
-256 words, and the output bus is busy in every ``clk_out`` cycle, exactly at its capacity.
+it do so although it sees ``out_ready`` one cycle late. Without back-pressure a frame sends at most
+256 words. In the sustained workload every crossing carries a hit and every hit is kept. Each frame
+then sends exactly 256 words, and the output bus is busy in every ``clk_out`` cycle, exactly at its
+capacity.
 
 Bank reuse margin
 -----------------
@@ -1233,67 +1233,72 @@ D+4. In the sustained workload the hub stage of the finder results moves ``s`` f
 
 This margin is also the total back-pressure that the sustained workload can absorb. Because the
 output bus has no spare capacity there, stalls do not catch up, and once they add up to more than
-the margin a frame is dropped. With lighter traffic the drain catches up between frames.
+the margin, four consecutive frames are dropped, and then the drain has caught up. With lighter
+traffic the drain catches up between frames.
 
 Output FIFO depth
 -----------------
 
-``drain_hold`` is a ``clk_bx`` register that rises at the edge after which 3 or more words are
-used, counting the word written at that edge. When it rises at most 3 words are used, and the FIFO
-must still take every word that can close afterwards. A token closes at most one word (its word's
-fourth hit, its frame's end, or an empty frame's only token). Every other word that closes after the
-hold is closed by its timeout, and only the word already in assembly when the hold rose can close
-that way without a token of its own.
+``drain_hold`` is a ``clk_bx`` register that rises at the edge after which 6 or more words are
+used, counting the word written at that edge. The hold level is set by the drain's restart, and the
+depth by the words that can still arrive after the hold rises.
+
+With ``out_ready`` at 1 from the start of the sustained workload, the matcher closes one word every
+fourth ``clk_bx`` cycle and the read register takes one in every ``clk_out`` cycle, so at most two
+words wait in the FIFO. Each stalled ``clk_out`` cycle then leaves one more word waiting, because the
+bus has no spare capacity to work it off. After a few such stalls the fill reaches the hold level,
+and from then on ``drain_hold`` rises for single issue cycles and holds the drain back by the words
+that the stalls added. The bus must meanwhile carry a word in every ``clk_out`` cycle, so that each
+stall costs the bus, and the bank reuse margin, only its own length.
+
+The fill falls only at a ``clk_out`` edge, when the read register takes a word. If that read, at edge
+r, leaves 5 words, ``drain_hold`` falls at the next ``clk_bx`` edge, and the drain issues at the
+``clk_mem`` falling edge after it. The first word that the drain then completes takes two issues,
+the drain path to the lane register, the matcher and the word assembly. It is written 18 ``clk_bx``
+edges after r and first read at edge r + 20, the fifth ``clk_out`` edge after r. The words left at
+r must therefore feed the four reads at r + 4 to r + 16, so the level must be at least 5. It is 6,
+which leaves one word to spare. The 18 edges were measured in simulation of the sustained workload
+with stalls of one to 40 ``clk_out`` cycles, on a copy of the RTL with a probe on the FIFO, outside
+the repository. There level 4 left the bus idle for one ``clk_out`` cycle after each long stall,
+and levels 5 to 7 left it idle in none.
+
+When the hold rises at most 6 words are used, and the FIFO must still take every word that can
+close afterwards. A token closes at most one word (its word's fourth hit, its frame's end, or an
+empty frame's only token). Every other word that closes after the hold is closed by its timeout,
+and only the word already in assembly when the hold rose can close that way without a token of its
+own.
 
 The drain reads ``drain_hold`` at each issue, at the ``clk_mem`` falling edge. An issue at the edge
 at which ``drain_hold`` rises still goes out, because it used the value before the edge, and its
 lane 1 token follows nine edges later. While the drain runs a token leaves at every edge, so at most
-nine tokens follow the edge at which ``drain_hold`` rises. The FIFO is sized on a simpler bound that
-counts two tokens for each of the six reads that can be in flight (at the issue registers, the
-request stage, the bank read registers, the macro, the return register and the lane register), so
-that every ``clk_mem`` stage added between the issue and the word assembly adds two entries.
+nine tokens follow the edge at which ``drain_hold`` rises.
 
 .. list-table:: Words that can arrive after drain_hold rises
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - Source
-     - Release 1.1
-     - Release 1.2
-   * - drain tokens, bound of two per stage
-     - 8
-     - 12
+     - Words
    * - drain tokens, counted from the issue timing
-     - 6
      - 9
    * - tokens in the matcher
      - 4
-     - 4
    * - partial word in assembly, closed on its timeout
      - 1
-     - 1
-   * - words after the hold, on the bound
-     - 13
-     - 17
+   * - words after the hold
+     - 14
    * - words used when the hold rises
-     - 3
-     - 3
+     - 6
    * - FIFO entries
-     - 16
      - 20
 
-The FIFO therefore holds 3 + 17 = 20 entries. The count from the issue timing needs 3 + 14 = 17, so
-three entries are spare. Both counts let every token close a word. A word closes only at its fourth
-hit or its frame's end, or once on its timeout, so far fewer words arrive. The deepest phase of the
-bench's ``backpressure`` run fills 8 entries, the most that 376 variants of its stall reached. Under back-pressure the words in the read register, the output registers
-and the skid register are outside the FIFO's count, so they take nothing from this margin.
-
-The hold level stays at 3 words, as in release 1.1. At the full sustained rate the matcher closes
-one word every fourth ``clk_bx`` cycle and the read register takes one in every ``clk_out`` cycle,
-so at most two words wait in the FIFO and ``drain_hold`` never rises while ``out_ready`` stays at 1.
-A lower level would raise the hold in almost every ``clk_out`` cycle. Because the bus has no spare
-capacity, those stalls would add up until they passed the bank reuse margin and a frame was dropped
-(review case H1).
+The FIFO therefore holds 6 + 14 = 20 entries, which lets every token close a word. A word closes
+only at its fourth hit or its frame's end, or once on its timeout, so far fewer words arrive. The
+deepest fill that the bench reaches is 9 words, in its ``backpressure`` run, measured on a copy of
+the RTL with a probe on the fill outside the repository, because the bench may not read inside the
+block. Under
+back-pressure the words in the read register, the output registers and the skid register are
+outside the FIFO's count, so they take nothing from this margin.
 
 Clock insertion and skew
 ------------------------
@@ -1406,7 +1411,11 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    pin has a ``clkbuf_8`` of its own.
 #. These first-level loads are grouped into taps of at most 12 loads. A trunk from the mux output
    (from the root buffer for ``clk_bx``) runs on a 20 um grid through the channels to every tap,
-   with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. The trunk is
+   with a ``clkinv_16`` stage wherever the net reaches 0.12 pF or 500 um of wire. Taps join the
+   trunk nearest first, each by the shortest free path to the nearest trunk cell whose path on to
+   the root is at most 200 um longer than the shortest that the tap can reach. Joined at the first
+   trunk cell reached, the branch to the finder's taps ran 350 um north of the root and back, and
+   the divided latest before the balance was 4.11 ns (run r38's placement). The trunk is
    walked longest branch first, so that the path to the farthest taps takes each net's budget and a
    side branch that comes later starts with a stage of its own. A side branch of 200 um or more that
    is shorter than the main branch by at least 500 um starts with a ``clkinv_16`` of its own, so
