@@ -12,6 +12,20 @@ routing. No target of the block is missed.
 Run r34, at commit ``1204d05``, was the first release 1.2 run. It also passed, but its tree stage
 missed two of its own targets and was routed anyway; run r37 replaces it.
 
+Two faults of release 1.2 were found at the ports after the release, and the RTL after it mends
+both. The mended RTL has no signed-off layout yet (see Open items).
+
+* After any ``out_ready`` stall in the sustained workload, ``drain_hold`` rose at every word write,
+  and the drain lost two to four issues per stall. 60 single-cycle stalls, 240 crossings and well
+  inside the bank reuse margin, dropped four frames. In the mended RTL ``drain_hold`` rises at 6
+  words used instead of 3 (*Ludvika-RTAG specification*, section Output FIFO depth).
+* A configuration write whose register changed at the ``hclk`` edge at which a copy started went
+  into that copy and also stayed pending, so ``apply_pending`` stayed at 1 one frame too long and
+  a second apply with the same content ran. This happens for a write with its address phase at
+  edge 2 after ``hresetn``, and for a write that lands as an earlier apply returns. In the mended
+  RTL the pending flag clears at the edge that loads the copy (*Ludvika-RTAG interface*, section
+  Configuration apply).
+
 What the block delivers
 =======================
 
@@ -43,10 +57,11 @@ and twelve event counters.
    * - worst hold slack, func and shift at every corner
      - 0
      - +0.074 ns (func and shift at ff)
-   * - latest ``clk_bx`` register from its pin at ss
+   * - latest ``clk_bx`` register from its pin at ss (midpoint of early and late arrival, without
+       the 5% OCV derate)
      - 3.5 ns
      - 3.387 ns
-   * - latest divided register from the ``clk_bx`` pin at ss
+   * - latest divided register from the ``clk_bx`` pin at ss (the same)
      - 4.0 ns
      - 3.703 ns
    * - skew at ss: in a domain; ``clk_bx`` to divided at crossings
@@ -151,7 +166,12 @@ from the block's own are in the *Ludvika-RTAG integration notes*, section Timing
 Open items
 ==========
 
-``signoff/pending`` is empty. Nothing that the requirements ask for is open.
+Release 1.2 left nothing open: ``signoff/pending`` was empty in run r37.
+
+The RTL that mends the two faults above has not been laid out to sign-off. Run r40, one
+``make signoff`` from a fresh clone of commit ``1df2cbb``, stopped before routing, because its tree
+missed the tree stage's own target for the ``clk_bx``/``clk_out`` crossings by 2 ps (0.252 ns
+against 0.25 ns on estimated wires). ``signoff/pending`` lists that miss.
 
 Known weaknesses
 ================
@@ -166,15 +186,10 @@ Known weaknesses
   and order, which the interface leaves free. ``frame_empty`` without reset can change no output,
   because the drain uses it only while ``frame_active`` is set and the assignment that sets
   ``frame_active`` loads it at the same edge. The check still passes (90% of each draw caught).
-* The FIFO holds 20 words, but the most that any stimulus tried has filled is 8 (the deepest
-  phase of the ``backpressure`` run, and 376 variants of it, measured by a copy of the bench that
-  reads the fill, which sign-off does not allow in the bench itself). A FIFO of 7 words or fewer fails at
-  the ports there, while one of 8 to 19 words passes every run. A ``drain_hold`` level of 4 in
-  place of 3 is not visible at the ports.
-* The interface allows a partial word after eight idle cycles under back-pressure and also says
-  that a frame sends at most 256 words. Both cannot hold for a frame of 1,024 kept hits that
-  stalls; release 1.2 sent 256 words under the bench's stimulus, but nothing in the specification
-  guarantees it.
+* Release 1.2 has the two faults described at the top of these notes. Its ``drain_hold`` level of
+  3 words loses drain issues after every ``out_ready`` stall in the sustained workload, and a
+  write that lands on the edge at which a copy starts keeps ``apply_pending`` high one frame too
+  long.
 * The bench holds at most twelve runs, so the ``ahb_reset`` run took the place of the second
   random seed. Coverage and the mutation check pass without it.
 * The SRAMs have a typical view only. They carry a 10% derate, and every figure that passes through

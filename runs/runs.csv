@@ -36,3 +36,6 @@ r34,r34_release.rst,"release run of 1204d05 from a fresh clone with an empty bui
 r35,r35_tree_trims.rst,run of b6917d8 from a fresh clone with an empty build/ and HOME: divided taps trimmed in place at the tree stage; route stage gated on the tree-stage targets,"make signoff to the end, SIGNOFF PASS (28 checks); tree stage met every target (clk_bx 2.936 to 3.300 ns, clk_mem skew 0.438 ns); own clock check failed on hclk skew 0.649 ns at ss (one hclk trunk net routed on a detour); routed clk_bx 2.918 to 3.387 ns; not a release",52,32564,49.25 (routed),0.197,0.000,0.049 (shift),0 gcells after 19 iterations,0 router markers; 0 DRC markers at sign-off,574141
 r36,r36_clock_detours.rst,make signoff at 553cc0a reusing run r35's databases up to routing (inputs unchanged): the ECO stage first takes few-pin clock nets off global-route detours (H9),"make signoff to the end, SIGNOFF PASS (28 checks) and every own check passed; hclk skew 0.379 ns at ss (0.649 in r35); routed clk_bx 2.918 to 3.387 ns; not a fresh-clone run, not a release",52,32564,49.25 (routed),0.198,0.000,0.074,as in r35,0 router markers; 0 DRC markers at sign-off,574150
 r37,r37_release.rst,"release run of fe383ad from a fresh clone with an empty build/ and HOME: tree trims and tree-target gate (r35), clock nets taken off detours in the ECO stage (r36); databases identical to r35 up to routing and to r36 after the ECO stage","make signoff to the end, SIGNOFF PASS (28 checks) and every own check passed; tree stage met every target (clk_bx 3.300 ns, clk_mem skew 0.438 ns); routed clk_bx 2.918 to 3.387 ns, hclk skew 0.379 ns at ss; release 1.2",52,32564,49.25 (routed),0.198,0.000,0.074,0 gcells after 19 iterations,0 router markers; 0 DRC markers at sign-off,574151
+r38,r38_tree_stage_misses.rst,"fresh clone of 9444c7f: drain_hold at 6 words used with a 23-word FIFO, apply_pending cleared at the load edge","stopped before routing: tree missed every readout target (clk_bx 3.367 to 3.770 ns, divided latest 4.026 ns; a clk_mem trunk ran 350 um north and back)",52,33801,47.34 (placed),0.051 (tree stage),0.000 (tree stage),0.099 (func; tree stage),not run,not run,510323 (placed)
+r39,r38_tree_stage_misses.rst,fresh clone of ec7cdf1: the FIFO back at 20 entries (drain tokens counted from the issue timing),"stopped before routing: tree missed every readout target (clk_bx 3.351 to 3.740 ns, divided latest 4.123 ns)",52,32613,47.13 (placed),0.512 (tree stage),0.000 (tree stage),0.096 (func; tree stage),not run,not run,496350 (placed)
+r40,r38_tree_stage_misses.rst,fresh clone of 1df2cbb: trunk search joins each tap within 200 um of the shortest path to the hub,"stopped before routing: one tree-stage target missed, clk_bx/clk_out crossing 0.252 ns against 0.25 (clk_bx 2.961 to 3.343 ns, clk_mem skew 0.449 ns, divided latest 3.717 ns); release 1.3 not made",52,32613,47.13 (placed),0.581 (tree stage),0.000 (tree stage),0.096 (func; tree stage),not run,not run,496350 (placed)

@@ -10,68 +10,66 @@ around the timing receiver, which owns the south-east notch.
 
 <img src="runs/images/r37_route.png" alt="routed layout of run r37" width="420">
 
-**Release 1.2**, at commit `fe383ad`. The figures below come from run r37, one `make signoff`
-from a fresh clone of that commit with an empty `build/` and `HOME`, which also writes and reads
-back the hand-off views.
+**Release 1.3 is not signed off.** The RTL at this commit mends two faults of release 1.2, but its
+layout stopped at the tree stage (run r40, below). **Release 1.2**, at commit `fe383ad`, is the
+last layout that is signed off (run r37: **SIGNOFF PASS**, 28 checks in both modes at ss, tt and ff,
+every own check of the project passed, `signoff/pending` empty), and its RTL has both faults.
 
-In run r37 the sign-off command ends with **SIGNOFF PASS** (28 checks passed, in both modes at ss,
-tt and ff), every own check of the project passes, the clock insertion and skew check included,
-and `signoff/pending` is empty. The tree stage meets every one of its own targets before routing,
-and no target in the table below is missed: `clk_bx` reaches its latest registers 3.387 ns after
-its pin at ss against 3.5 ns (3.881 ns in release 1.1).
+The two faults of release 1.2, both seen at the ports and both mended in the RTL here:
 
-Release 1.2 keeps every path between `clk_bx` and the divided clocks inside a hub region at the
-inner corner, so that the far ends of the arms no longer tie the `clk_bx` tree to the divided
-trees (*Ludvika-RTAG specification*, section Crossings at the hub, review cases H1 to H4). All
-twelve bench runs pass on it, and the workload run keeps 1,000 hits per 1,000 cycles with a worst
-latency of 2,732 cycles. Its flow changes since the last failed release run (run r33):
+- After any `out_ready` stall in the sustained workload, `drain_hold` rose at every word write and
+  the drain lost two to four issues per stall, so 60 single-cycle stalls (240 crossings, inside
+  the bank reuse margin) dropped four frames. `drain_hold` now rises at 6 words used instead of 3,
+  set by the drain's restart time, and the FIFO keeps its 20 entries, sized on the tokens that the
+  issue timing lets arrive after the hold (*Ludvika-RTAG specification*, section Output FIFO
+  depth).
+- A configuration write whose register changed at the edge at which a copy started went into that
+  copy and also stayed pending, so `apply_pending` stayed high one frame too long and a second
+  apply with the same content ran. The pending flag now clears at the edge that loads the copy
+  (*Ludvika-RTAG interface*, section Configuration apply, which states which writes each copy
+  holds).
 
-- Global routing holds back 0.20 of met2 and none of met4. With 0.35 and 0.05, the first global
-  route of the tree database removed 3,221 tracks of overflow in the hub by detours of 0.68 m on
-  391 few-pin nets, which the repairs then buffered; one of them cost 1.0 ns of setup in run r33
-  (review case H6).
-- Every ECO route holds the trunk-rule nets' wires as they are. The detailed router read them
-  back too narrow and routed them again, and run r33's first ECO route left 17 of them open
-  (review case H7).
-- The ECO stage sizes for setup to 0.2 ns above zero, since its sizing is timed on the old wires
-  of the cells that it resizes (review case H8).
-- The clock stage trims a divided tap in place where no lift lands it inside its window, and the
-  route stage stops unless the tree meets every tree-stage target (review case H4, run r35).
-- The ECO stage first takes clock nets of a few pins off global-route detours. In run r35 one
-  `hclk` trunk net routed on a detour put the `hclk` skew at ss at 0.649 ns against 0.6 ns
-  (review case H9, run r36).
+The bench's `backpressure`, `ahb_reset` and `config` runs have checks for both that fail on the
+release 1.2 RTL and pass here. All twelve runs pass (10 s together).
 
-The RTL changed after its freeze at `54c3129` for three reasons: the AHB reset release (review
-case U1, `hresetn` now taken as AHB-Lite defines it), the clock mux made of NAND stages (run r13)
-and the crossings at the hub (release 1.2).
+The RTL changed after its freeze at `54c3129` for four reasons: the AHB reset release (review
+case U1), the clock mux made of NAND stages (run r13), the crossings at the hub (release 1.2) and
+these two repairs.
 
-Run r34, a fresh clone of commit `1204d05`, was the first release 1.2 run and also ended with
-SIGNOFF PASS and every own check passing, but its tree stage missed two of its own targets
-(`clk_bx` 3.382 ns against 3.35 ns, the `clk_mem` skew 0.504 ns against 0.45 ns) and was routed
-anyway. Run r37 replaces it as the release run. Its route stage's DEF is run r35's and its final
-DEF run r36's, byte for byte (run r37 record).
+Run r40, one `make signoff` from a fresh clone of commit `1df2cbb` with an empty `build/` and
+`HOME`, stopped at the route stage, because the tree missed one of its tree-stage targets: the
+worst `clk_bx`/`clk_out` crossing pair was 0.252 ns at ss on estimated wires, against 0.25 ns
+(limit 0.4 ns routed). Every other tree-stage target was met, `clk_bx` at 3.343 ns against 3.35 ns
+and the `clk_mem` skew at 0.449 ns against 0.45 ns, so the tree has no room left on this
+placement. Routing, the ECO stage, the hand-off views and the sign-off command's layout checks did
+not run on this RTL. Runs r38 and r39 before it stopped at the same gate with the divided latest
+at 4.026 and 4.123 ns, until the trunk search was made to avoid detours (commit `1df2cbb`, record
+of runs r38 to r40 in `runs/r38_tree_stage_misses.rst`).
+
+The figures below are release 1.2's for its layout, and the bench's and the tree stage's for the
+RTL at this commit.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (run r18) | Release 1.2 (run r37) |
+| Target | Limit | Release 1.2 (run r37) | This commit (bench; run r40 to the tree stage) |
 |---|---|---|---|
-| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 (bench `test=workload`) | met: 1,000 |
-| Worst hit latency | 3,620 `clk_bx` cycles | met: 2,720 | met: 2,732 |
-| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.066 ns (func); +8.328 ns (shift) | met: +0.198 ns (func); +8.174 ns (shift) |
-| Hold, func | 50 ps uncertainty | met: +0.406 ss, +0.183 tt, +0.085 ff | met: +0.286 ss, +0.174 tt, +0.074 ff |
-| Hold in scan shift | 50 ps uncertainty | met: +0.279 ss, +0.169 tt, +0.089 ff | met: +0.335 ss, +0.148 tt, +0.074 ff |
-| Slew and capacitance | Liberty's and the SDC's | met: 0 pins over at every corner in both modes | met: 0 pins over at every corner in both modes |
-| Clock-pin slew at tt | 150 ps | met: 127.8 ps | met: 132.7 ps |
-| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.287 ns; 0.342 ns in shift | met: 0.222 ns; 0.375 ns in shift |
-| Insertion delay from the `clk_bx` pin at ss | 3.5 ns `clk_bx`, 4.0 ns divided | **missed** for `clk_bx`: 3.881 ns; met for `clk_mem` 3.811 and `clk_out` 3.705 ns | met: `clk_bx` 3.387 ns, `clk_mem` 3.703 and `clk_out` 3.569 ns |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: domains 0.561, 0.397, 0.260 ns; crossings 0.362 and 0.370 ns | met: domains 0.469, 0.558, 0.355 ns, `hclk` 0.379 ns; crossings 0.225 and 0.212 ns, every crossing pair in the hub |
-| Clock insertion and skew at ff | as at ss | met: every tree within 1.47 ns, crossings 0.205 and 0.124 ns | met: every tree within 1.37 ns, crossings 0.153 and 0.136 ns |
-| Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um | met: as in r18 |
-| Utilization of the L core | 45% at the start | 46.32% placed, 47.89% routed | 45.59% at the floorplan, 47.13% placed, 49.25% routed |
-| Static IR drop | 2.5% per rail | met: 0.038% (0.69 mV), 124.7 mW | met: 0.038% (0.69 mV), 136.6 mW |
-| Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets | met: 0 congested gcells, 0 router markers, 0 antenna nets |
-| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) | met (kit SRAMs as black boxes) |
-| Standard cells | about 35,000 planned | 29,587 after synthesis | 32,564 after synthesis |
+| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 | met: 1,000 |
+| Worst hit latency | 3,620 `clk_bx` cycles | met: 2,732 | met: 2,732 |
+| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.198 ns (func); +8.174 ns (shift) | not run |
+| Hold, func | 50 ps uncertainty | met: +0.286 ss, +0.174 tt, +0.074 ff | not run |
+| Hold in scan shift | 50 ps uncertainty | met: +0.335 ss, +0.148 tt, +0.074 ff | not run |
+| Slew and capacitance | Liberty's and the SDC's | met: 0 pins over at every corner in both modes | not run |
+| Clock-pin slew at tt | 150 ps | met: 132.7 ps | not run |
+| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.222 ns; 0.375 ns in shift | not run |
+| Insertion delay from the `clk_bx` pin at ss (each sink at the midpoint of its early and late arrival, without the 5% OCV derate) | 3.5 ns `clk_bx`, 4.0 ns divided | met: `clk_bx` 3.387 ns, `clk_mem` 3.703 and `clk_out` 3.569 ns | tree stage only, estimated wires: `clk_bx` 3.343 ns, `clk_mem` 3.717 and `clk_out` 3.674 ns |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: domains 0.469, 0.558, 0.355 ns, `hclk` 0.379 ns; crossings 0.225 and 0.212 ns, every crossing pair in the hub | tree stage only: domains 0.382, 0.449, 0.382 ns; crossings 0.227 and 0.252 ns, **missed** against the tree stage's own 0.25 ns, so not routed |
+| Clock insertion and skew at ff | as at ss | met: every tree within 1.37 ns, crossings 0.153 and 0.136 ns | not run |
+| Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um | as in r37 |
+| Utilization of the L core | 45% at the start | 45.59% at the floorplan, 47.13% placed, 49.25% routed | 45.60% at the floorplan, 47.13% placed |
+| Static IR drop | 2.5% per rail | met: 0.038% (0.69 mV), 136.6 mW | not run |
+| Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets | not run |
+| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) | not run |
+| Standard cells | about 35,000 planned | 32,564 after synthesis | 32,613 after synthesis |
 
 Runs are described in `runs/`, with their report excerpts and pictures. `runs/runs.csv` is the
 table of all of them, and `runs/signoff.csv` holds the figures that the sign-off command recorded
@@ -81,7 +79,10 @@ views, the open items and the known weaknesses.
 
 ## Open items
 
-`signoff/pending` is empty: nothing that the requirements ask for is open in run r37.
+`signoff/pending` lists one row, `tree_targets`: the tree stage of run r40 missed the
+`clk_bx`/`clk_out` crossing target of 0.25 ns by 2 ps, so the RTL at this commit has no routed
+layout, and none of the layout sign-off ran on it. Release 1.2's layout (run r37) had nothing open,
+but its RTL has the two faults above.
 
 In run r37 the sign-off's mutation check catches 27 of 30 mutants and 18 of 20 control mutants
 (90% each, against bars of 85% and 70%), and no port can show the survivors. `slot_index[7]`
@@ -102,19 +103,20 @@ still holds through it in both modes at ss, tt and ff, and lists every cell that
 run r16's database this rejects the 1.17 ns cell that cost `calo_valid` its setup in `func`
 (run r22).
 
-Known weaknesses of release 1.2:
+Known weaknesses:
 
-- The interface allows a partial word after eight idle cycles under back-pressure and also says
-  that a frame sends at most 256 words. Both cannot hold for a frame of 1,024 kept hits that
-  stalls. The bench found release 1.1 sending 259 words in such a frame. Release 1.2 sent 256
-  under the same stimulus, but nothing in the specification guarantees it.
-- The FIFO holds 20 words, but the most that any stimulus tried has filled is 8 (the deepest
-  phase of the `backpressure` run, and 376 variants of it, measured by a copy of the bench that
-  reads the fill, which sign-off does not allow in the bench itself). A FIFO of 7 words or fewer fails at
-  the ports there, while one of 8 to 19 words passes every run. A `drain_hold` level of 4 in
-  place of 3 is not visible at the ports.
-- Routing adds 0.12 ns to the `clk_mem` skew: 0.438 ns at the tree stage, 0.558 ns routed in run
-  r37, against 0.6 ns. The tree-stage target keeps 0.15 ns of the limit for routing.
+- The clock tree has no room left. On the placement of this commit the tree stage met `clk_bx`
+  with 7 ps to spare and the `clk_mem` skew with 1 ps, and missed one crossing pair by 2 ps, and
+  small changes of the RTL moved the divided latest by up to 0.45 ns before the trunk search was
+  changed (runs r38 to r40).
+- The FIFO holds 20 words, but the deepest fill that the bench reaches is 9 (the `backpressure`
+  run, measured by a copy of the RTL with a probe on the fill outside the repository, since the
+  bench may not read inside the block). The bench cannot show that the entries above that are
+  needed, and the depth rests on the token count of the specification. The `drain_hold` level of
+  6 keeps one word more than the 5 that the specification derives, and no bench run shows that
+  word to be needed.
+- In release 1.2, routing added 0.12 ns to the `clk_mem` skew: 0.438 ns at the tree stage, 0.558
+  ns routed in run r37, against 0.6 ns. The tree-stage target keeps 0.15 ns of the limit for routing.
 - The route stage still sends the two-pin `hclk` trunk net `hclk_trunk_2_out` around the hub
   (2,125 um of guides for a 503 um span). The ECO stage's first step reroutes it in 525.5 um, but
   that step looks only at clock nets of up to six pins. A probe outside the flow, not in the
