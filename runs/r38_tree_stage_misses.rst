@@ -113,8 +113,9 @@ skew 1 ps. The divided latest, the tower sums' write registers ``u_towers.u_sums
 from it, so on this placement the tree has no room left. The miss stands in ``signoff/pending``.
 
 A trial of the tree stage alone on the same placement, with the lower side of the balance's
-crossing window narrowed by the same 0.02 ns landing slack as its upper side, ended worse
-(``clk_bx`` SYM_BX ns, worst crossing pair SYM_PAIR ns), and was not taken.
+crossing window narrowed by the same 0.02 ns landing slack as its upper side, met the crossing
+pairs (0.245 ns) but missed two other targets instead (``clk_bx`` 3.359 ns against 3.35 ns, the
+``clk_mem`` skew 0.454 ns against 0.45 ns), and was not taken.
 
 What was not checked
 --------------------

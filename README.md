@@ -84,8 +84,9 @@ views, the open items and the known weaknesses.
 layout, and none of the layout sign-off ran on it. Release 1.2's layout (run r37) had nothing open,
 but its RTL has the two faults above.
 
-In run r37 the sign-off's mutation check catches 27 of 30 mutants and 18 of 20 control mutants
-(90% each, against bars of 85% and 70%), and no port can show the survivors. `slot_index[7]`
+In CI at commit `1df2cbb`, as in run r37, the sign-off's mutation check catches 27 of 30 mutants
+and 18 of 20 control mutants (90% each, against bars of 85% and 70%), with the same five
+survivors, and no port can show them. `slot_index[7]`
 inverted on its flop's output flips back at the edge at which its `clk_mem` reader first samples
 it, so only real delays could show it. `row_start_sum[8]` flips exactly 14 times between load and
 use, because a scan streams its 256 words without a gap. `deposit_address[0]` stuck at 0 while the
@@ -134,9 +135,9 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `fe383ad`, the release commit, passed all ten steps in
-1,035 s (17 minutes) in a fresh clone with an empty `HOME`; placement took 682 s of it. Later
-commits change only the documents and the run records.
+placed database. Its last run, at commit `1df2cbb`, passed all ten steps in 1,487 s (25 minutes)
+in a fresh clone with an empty `HOME`, beside two other runs of the flow; placement took 941 s of
+it. Later commits change only the documents, the run records and `signoff/pending`.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
