@@ -9,7 +9,9 @@ itself in the *Ludvika-RTAG specification*.
 
 In run r37, release 1.2, the sign-off command passed every check (SIGNOFF PASS), and so did every
 check of the project's own, the clock insertion and skew check included. Base the top-level clock on
-the figures given below, which are from run r37 unless stated.
+the figures given below, which are from run r37 unless stated. The RTL after release 1.2 mends two
+faults of its function (see *Ludvika-RTAG release 1.2*) but has no signed-off layout yet, so the
+only hand-off views are release 1.2's. The ports and the port budgets are the same for both.
 
 Hand-off views
 ==============

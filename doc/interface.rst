@@ -768,8 +768,8 @@ After ``hresetn`` the register defaults are applied by the same mechanism, at th
 boundary after the copy that follows the reset. With ``clk_bx`` running, that apply starts at edge
 3 after the release (edge S = 3, see Resets), so its copy holds a write whose address phase is at
 edge 1 or 2, with its data phase ending at edge 3 or 4. A write whose address phase is at edge 3 or
-later goes with the next copy. After ``rst_n`` the readout fetches the current
-registers before frame 0 (see Start-up).
+later goes with the next copy. After ``rst_n`` the readout fetches the current registers before
+frame 0 (see Start-up).
 
 
 Counters
@@ -857,9 +857,8 @@ hold:
 The first ``bx_sync`` sampled while the block is armed starts frame 0. Counting ``clk_bx`` rising
 edges from the release of ``rst_n`` (edge 1 is the first), a ``bx_sync`` sampled at edge 522 starts
 frame 0 once the configuration has been applied, and one sampled at edge 521 or earlier never
-does. The cycle in which that
-``bx_sync`` is 1 at the port is crossing 0 of frame 0. ``hit_ready`` is first 1 in crossing 2 of
-frame 0, and the first tower is taken in crossing 2 as well. From the ports you find frame 0 as the
+does. The cycle in which that ``bx_sync`` is 1 at the port is crossing 0 of frame 0. ``hit_ready``
+is first 1 in crossing 2 of frame 0, and the first tower is taken in crossing 2 as well. From the ports you find frame 0 as the
 ``bx_sync`` two cycles before ``hit_ready`` first rose. ``STATUS.running`` shows it too.
 
 .. list-table:: First transfer on each port
