@@ -110,7 +110,10 @@ The crossing pair that misses, ``u_packer.u_fifo.g_entry[12].data_q[66]`` to ``r
 is 2 ps over. The ``clk_bx`` latest (FIFO entries, 3.343 ns) has 7 ps to spare and the ``clk_mem``
 skew 1 ps. The divided latest, the tower sums' write registers ``u_towers.u_sums.port0_data`` at
 3.717 ns, is 0.062 ns later than release 1.2's 3.655 ns, and the balance sets every other window
-from it, so on this placement the tree has no room left. The miss stands in ``signoff/pending``.
+from it, so on this placement the tree has no room left. Those registers sit behind a copy of
+their clock gate on ``clk_mem_tap_34`` at (887, 2,290) um, which hangs from the mux through seven
+``clkinv_16`` stages and 1,721 um of trunk, north along x = 1,650 um and west along y = 2,300 um,
+a path without detour. The miss stands in ``signoff/pending``.
 
 A trial of the tree stage alone on the same placement, with the lower side of the balance's
 crossing window narrowed by the same 0.02 ns landing slack as its upper side, met the crossing
