@@ -1433,6 +1433,12 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    ``clk_mem`` hub taps arrived at 3.16 to 3.53 ns before the balance, and ``clk_bx`` ended at 3.463
    ns, against 3.382 ns without it (run r30). The divided trunk nets are drawn at twice the width
    and twice the spacing on met3 and met4, a rule that routing keeps.
+#. Once the trunks are built, every gate copy with more than 6 registers is split in two on its
+   own tap net. At ss a copy with 10 registers switches about 0.1 ns later than one with 5, and
+   such copies held the latest divided sinks. Split this late, the taps keep the loads that they
+   were grouped from. Copies of at most 6 registers from the start gave other taps, and the divided
+   latest before the balance was 3.897 ns, against 3.789 ns with the late split and 3.811 ns with
+   neither (run r41, on run r40's placement).
 #. Each clock mux's test input is wired from the pin. Where the
    mux lies more than 300 um away, the wire to it starts at a ``clkbuf_16`` at the pin and is
    repeated by a ``clkinv_16`` every 500 um, an even number of inverters in all, along a path on the
@@ -1446,9 +1452,10 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    every lift landed and predicts the next lift at that tap from it, or from the measured offset
    of the same end cells elsewhere, and rebuilds a lift only if the new one lands at least
    0.01 ns better. The divided taps are planned first, to within 0.45 ns of the divided latest.
-   Each ``clk_bx`` crossing pin is then held within 0.25 ns of where its partner will land, the
-   other ``clk_bx`` taps go to within 0.45 ns of the ``clk_bx`` latest, the input-register taps
-   near the bottom of that window, and every ``hclk`` tap to the latest ``hclk`` tap. The stage
+   Each ``clk_bx`` crossing pin is then held within 0.23 ns of where its partner will land, 0.02 ns
+   inside the tree stage's target for landings that miss their aim. The other ``clk_bx`` taps go
+   to within 0.45 ns of the ``clk_bx`` latest, the input-register taps near the bottom of that
+   window, and every ``hclk`` tap to the latest ``hclk`` tap. The stage
    runs at most twelve rounds. No tap is made earlier, so the latest sinks stay where the trunks
    put them.
 #. A divided tap that no lift in the menu brings inside its window is trimmed in place, once a

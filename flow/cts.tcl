@@ -635,6 +635,43 @@ foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_ou
 }
 puts "leaves: $leaf_count leaf buffers and SRAM drivers"
 
+# Split the heavy gate copies
+# A copy with ten registers switches about 0.1 ns later than one with five
+# (0.458 against 0.360 ns at ss), and such copies held the latest divided
+# sinks of run r40's tree. Every copy with more than late_gate_sinks
+# registers is split in two on its own tap net. This is done after the
+# trunks, so that the taps keep the loads that they were grouped from:
+# with smaller copies from the start, the taps were grouped anew and the
+# divided latest before the balance was 3.897 ns, against 3.789 ns with
+# the late split (run r41, on run r40's placement).
+set late_gate_sinks 6
+set late_copies 0
+set heavy_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $gate_master && [llength [net_sinks [[$inst findITerm GCLK] getNet]]] > $late_gate_sinks} {
+        lappend heavy_gates $inst
+    }
+}
+foreach gate $heavy_gates {
+    set members [net_sinks [[$gate findITerm GCLK] getNet]]
+    lassign [split_sinks $members [expr {([llength $members] + 1) / 2}]] kept moved
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split"]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set gclk [odb::dbNet_create $block "[$gate getName]_split_gclk"]
+    $gclk setSigType CLOCK
+    [$copy findITerm GCLK] connect $gclk
+    move_sinks $moved $gclk
+    foreach {inst part} [list $gate $kept $copy $moved] {
+        lassign [centroid $part] x y
+        $inst setLocation [expr {[um $x] - [$gate_master getWidth] / 2}] [um $y]
+        $inst setPlacementStatus PLACED
+    }
+    incr late_copies
+}
+puts "clock gates: $late_copies heavy copies split in two"
+
 # Mark the divided trunks for the trunk rule
 # The rule is kept in the database, so that global and detailed routing
 # draw these nets at twice the width and spacing on the trunk layers.
@@ -1450,12 +1487,18 @@ for {set round 0} {$round <= $lift_rounds} {incr round} {
         puts "balance round $round, [join $group {, }]: sinks from [format %.3f $earliest] to [format %.3f $latest] ns"
     }
     set worst_pair 0.0
+    set worst_pins {}
     foreach pair $crossing_pairs {
         lassign $pair bx_pin divided_pin
         if {![dict exists $latency_of $bx_pin] || ![dict exists $latency_of $divided_pin]} continue
-        set worst_pair [expr {max($worst_pair, abs([dict get $latency_of $divided_pin] - [dict get $latency_of $bx_pin]))}]
+        set skew [expr {abs([dict get $latency_of $divided_pin] - [dict get $latency_of $bx_pin])}]
+        if {$skew > $worst_pair} {
+            set worst_pair $skew
+            set worst_pins $pair
+        }
     }
-    puts "balance round $round: worst crossing pair [format %.3f $worst_pair] ns"
+    set worst_taps [lmap pin $worst_pins {expr {[dict get $pin_tap $pin] eq "" ? "no tap" : [dict get $pin_tap $pin]}}]
+    puts "balance round $round: worst crossing pair [format %.3f $worst_pair] ns, taps [join $worst_taps { and }]"
     if {$round == $lift_rounds} break
 
     # Measure the offsets of the chain ends
@@ -1524,6 +1567,10 @@ for {set round 0} {$round <= $lift_rounds} {incr round} {
         }
 
         # Bound each clk_bx crossing tap by its partners
+        # Both ends of a pin's window keep lift_slack inside crossing_window.
+        # With the bottom at the full window, clk_bx hub taps that landed
+        # just under their aim were 0.26 ns from their clk_out partners at
+        # the end of the balance (run r41).
         set cross_bottom {}
         set cross_top {}
         foreach pair $crossing_pairs {
@@ -1533,7 +1580,7 @@ for {set round 0} {$round <= $lift_rounds} {incr round} {
             if {$bx_tap eq ""} continue
             set divided [expr {[dict get $latency_of $divided_pin] + [amount_of $move [dict get $pin_tap $divided_pin]]}]
             set above [expr {[dict get $latency_of $bx_pin] - [dict get $tap_low $bx_tap]}]
-            set bottom [expr {$divided - $crossing_window - $above}]
+            set bottom [expr {$divided - $crossing_window + $lift_slack - $above}]
             set top [expr {$divided + $crossing_window - $lift_slack - $above}]
             dict set cross_bottom $bx_tap [expr {[dict exists $cross_bottom $bx_tap] ? max([dict get $cross_bottom $bx_tap], $bottom) : $bottom}]
             dict set cross_top $bx_tap [expr {[dict exists $cross_top $bx_tap] ? min([dict get $cross_top $bx_tap], $top) : $top}]
