@@ -636,9 +636,9 @@ foreach {clock pattern} {clk_mem u_clocks?u_mem_mux?u_cell clk_out u_clocks?u_ou
 puts "leaves: $leaf_count leaf buffers and SRAM drivers"
 
 # Split the heavy gate copies
-# A copy with ten registers switches about 0.1 ns later than one with five
-# (0.458 against 0.360 ns at ss), and such copies held the latest divided
-# sinks of run r40's tree. Every copy with more than late_gate_sinks
+# On one tap a copy with ten registers switched about 0.06 ns later than
+# one with five at ss, and such copies held the latest divided sinks of
+# run r40's tree. Every copy with more than late_gate_sinks
 # registers is split in two on its own tap net. This is done after the
 # trunks, so that the taps keep the loads that they were grouped from:
 # with smaller copies from the start, the taps were grouped anew and the

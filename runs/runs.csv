@@ -39,3 +39,4 @@ r37,r37_release.rst,"release run of fe383ad from a fresh clone with an empty bui
 r38,r38_tree_stage_misses.rst,"fresh clone of 9444c7f: drain_hold at 6 words used with a 23-word FIFO, apply_pending cleared at the load edge","stopped before routing: tree missed every readout target (clk_bx 3.367 to 3.770 ns, divided latest 4.026 ns; a clk_mem trunk ran 350 um north and back)",52,33801,47.34 (placed),0.051 (tree stage),0.000 (tree stage),0.099 (func; tree stage),not run,not run,510323 (placed)
 r39,r38_tree_stage_misses.rst,fresh clone of ec7cdf1: the FIFO back at 20 entries (drain tokens counted from the issue timing),"stopped before routing: tree missed every readout target (clk_bx 3.351 to 3.740 ns, divided latest 4.123 ns)",52,32613,47.13 (placed),0.512 (tree stage),0.000 (tree stage),0.096 (func; tree stage),not run,not run,496350 (placed)
 r40,r38_tree_stage_misses.rst,fresh clone of 1df2cbb: trunk search joins each tap within 200 um of the shortest path to the hub,"stopped before routing: one tree-stage target missed, clk_bx/clk_out crossing 0.252 ns against 0.25 (clk_bx 2.961 to 3.343 ns, clk_mem skew 0.449 ns, divided latest 3.717 ns); release 1.3 not made",52,32613,47.13 (placed),0.581 (tree stage),0.000 (tree stage),0.096 (func; tree stage),not run,not run,496350 (placed)
+r41,r41_tree_trials.rst,"tree stage alone on run r40's placement, four versions of the clock stage: gate copies of at most 6 or 4 registers from the start, copies over 6 registers split after the trunks, and that split with the crossing window's bottom 0.02 ns inside the target (commit 495c87b)","tree stage only; the last version met every tree-stage target in func and shift (clk_bx 2.906 to 3.318 ns, clk_mem skew 0.446 ns, crossings 0.209 and 0.233 ns)",52,32613,47.13 (placed),0.504 (tree stage),0.000 (tree stage),not run,not run,not run,not measured
