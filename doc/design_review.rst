@@ -497,6 +497,18 @@ The last column names the testbench run (``test=``) or the flow run that shows e
      - Each tap joins the first trunk cell reached whose path on to the root is at most 200 um
        longer than the shortest that the tap can reach. The divided latest before the balance is
        3.811 ns on run r39's placement. The tree then met every tree-stage target but the
-       ``clk_bx``/``clk_out`` crossing pair, 2 ps over its 0.25 ns, which is still open.
+       ``clk_bx``/``clk_out`` crossing pair, 2 ps over its 0.25 ns (case H11).
      - runs r38 and r39 (the miss); trials of the tree stage on three placements; run r40 (tree
-       stage, ``signoff/pending``)
+       stage)
+   * - H11
+     - On run r40's placement the latest divided sinks sat behind clock-gate copies of ten
+       registers, about 0.06 ns later than copies of five, and every other tap follows the divided
+       latest. The balance then left ``clk_bx`` hub taps just under the bottom of their crossing
+       windows, whose bottom lay at the full 0.25 ns target, and a ``clk_bx``/``clk_out`` pair
+       ended at 0.252 ns.
+     - moderate
+     - Once the trunks are built, each gate copy of more than six registers is split in two on
+       its own tap net, so the taps keep their loads. Each ``clk_bx`` crossing pin's window keeps
+       0.02 ns inside the target at its bottom as well as at its top. On run r40's placement the
+       tree stage then met every target, with crossings of 0.209 and 0.233 ns.
+     - run r40 (the miss); run r41 (trials on run r40's placement)

@@ -1433,12 +1433,12 @@ The trees are built by the flow's own clock stage, not by a stock tree builder, 
    ``clk_mem`` hub taps arrived at 3.16 to 3.53 ns before the balance, and ``clk_bx`` ended at 3.463
    ns, against 3.382 ns without it (run r30). The divided trunk nets are drawn at twice the width
    and twice the spacing on met3 and met4, a rule that routing keeps.
-#. Once the trunks are built, every gate copy with more than 6 registers is split in two on its
-   own tap net. At ss a copy with 10 registers switched about 0.06 ns later than one with 5 on the
-   same tap, and such copies held the latest divided sinks (run r40). Split this late, the taps keep the loads that they
-   were grouped from. Copies of at most 6 registers from the start gave other taps, and the divided
-   latest before the balance was 3.897 ns, against 3.789 ns with the late split and 3.811 ns with
-   neither (run r41, on run r40's placement).
+#. Once the trunks are built, every gate copy with more than 6 registers is split in two on its own
+   tap net. At ss a copy with 10 registers switched about 0.06 ns later than one with 5 on the same
+   tap, and such copies held the latest divided sinks (run r40). Split this late, the taps keep the
+   loads that they were grouped from. Copies of at most 6 registers from the start gave other taps,
+   and the divided latest before the balance was 3.897 ns, against 3.789 ns with the late split and
+   3.811 ns with neither (run r41, on run r40's placement).
 #. Each clock mux's test input is wired from the pin. Where the
    mux lies more than 300 um away, the wire to it starts at a ``clkbuf_16`` at the pin and is
    repeated by a ``clkinv_16`` every 500 um, an even number of inverters in all, along a path on the
