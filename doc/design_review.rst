@@ -511,4 +511,5 @@ The last column names the testbench run (``test=``) or the flow run that shows e
        its own tap net, so the taps keep their loads. Each ``clk_bx`` crossing pin's window keeps
        0.02 ns inside the target at its bottom as well as at its top. On run r40's placement the
        tree stage then met every target, with crossings of 0.209 and 0.233 ns.
-     - run r40 (the miss); run r41 (trials on run r40's placement)
+     - run r40 (the miss); run r41 (trials on run r40's placement); run r42, the release run
+       (tree stage as in run r41, routed crossings 0.257 and 0.277 ns)

@@ -7,11 +7,10 @@ guide tells you what the hand-off contains and how to place, power, clock and ti
 The ports and their behaviour are specified in the *Ludvika-RTAG interface*, and the design
 itself in the *Ludvika-RTAG specification*.
 
-In run r37, release 1.2, the sign-off command passed every check (SIGNOFF PASS), and so did every
+In run r42, release 1.3, the sign-off command passed every check (SIGNOFF PASS), and so did every
 check of the project's own, the clock insertion and skew check included. Base the top-level clock on
-the figures given below, which are from run r37 unless stated. The RTL after release 1.2 mends two
-faults of its function (see *Ludvika-RTAG release 1.2*) but has no signed-off layout yet, so the
-only hand-off views are release 1.2's. The ports and the port budgets are the same for both.
+the figures given below, which are from run r42 unless stated. The ports and the port budgets are
+the same as in release 1.2.
 
 Hand-off views
 ==============
@@ -81,7 +80,7 @@ in this order with each pin's layer and centre, as the database holds them, and 
 stops if the placed order differs from the groups. The read-back then checks the abstract
 against that file.
 
-.. list-table:: Pin order by edge (run r37's database, as in release 1.1 and run r34)
+.. list-table:: Pin order by edge (run r42's database, as in releases 1.1 and 1.2)
    :header-rows: 1
    :widths: 22 28 50
 
@@ -122,8 +121,8 @@ apart, across the full width of each arm. The abstract obstructs met5 over the a
 chip's met5 straps must lie on these pins, at the same pitch and offset, to join them.
 
 Static IR drop inside the block is 0.69 mV (0.038% of 1.8 V) on ``vccd1`` and 0.47 mV on ``vssd1``
-on the workload run of r37, with each rail fed at its met5 pins. The 2.5% limit is for the whole
-path from the chip's pads, so the top level may use the rest of it. The block draws about 137 mW at
+on the workload run of r42, with each rail fed at its met5 pins. The 2.5% limit is for the whole
+path from the chip's pads, so the top level may use the rest of it. The block draws about 138 mW at
 the typical corner on the workload (72 mW in the macros), an estimate because the SRAMs have a
 typical view only.
 
@@ -177,7 +176,7 @@ internal pins, but OpenSTA ignores ``generated_clock`` groups, and OpenROAD's ne
 the pins of the abstract, so such a pin and every arc related to it are lost there. The models
 therefore declare only ``out_clk`` as ``clk_bx`` divided by four, and every port whose
 path starts or ends at a ``clk_mem`` or ``clk_out`` register has its arc from ``clk_bx``, with
-the divider and the tree included. In run r37 these are the output bus, ``out_ready`` and the
+the divider and the tree included. In run r42 these are the output bus, ``out_ready`` and the
 scan ports whose chains end or start on the divided trees, 142 pins in all. A port bounded by
 ``set_max_delay -ignore_clock_latency`` alone (``rst_n``) has setup values without the
 capture clock, so that the same bound at the top gives the block's own figure.
@@ -202,54 +201,62 @@ and ``ludvika_rtag_clocks_slow.txt`` and ``ludvika_rtag_clocks_fast.txt`` hold t
 The ``min_clock_tree_path`` of ``clk_bx`` in the models is the divider registers beside the pin,
 which clock no port, so do not balance against it.
 
-.. list-table:: Clock insertion from the clock pin in ns (run r37's database)
+.. list-table:: Clock insertion from the clock pin in ns (run r42's database)
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 12 11 11 11 11 11 11 11 11
 
    * - Clock
      - ss earliest
      - ss mean
      - ss latest
+     - ss late
      - ff earliest
      - ff mean
      - ff latest
+     - ff late
    * - ``clk_bx``
-     - 2.918
-     - 3.174
-     - 3.387
-     - 1.116
-     - 1.213
-     - 1.320
+     - 2.879
+     - 3.156
+     - 3.402
+     - 3.572
+     - 1.098
+     - 1.206
+     - 1.312
+     - 1.377
    * - ``clk_mem``
-     - 3.144
-     - 3.467
-     - 3.703
-     - 1.113
-     - 1.254
-     - 1.369
+     - 3.222
+     - 3.506
+     - 3.729
+     - 3.924
+     - 1.137
+     - 1.265
+     - 1.365
+     - 1.437
    * - ``clk_out``
-     - 3.214
-     - 3.351
-     - 3.569
-     - 1.159
-     - 1.207
-     - 1.294
+     - 3.263
+     - 3.404
+     - 3.617
+     - 3.805
+     - 1.180
+     - 1.230
+     - 1.318
+     - 1.388
    * - ``hclk``
-     - 2.026
-     - 2.213
-     - 2.406
-     - 0.762
-     - 0.832
-     - 0.910
+     - 2.218
+     - 2.383
+     - 2.517
+     - 2.650
+     - 0.839
+     - 0.893
+     - 0.954
+     - 1.005
 
 ``clk_mem`` and ``clk_out`` count from the ``clk_bx`` pin, through the dividers. The earliest
 and latest sinks include the SRAM clock pins, and the mean is over registers only. Each sink's
 figure is the midpoint of its early and late arrival at its corner, without the 5% OCV derate, as
-the sign-off command's own clock figures are. The hand-off now also writes the late arrival of
-each clock's latest sink, with the derate, in a column ``late`` of
-``ludvika_rtag_clocks_slow.txt`` and ``ludvika_rtag_clocks_fast.txt``, so that you can balance
-against either. Run r37's hand-off predates that column, and its database was not kept, so the
-table has no late figure.
+the sign-off command's own clock figures are. The column late is the late arrival of the clock's
+latest sink, with the derate, which ``ludvika_rtag_clocks_slow.txt`` and
+``ludvika_rtag_clocks_fast.txt`` also give, so that you can balance against either.
 
 The models carry no derates, and the block's own sign-off covers its side of every budget with
 its 5% OCV. Derate your own logic and tree, and not the block, for example with
@@ -263,7 +270,7 @@ not tables.
 The read-back times every port in the trial top with the block's budgets in this way. Each
 budget against a reference register goes on a virtual clock whose latency is the mean insertion,
 derated as your tree would be. The table gives the worst slack of each port group at the top,
-with the block's own figure on its layout in brackets, on run r37's database.
+with the block's own figure on its layout in brackets, on run r42's database.
 
 .. list-table:: Worst port slack in ns, trial top (block)
    :header-rows: 1
@@ -275,35 +282,35 @@ with the block's own figure on its layout in brackets, on run r37's database.
      - ff setup
      - ff hold
    * - hit port and ``bx_sync``
-     - 1.276 (0.969)
-     - 0.724 (0.514)
-     - 4.157 (4.063)
-     - 0.193 (0.107)
+     - 1.908 (1.661)
+     - 0.814 (0.604)
+     - 4.258 (4.172)
+     - 0.201 (0.121)
    * - calorimeter
-     - 1.245 (0.967)
-     - 1.221 (1.022)
-     - 3.494 (3.387)
-     - 0.447 (0.372)
+     - 1.469 (1.217)
+     - 1.144 (0.955)
+     - 3.625 (3.529)
+     - 0.405 (0.333)
    * - AHB-Lite
-     - 5.946 (5.677)
-     - 0.727 (0.719)
-     - 8.839 (8.738)
-     - 0.187 (0.182)
+     - 5.423 (5.140)
+     - 0.758 (0.755)
+     - 8.687 (8.580)
+     - 0.210 (0.207)
    * - output bus and ``out_ready``
-     - 13.274 (12.935)
-     - 0.610 (0.461)
-     - 16.808 (16.728)
-     - 0.140 (0.096)
+     - 12.369 (11.981)
+     - 0.649 (0.460)
+     - 16.811 (16.726)
+     - 0.154 (0.093)
    * - ``scan_in``, ``scan_out``
-     - 2.278 (2.219)
-     - 1.324 (1.093)
-     - 5.187 (5.170)
-     - 0.464 (0.377)
+     - 2.175 (2.110)
+     - 1.141 (0.896)
+     - 5.093 (5.071)
+     - 0.410 (0.329)
    * - ``rst_n``, ``hresetn``
-     - 4.075 (3.657)
-     - 1.813 (1.551)
-     - 8.017 (7.861)
-     - 0.677 (0.578)
+     - 4.573 (4.172)
+     - 1.795 (1.530)
+     - 8.229 (8.079)
+     - 0.661 (0.562)
 
 Every top figure is higher because the block derates its own side of each path. The block's
 output budgets count from the reference register's late arrival, while your tree is derated
@@ -326,7 +333,7 @@ after their minimum lengths, and then apply ``scan_clk`` on the ``clk_bx`` port 
 clock muxes can pass a short pulse when ``test_mode`` changes, which the resets make harmless. ``scan_en`` at 1 shifts and at 0 captures one cycle.
 With ``test_mode`` at 1 every clock of the block, ``hclk`` included, comes from the ``clk_bx``
 port, the reset synchronisers pass ``rst_n`` straight through and every clock gate is open. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, 1,278 or 1,279 flops each (10,225 in all, run r37), and
+``scan_out[i]``, 1,278 or 1,279 flops each (10,225 in all, run r42), and
 ``ludvika_rtag_scan_chains.txt`` lists their order. Where a chain passes from one clock tree to
 another it goes through a lockup latch, which adds no shift cycle. Inputs and outputs in shift
 have 10 ns of budget each way against ``scan_clk``.

@@ -1,29 +1,25 @@
 =========================
-Ludvika-RTAG release 1.2
+Ludvika-RTAG release 1.3
 =========================
 
-Release 1.2 of ``ludvika_rtag`` is the block at commit ``fe383ad``, built and checked by run r37
+Release 1.3 of ``ludvika_rtag`` is the block at commit ``495c87b``, built and checked by run r42
 (one ``make signoff`` from a fresh clone with an empty ``build/`` and ``HOME``, which also runs
 ``make handoff``). The sign-off command passed all 28 of its checks in both modes at ss, tt and ff
 (SIGNOFF PASS), every own check of the project passed, the clock insertion and skew check
 included, and ``signoff/pending`` is empty. The tree stage met each of its own targets before
 routing. No target of the block is missed.
 
-Run r34, at commit ``1204d05``, was the first release 1.2 run. It also passed, but its tree stage
-missed two of its own targets and was routed anyway; run r37 replaces it.
-
-Two faults of release 1.2 were found at the ports after the release, and the RTL after it mends
-both. The mended RTL has no signed-off layout yet (see Open items).
+Release 1.3 mends two faults of release 1.2 (commit ``fe383ad``, run r37), both found at the ports.
 
 * After any ``out_ready`` stall in the sustained workload, ``drain_hold`` rose at every word write,
   and the drain lost two to four issues per stall. 60 single-cycle stalls, 240 crossings and well
-  inside the bank reuse margin, dropped four frames. In the mended RTL ``drain_hold`` rises at 6
-  words used instead of 3 (*Ludvika-RTAG specification*, section Output FIFO depth).
+  inside the bank reuse margin, dropped four frames. ``drain_hold`` now rises at 6 words used
+  instead of 3 (*Ludvika-RTAG specification*, section Output FIFO depth).
 * A configuration write whose register changed at the ``hclk`` edge at which a copy started went
   into that copy and also stayed pending, so ``apply_pending`` stayed at 1 one frame too long and
-  a second apply with the same content ran. This happens for a write with its address phase at
-  edge 2 after ``hresetn``, and for a write that lands as an earlier apply returns. In the mended
-  RTL the pending flag clears at the edge that loads the copy (*Ludvika-RTAG interface*, section
+  a second apply with the same content ran. This happened for a write with its address phase at
+  edge 2 after ``hresetn``, and for a write that landed as an earlier apply returned. The pending
+  flag now clears at the edge that loads the copy (*Ludvika-RTAG interface*, section
   Configuration apply).
 
 What the block delivers
@@ -38,7 +34,7 @@ forwarded ``out_clk``, only if a live region covers it, or if its frame is kept 
 table was full. An AHB-Lite slave on ``hclk`` holds the thresholds, windows, the phi-to-module map
 and twelve event counters.
 
-.. list-table:: Function and layout figures (run r37)
+.. list-table:: Function and layout figures (run r42)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -53,23 +49,23 @@ and twelve event counters.
      - 2,732
    * - worst setup slack at ss, func
      - 0
-     - +0.198 ns
+     - +0.025 ns
    * - worst hold slack, func and shift at every corner
      - 0
-     - +0.074 ns (func and shift at ff)
+     - +0.083 ns (func and shift at ff)
    * - latest ``clk_bx`` register from its pin at ss (midpoint of early and late arrival, without
        the 5% OCV derate)
      - 3.5 ns
-     - 3.387 ns
+     - 3.402 ns
    * - latest divided register from the ``clk_bx`` pin at ss (the same)
      - 4.0 ns
-     - 3.703 ns
+     - 3.729 ns
    * - skew at ss: in a domain; ``clk_bx`` to divided at crossings
      - 0.6 ns; 0.4 ns
-     - 0.558 ns; 0.225 ns
+     - 0.523 ns; 0.277 ns
    * - power on the workload run, typical corner (estimate, SRAMs typical only)
      - none
-     - 136.6 mW, 71.6 mW in the macros
+     - 137.7 mW, 71.6 mW in the macros
    * - static IR drop per rail
      - 2.5%
      - 0.038%
@@ -77,6 +73,19 @@ and twelve event counters.
 The block has full scan in eight chains, clock gating through ``sky130_fd_sc_hd__sdlclkp``, and a
 scan shift mode at 25 MHz through the ``clk_bx`` pin. How to place, power, clock and time it is in
 the *Ludvika-RTAG integration notes*, and its ports in the *Ludvika-RTAG interface*.
+
+Changes since release 1.2
+=========================
+
+* The two repairs above. The bench's ``backpressure``, ``ahb_reset`` and ``config`` runs have
+  checks for both that fail on the release 1.2 RTL.
+* The clock stage's trunk search joins each tap within 200 um of the shortest path to the root,
+  so that no branch runs away and back (review case H10, runs r38 to r40).
+* Gate copies of more than six registers are split in two once the trunks are built, and each
+  ``clk_bx`` crossing pin is held 0.02 ns inside the crossing target at both ends of its window
+  (case H11, run r41).
+* The hand-off's clock tables also give the late arrival of each clock's latest sink, with the
+  OCV derate.
 
 Changes since release 1.1
 =========================
@@ -88,7 +97,7 @@ Changes since release 1.1
   a ``clk_mem`` copy of the finder's configuration, and the packer's FIFO and read register cross
   at the hub; a ``clk_out`` stage carries the words to the output registers at the east edge. The
   FIFO holds 20 words. In release 1.1 the crossings ended in the arms, and ``clk_bx`` reached
-  3.881 ns against its 3.5 ns limit; it now reaches 3.387 ns.
+  3.881 ns against its 3.5 ns limit, and in release 1.2 3.387 ns.
 * The hub is two placement rectangles, from the top of the west-arm banks to the foot of the
   upper-arm macros and on above the notch, and the project's clock check fails on a crossing end
   outside it (review cases H1 to H5).
@@ -160,36 +169,31 @@ Views
      - the flops of each chain in shift order
 
 The trial top of the read-back met every port budget through the models at ss and ff, and the
-GDS's pins, labels and boundary matched the abstract (run r37). The figures and their differences
+GDS's pins, labels and boundary matched the abstract (run r42). The figures and their differences
 from the block's own are in the *Ludvika-RTAG integration notes*, section Timing model.
 
 Open items
 ==========
 
-Release 1.2 left nothing open: ``signoff/pending`` was empty in run r37.
-
-The RTL that mends the two faults above has not been laid out to sign-off. Run r40, one
-``make signoff`` from a fresh clone of commit ``1df2cbb``, stopped before routing, because its tree
-missed the tree stage's own target for the ``clk_bx``/``clk_out`` crossings by 2 ps (0.252 ns
-against 0.25 ns on estimated wires). ``signoff/pending`` lists that miss.
+Release 1.3 leaves nothing open: ``signoff/pending`` was empty in run r42.
 
 Known weaknesses
 ================
 
-* Five mutants of the sign-off's mutation check survive in run r37, and no test at the ports can
-  show them. ``slot_index[7]`` inverted on its flop's output flips back at the edge at which its
-  ``clk_mem`` reader first samples it, so only a simulation with real delays could see it.
-  ``row_start_sum[8]`` flips exactly 14 times between load and use, because a scan streams its
-  256 map words without a gap. ``deposit_address[0]`` stuck at 0 while the tower stage holds
-  changes only a field that nothing reads without its valid bit. Of the control mutants,
-  ``out_phase`` stuck at 0 sends some words one ``out_clk`` period earlier, with the same content
-  and order, which the interface leaves free. ``frame_empty`` without reset can change no output,
-  because the drain uses it only while ``frame_active`` is set and the assignment that sets
-  ``frame_active`` loads it at the same edge. The check still passes (90% of each draw caught).
-* Release 1.2 has the two faults described at the top of these notes. Its ``drain_hold`` level of
-  3 words loses drain issues after every ``out_ready`` stall in the sustained workload, and a
-  write that lands on the edge at which a copy starts keeps ``apply_pending`` high one frame too
-  long.
+* Five mutants of the sign-off's mutation check survive in run r42, as in release 1.2, and no test
+  at the ports can show them. ``slot_index[7]`` inverted on its flop's output flips back at the edge
+  at which its ``clk_mem`` reader first samples it, so only a simulation with real delays could see
+  it. ``row_start_sum[8]`` flips exactly 14 times between load and use, because a scan streams its
+  256 map words without a gap. ``deposit_address[0]`` stuck at 0 while the tower stage holds changes
+  only a field that nothing reads without its valid bit. Of the control mutants, ``out_phase`` stuck
+  at 0 sends some words one ``out_clk`` period earlier, with the same content and order, which the
+  interface leaves free. ``frame_empty`` without reset can change no output, because the drain uses
+  it only while ``frame_active`` is set and the assignment that sets ``frame_active`` loads it at
+  the same edge. The check still passes (90% of each draw caught).
+* Setup at ss in ``func`` closes with 0.025 ns, on the path from the word packer's fill to the
+  clock-gate enable of FIFO entry 0, against 0.198 ns in release 1.2.
+* At the tree stage the ``clk_mem`` skew was 0.446 ns against its target of 0.45 ns, so the tree
+  has little room on this placement.
 * The bench holds at most twelve runs, so the ``ahb_reset`` run took the place of the second
   random seed. Coverage and the mutation check pass without it.
 * The SRAMs have a typical view only. They carry a 10% derate, and every figure that passes through
@@ -201,17 +205,17 @@ Known weaknesses
   not the model, because the model cannot remove the clock-path pessimism that the bus shares with
   ``out_clk``.
 * The tree stage balances on estimated wires, with targets that keep 0.15 ns of each limit for
-  routing. Routing added 0.12 ns to the ``clk_mem`` skew (0.438 ns at the tree stage, 0.558 ns
-  routed, against 0.6 ns) and 0.087 ns to the ``clk_bx`` latest (3.300 to 3.387 ns).
-* The route stage still sends the two-pin ``hclk`` trunk net ``hclk_trunk_2_out`` around the hub;
-  the ECO stage's first step reroutes it (525.5 um for a 503 um span). That step looks only at
-  clock nets of up to six pins. A probe outside the flow found no clock net of any pin count over
-  the route stage's detour rule on run r37's final database.
+  routing. Routing added 0.061 ns to the ``clk_mem`` skew (0.446 ns at the tree stage, 0.507 ns
+  routed, against 0.6 ns), 0.082 ns to the ``clk_bx`` latest (3.320 to 3.402 ns) and 0.044 ns to
+  the worst ``clk_bx``/``clk_out`` crossing pair (0.233 to 0.277 ns, against 0.4 ns).
+* The route stage sends the two-pin ``clk_mem_trunk_24_out`` on a detour (690 um of guides for a
+  283 um span); the ECO stage's first step reroutes it in 308 um. That step looks only at clock
+  nets of up to six pins, and no probe of longer clock nets was run on run r42's database.
 * The tree stage's hold passes run at ff and ss on placement estimates. Hold at tt is repaired only
   by the ECO stage, on extracted wires.
 * ECO routes keep new wires at the LEF's spacing from the divided trunks' wide metal, not at the
   trunk rule's double spacing.
 * The clock muxes can pass a short pulse when ``test_mode`` changes, so the interface asks for both
   resets to be asserted while it changes.
-* The block has 32,564 cells after synthesis at 52 region slots, against about 35,000 planned. The
+* The block has 32,603 cells after synthesis at 52 region slots, against about 35,000 planned. The
   size was corrected in the specification, with neither padding nor cut function.

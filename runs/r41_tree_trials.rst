@@ -1,6 +1,6 @@
-==============================================
+================================================
 Run r41: the tree stage again on r40's placement
-==============================================
+================================================
 
 Run r41 is the clock stage alone, run four times on run r40's placed database with changed copies
 of ``flow/cts.tcl``, each followed by the project's clock check against the tree-stage targets
@@ -8,6 +8,12 @@ of ``flow/cts.tcl``, each followed by the project's clock check against the tree
 tree-stage target but one, a ``clk_bx``/``clk_out`` crossing pair at 0.252 ns, with ``clk_bx`` at
 3.343 ns against 3.35 and the ``clk_mem`` skew at 0.449 against 0.45 ns. The last version is
 commit ``495c87b``, which run r42 takes to sign-off from a fresh clone.
+
+.. image:: images/r42_cts.png
+   :width: 420
+   :alt: the tree stage of the last version, as run r42 built it on the same placement
+
+The picture is run r42's tree stage, which rebuilt the last version's tree on the same placement.
 
 Cause
 -----

@@ -40,3 +40,4 @@ r38,r38_tree_stage_misses.rst,"fresh clone of 9444c7f: drain_hold at 6 words use
 r39,r38_tree_stage_misses.rst,fresh clone of ec7cdf1: the FIFO back at 20 entries (drain tokens counted from the issue timing),"stopped before routing: tree missed every readout target (clk_bx 3.351 to 3.740 ns, divided latest 4.123 ns)",52,32613,47.13 (placed),0.512 (tree stage),0.000 (tree stage),0.096 (func; tree stage),not run,not run,496350 (placed)
 r40,r38_tree_stage_misses.rst,fresh clone of 1df2cbb: trunk search joins each tap within 200 um of the shortest path to the hub,"stopped before routing: one tree-stage target missed, clk_bx/clk_out crossing 0.252 ns against 0.25 (clk_bx 2.961 to 3.343 ns, clk_mem skew 0.449 ns, divided latest 3.717 ns); release 1.3 not made",52,32613,47.13 (placed),0.581 (tree stage),0.000 (tree stage),0.096 (func; tree stage),not run,not run,496350 (placed)
 r41,r41_tree_trials.rst,"tree stage alone on run r40's placement, four versions of the clock stage: gate copies of at most 6 or 4 registers from the start, copies over 6 registers split after the trunks, and that split with the crossing window's bottom 0.02 ns inside the target (commit 495c87b)","tree stage only; the last version met every tree-stage target in func and shift (clk_bx 2.906 to 3.318 ns, clk_mem skew 0.446 ns, crossings 0.209 and 0.233 ns)",52,32613,47.13 (placed),0.504 (tree stage),0.000 (tree stage),not run,not run,not run,not measured
+r42,r42_release.rst,"release run of 495c87b from a fresh clone with an empty build/ and HOME: release 1.3 RTL (drain_hold at 6 words used, apply_pending cleared at the load edge), trunk search of r40, late gate-copy split and crossing window of r41","make signoff to the end, SIGNOFF PASS (28 checks) and every own check passed; tree stage met every target (clk_bx 3.320 ns, clk_mem skew 0.446 ns, crossings 0.209 and 0.233 ns); routed clk_bx 2.879 to 3.402 ns, crossings 0.257 and 0.277 ns at ss; release 1.3",52,32603,49.25 (routed),0.025,0.000,0.083,0 gcells,0 router markers; 0 DRC markers at sign-off,574232

@@ -8,14 +8,14 @@ It is one flat hardened block, `ludvika_rtag`, in sky130hd, running on a 98.5 MH
 clock that the block divides 2:1 and 4:1, with an asynchronous AHB-Lite port. The outline is an L
 around the timing receiver, which owns the south-east notch.
 
-<img src="runs/images/r37_route.png" alt="routed layout of run r37" width="420">
+<img src="runs/images/r42_route.png" alt="routed layout of run r42" width="420">
 
-**Release 1.3 is not signed off.** The RTL at this commit mends two faults of release 1.2, but its
-layout stopped at the tree stage (run r40, below). **Release 1.2**, at commit `fe383ad`, is the
-last layout that is signed off (run r37: **SIGNOFF PASS**, 28 checks in both modes at ss, tt and ff,
-every own check of the project passed, `signoff/pending` empty), and its RTL has both faults.
+**Release 1.3**, at commit `495c87b`, is signed off. Run r42, one `make signoff` from a fresh clone
+with an empty `build/` and `HOME` at four threads, ended with **SIGNOFF PASS** (28 checks in both
+modes at ss, tt and ff), every own check of the project passed, and `signoff/pending` is empty.
+Commits after `495c87b` change only documents, comments and run records.
 
-The two faults of release 1.2, both seen at the ports and both mended in the RTL here:
+Release 1.3 mends two faults of release 1.2 (`fe383ad`, run r37), both seen at the ports:
 
 - After any `out_ready` stall in the sustained workload, `drain_hold` rose at every word write and
   the drain lost two to four issues per stall, so 60 single-cycle stalls (240 crossings, inside
@@ -30,63 +30,54 @@ The two faults of release 1.2, both seen at the ports and both mended in the RTL
   holds).
 
 The bench's `backpressure`, `ahb_reset` and `config` runs have checks for both that fail on the
-release 1.2 RTL and pass here. All twelve runs pass (10 s together).
+release 1.2 RTL and pass on release 1.3. All twelve runs pass (10 s together).
 
 The RTL changed after its freeze at `54c3129` for four reasons: the AHB reset release (review
 case U1), the clock mux made of NAND stages (run r13), the crossings at the hub (release 1.2) and
 these two repairs.
 
-Run r40, one `make signoff` from a fresh clone of commit `1df2cbb` with an empty `build/` and
-`HOME`, stopped at the route stage, because the tree missed one of its tree-stage targets: the
-worst `clk_bx`/`clk_out` crossing pair was 0.252 ns at ss on estimated wires, against 0.25 ns
-(limit 0.4 ns routed). Every other tree-stage target was met, `clk_bx` at 3.343 ns against 3.35 ns
-and the `clk_mem` skew at 0.449 ns against 0.45 ns, so the tree has no room left on this
-placement. Routing, the ECO stage, the hand-off views and the sign-off command's layout checks did
-not run on this RTL. Runs r38 and r39 before it stopped at the same gate with the divided latest
-at 4.026 and 4.123 ns, until the trunk search was made to avoid detours (commit `1df2cbb`, record
-of runs r38 to r40 in `runs/r38_tree_stage_misses.rst`).
-
-The figures below are release 1.2's for its layout, and the bench's and the tree stage's for the
-RTL at this commit.
+The new RTL needed a clock stage change before its tree met the tree-stage targets. Runs r38 to
+r40 stopped at the route stage's gate. The trunk search now avoids detours (review case H10), gate
+copies of more than six registers are split once the trunks are built, and each `clk_bx` crossing
+pin is held 0.02 ns inside the crossing target at both ends of its window (case H11, run r41).
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 (run r37) | This commit (bench; run r40 to the tree stage) |
-|---|---|---|---|
-| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 | met: 1,000 |
-| Worst hit latency | 3,620 `clk_bx` cycles | met: 2,732 | met: 2,732 |
-| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.198 ns (func); +8.174 ns (shift) | not run |
-| Hold, func | 50 ps uncertainty | met: +0.286 ss, +0.174 tt, +0.074 ff | not run |
-| Hold in scan shift | 50 ps uncertainty | met: +0.335 ss, +0.148 tt, +0.074 ff | not run |
-| Slew and capacitance | Liberty's and the SDC's | met: 0 pins over at every corner in both modes | not run |
-| Clock-pin slew at tt | 150 ps | met: 132.7 ps | not run |
-| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.222 ns; 0.375 ns in shift | not run |
-| Insertion delay from the `clk_bx` pin at ss (each sink at the midpoint of its early and late arrival, without the 5% OCV derate) | 3.5 ns `clk_bx`, 4.0 ns divided | met: `clk_bx` 3.387 ns, `clk_mem` 3.703 and `clk_out` 3.569 ns | tree stage only, estimated wires: `clk_bx` 3.343 ns, `clk_mem` 3.717 and `clk_out` 3.674 ns |
-| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: domains 0.469, 0.558, 0.355 ns, `hclk` 0.379 ns; crossings 0.225 and 0.212 ns, every crossing pair in the hub | tree stage only: domains 0.382, 0.449, 0.382 ns; crossings 0.227 and 0.252 ns, **missed** against the tree stage's own 0.25 ns, so not routed |
-| Clock insertion and skew at ff | as at ss | met: every tree within 1.37 ns, crossings 0.153 and 0.136 ns | not run |
-| Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um | as in r37 |
-| Utilization of the L core | 45% at the start | 45.59% at the floorplan, 47.13% placed, 49.25% routed | 45.60% at the floorplan, 47.13% placed |
-| Static IR drop | 2.5% per rail | met: 0.038% (0.69 mV), 136.6 mW | not run |
-| Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets | not run |
-| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) | not run |
-| Standard cells | about 35,000 planned | 32,564 after synthesis | 32,613 after synthesis |
+The figures are run r42's, at ss with extracted parasitics unless stated.
+
+| Target | Limit | Release 1.3 (run r42) |
+|---|---|---|
+| Sustained hits | 1,000 per 1,000 `clk_bx` cycles | met: 1,000 |
+| Worst hit latency | 3,620 `clk_bx` cycles | met: 2,732 |
+| Setup at ss, extracted, 5% OCV | 10.152 / 20.304 / 40.608 / 20 ns | met: +0.025 ns (func); +8.091 ns (shift) |
+| Hold, func | 50 ps uncertainty | met: +0.205 ss, +0.164 tt, +0.083 ff |
+| Hold in scan shift | 50 ps uncertainty | met: +0.375 ss, +0.176 tt, +0.083 ff |
+| Slew and capacitance | Liberty's and the SDC's | met: 0 pins over at every corner in both modes |
+| Clock-pin slew at tt | 150 ps | met: 140.7 ps |
+| Port skew at ss | 0.5 ns `clk_bx`, 1.2 ns in shift | met: 0.208 ns; 0.475 ns in shift |
+| Insertion delay from the `clk_bx` pin at ss (each sink at the midpoint of its early and late arrival, without the 5% OCV derate) | 3.5 ns `clk_bx`, 4.0 ns divided | met: `clk_bx` 3.402 ns, `clk_mem` 3.729 and `clk_out` 3.617 ns |
+| Skew at ss | 0.6 ns in a domain, 0.4 ns `clk_bx` to divided | met: domains 0.523, 0.507, 0.354 ns, `hclk` 0.299 ns; crossings 0.257 and 0.277 ns, every crossing pair in the hub |
+| Clock insertion and skew at ff | as at ss | met: every tree within 1.365 ns, crossings 0.109 and 0.095 ns |
+| Outline (goal at RTL freeze) | die area at most 8,990,000 um2 | met: 3,100 x 2,900 um bounding box, 8,990,000 um2, notch 1,400 x 1,550 um |
+| Utilization of the L core | 45% at the start | 45.60% at the floorplan, 47.13% placed, 49.25% routed |
+| Static IR drop | 2.5% per rail | met: 0.038% (0.69 mV), 137.7 mW |
+| Routing | no overflow, no marker | met: 0 congested gcells, 0 router markers, 0 antenna nets |
+| DRC and LVS of the GDS | no marker, match | met (kit SRAMs as black boxes) |
+| Standard cells | about 35,000 planned | 32,603 after synthesis |
 
 Runs are described in `runs/`, with their report excerpts and pictures. `runs/runs.csv` is the
 table of all of them, and `runs/signoff.csv` holds the figures that the sign-off command recorded
-in run r37.
-The release notes (*Ludvika-RTAG release 1.2*, in `doc/`) list what the block delivers, its
+in run r42.
+The release notes (*Ludvika-RTAG release 1.3*, in `doc/`) list what the block delivers, its
 views, the open items and the known weaknesses.
 
 ## Open items
 
-`signoff/pending` lists one row, `tree_targets`: the tree stage of run r40 missed the
-`clk_bx`/`clk_out` crossing target of 0.25 ns by 2 ps, so the RTL at this commit has no routed
-layout, and none of the layout sign-off ran on it. Release 1.2's layout (run r37) had nothing open,
-but its RTL has the two faults above.
+`signoff/pending` is empty.
 
-In CI at commit `1df2cbb`, as in run r37, the sign-off's mutation check catches 27 of 30 mutants
+In run r42, as in CI, the sign-off's mutation check catches 27 of 30 mutants
 and 18 of 20 control mutants (90% each, against bars of 85% and 70%), with the same five
-survivors, and no port can show them. `slot_index[7]`
+survivors as in release 1.2, and no port can show them. `slot_index[7]`
 inverted on its flop's output flips back at the edge at which its `clk_mem` reader first samples
 it, so only real delays could show it. `row_start_sum[8]` flips exactly 14 times between load and
 use, because a scan streams its 256 words without a gap. `deposit_address[0]` stuck at 0 while the
@@ -106,23 +97,24 @@ run r16's database this rejects the 1.17 ns cell that cost `calo_valid` its setu
 
 Known weaknesses:
 
-- The clock tree has no room left. On the placement of this commit the tree stage met `clk_bx`
-  with 7 ps to spare and the `clk_mem` skew with 1 ps, and missed one crossing pair by 2 ps, and
-  small changes of the RTL moved the divided latest by up to 0.45 ns before the trunk search was
-  changed (runs r38 to r40).
+- The clock tree has little room. At the tree stage of run r42 the `clk_mem` skew was 0.446 ns
+  against its 0.45 ns target, and small changes of the RTL moved the divided latest by up to
+  0.45 ns before the trunk search was changed (runs r38 to r41). The balance's prediction of where
+  a lift lands at the `clk_bx` hub taps misses by up to 0.1 ns (run r41).
+- Setup at ss in `func` closes with 0.025 ns (fill of the word packer to the clock-gate enable of
+  FIFO entry 0), against 0.198 ns in release 1.2. The ECO stage took it from -0.279 ns.
+- Routing adds to the skew measured at the tree stage: the `clk_mem` skew went from 0.446 to
+  0.507 ns and the `clk_bx`/`clk_out` crossings from 0.233 to 0.277 ns in run r42. The tree-stage
+  targets keep 0.15 ns of each limit for routing.
 - The FIFO holds 20 words, but the deepest fill that the bench reaches is 9 (the `backpressure`
   run, measured by a copy of the RTL with a probe on the fill outside the repository, since the
   bench may not read inside the block). The bench cannot show that the entries above that are
   needed, and the depth rests on the token count of the specification. The `drain_hold` level of
   6 keeps one word more than the 5 that the specification derives, and no bench run shows that
   word to be needed.
-- In release 1.2, routing added 0.12 ns to the `clk_mem` skew: 0.438 ns at the tree stage, 0.558
-  ns routed in run r37, against 0.6 ns. The tree-stage target keeps 0.15 ns of the limit for routing.
-- The route stage still sends the two-pin `hclk` trunk net `hclk_trunk_2_out` around the hub
-  (2,125 um of guides for a 503 um span). The ECO stage's first step reroutes it in 525.5 um, but
-  that step looks only at clock nets of up to six pins. A probe outside the flow, not in the
-  repository, found no clock net of any pin count over the route stage's detour rule on run r37's
-  final database (run r37 record).
+- The route stage sends the two-pin `clk_mem_trunk_24_out` on a detour (690 um of guides for a
+  283 um span), and the ECO stage's first step reroutes it in 308 um. That step looks only at
+  clock nets of up to six pins. No probe of longer clock nets was run on run r42's database.
 - ECO routes keep new wires at the LEF's spacing from the wide trunk metal, not at the trunk
   rule's double spacing.
 
@@ -135,17 +127,17 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `1df2cbb`, passed all ten steps in 1,487 s (25 minutes)
-in a fresh clone with an empty `HOME`, beside two other runs of the flow; placement took 941 s of
-it. Later commits change only the documents, the run records and `signoff/pending`.
+placed database. Its last run, at commit `495c87b`, passed all ten steps in 1,592 s (27 minutes)
+in a fresh clone with an empty `HOME`, beside a run of `make signoff`; placement took 1,044 s of
+it. Later commits change only documents, comments and run records.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
 own checks (floorplan and scan, the wires that ECO routes hold, scan flush of every chain,
 four-state reset check, clock insertion and skew, each with a failing case from `tests/cases/`),
 writes and reads back the hand-off views (`make handoff`), and runs the full sign-off with
-`--record`. It fails if any of them fails. It took 2 h 28 min at four threads in run r37, with a CI run beside it for 17 minutes
-(2 h 01 min in run r34). Single stages are `make synth`, `floorplan`, `pdn`,
+`--record`. It fails if any of them fails. It took 3 h 12 min at four threads in run r42, with a CI run beside it for 27 minutes
+(2 h 28 min in run r37). Single stages are `make synth`, `floorplan`, `pdn`,
 `scan`, `place`, `cts`, `route`, `eco`, `finish` and `timing`, and `make sim TEST=name` runs one
 bench run. `make route-probe` judges a placement before the later stages: a global route of three
 congestion iterations with the route stage's settings, and a map of its overflow in
