@@ -1020,8 +1020,33 @@ module ludvika_rtag_tb;
     offsets = '{300, 310, 400, 410, 500, 600, 604};
     plan_probes(5, 620, offsets, modules);
 
-    wait_point(6, 0);
-    finish_run(6);
+    // Frame 6: the first tower that the scan evaluates, (0, 1), and one of the last two,
+    // (15, 15); a seed at phi 11, whose only valid bin is the one before it
+    traffic.add_tower(6, 100, make_tower(0, 1, 700, 100));
+    traffic.add_tower(6, 300, make_tower(6, 11, 700, 300));
+    traffic.add_tower(6, 500, make_tower(15, 15, 700, 500));
+    offsets = '{95, 96, 100, 104, 105};
+    modules.delete();
+    modules_around(1, modules);
+    plan_probes(6, 110, offsets, modules);
+    offsets = '{295, 296, 300, 304, 305};
+    modules = '{335, 336, 367, 368};
+    modules_around(11, modules);
+    plan_probes(6, 310, offsets, modules);
+    offsets = '{495, 496, 500, 504, 505};
+    modules.delete();
+    modules_around(15, modules);
+    plan_probes(6, 510, offsets, modules);
+
+    // Frame 7: the last tower that the scan evaluates, (15, 0), a neighbour of (15, 15)
+    traffic.add_tower(7, 100, make_tower(15, 0, 700, 100));
+    offsets = '{95, 96, 100, 104, 105};
+    modules.delete();
+    modules_around(0, modules);
+    plan_probes(7, 110, offsets, modules);
+
+    wait_point(8, 0);
+    finish_run(8);
   endtask
 
   // =====================================================================

@@ -13,7 +13,8 @@ around the timing receiver, which owns the south-east notch.
 **Release 1.3**, at commit `495c87b`, is signed off. Run r42, one `make signoff` from a fresh clone
 with an empty `build/` and `HOME` at four threads, ended with **SIGNOFF PASS** (28 checks in both
 modes at ss, tt and ff), every own check of the project passed, and `signoff/pending` is empty.
-Commits after `495c87b` change only documents, comments and run records.
+Commits after `495c87b` change documents, comments and run records, and add two frames to the
+bench's `towers` run (below); the RTL, constraints and flow are as signed off.
 
 Release 1.3 mends two faults of release 1.2 (`fe383ad`, run r37), both seen at the ports:
 
@@ -31,6 +32,13 @@ Release 1.3 mends two faults of release 1.2 (`fe383ad`, run r37), both seen at t
 
 The bench's `backpressure`, `ahb_reset` and `config` runs have checks for both that fail on the
 release 1.2 RTL and pass on release 1.3. All twelve runs pass (10 s together).
+
+The bench's `towers` run ends with two frames that seed a cluster on the first tower that the
+scan evaluates, (eta 0, phi 1), on the last two, (15, 15) and (15, 0), and at phi 11, whose only
+valid phi bin in that run is the one before it. On a copy of the RTL whose finder starts seeds one
+step late, and on one that loads a region only when the bins before and at the seed are both
+valid or the bin after it is, the `towers` run fails at the ports: hits of frame 6 are missing
+and `HITS_KEPT` is low, and with the late start `CLUSTERS` is low too.
 
 The RTL changed after its freeze at `54c3129` for four reasons: the AHB reset release (review
 case U1), the clock mux made of NAND stages (run r13), the crossings at the hub (release 1.2) and
