@@ -31,7 +31,8 @@ Release 1.3 mends two faults of release 1.2 (`fe383ad`, run r37), both seen at t
   holds).
 
 The bench's `backpressure`, `ahb_reset` and `config` runs have checks for both that fail on the
-release 1.2 RTL and pass on release 1.3. All twelve runs pass (10 s together).
+release 1.2 RTL and pass on release 1.3. All twelve runs pass (8.9 s of simulation together in
+the CI run at commit `e7d2171`).
 
 The bench's `towers` run ends with two frames that seed a cluster on the first tower that the
 scan evaluates, (eta 0, phi 1), on the last two, (15, 15) and (15, 0), and at phi 11, whose only
@@ -135,9 +136,10 @@ The test command, which CI runs, is:
 It checks the documents, runs the sign-off bench, mutants and coverage, the four-state reset check
 on the RTL and its failing case, takes the design through detailed placement, holds it to the
 floorplan and scan targets (with a faulty case that must fail), and runs the early sign-off on the
-placed database. Its last run, at commit `495c87b`, passed all ten steps in 1,592 s (27 minutes)
-in a fresh clone with an empty `HOME`, beside a run of `make signoff`; placement took 1,044 s of
-it. Later commits change only documents, comments and run records.
+placed database. Its last run, at commit `e7d2171`, passed all ten steps in 1,839 s (31 minutes)
+in a fresh clone with an empty `HOME`; placement took 1,292 s of it. The mutation check caught 27
+of 30 and 18 of 20 control mutants, with the five survivors listed above, and coverage was 99.78%
+of lines and 99.07% of branches. Later commits change only documents.
 
 `make signoff` rebuilds the whole flow to GDS from committed files (synthesis, floorplan, grid,
 scan, placement, clock trees and hold, routing, the timing ECO, final views), runs the project's
