@@ -748,11 +748,11 @@ copy therefore holds every write whose data phase ends at edge S + 1 or earlier,
 data phase ends at edge S + 2 or later stays pending and goes with the next copy. When a write
 arrives while no apply is in flight, S is the edge that ends its data phase, and the copy holds
 that write and every earlier one. The readout applies the copy at the next frame boundary at which
-it sees the copy's request, which is any boundary at least four ``clk_bx`` cycles after the copy
-(nearer boundaries may or may not take it). Before frame 0 the copy is applied as soon as the
-request is seen. ``apply_pending`` then falls three to five ``hclk`` cycles after the boundary,
-unless a write that the copy does not hold is pending, and the apply returns to rest on both sides
-about ten ``hclk`` cycles after the boundary.
+it sees the copy's request, which is any boundary at least four ``clk_bx`` cycles after the copy,
+counting only cycles in which ``clk_bx`` runs (nearer boundaries may or may not take it). Before
+frame 0 the copy is applied as soon as the request is seen. ``apply_pending`` then falls three to
+five ``hclk`` cycles after the boundary, unless a write that the copy does not hold is pending, and
+the apply returns to rest on both sides about ten ``hclk`` cycles after the boundary.
 
 It follows that:
 
@@ -765,11 +765,11 @@ It follows that:
   already passed.
 
 After ``hresetn`` the register defaults are applied by the same mechanism, at the first frame
-boundary after the copy that follows the reset. With ``clk_bx`` running, that apply starts at edge
-3 after the release (edge S = 3, see Resets), so its copy holds a write whose address phase is at
-edge 1 or 2, with its data phase ending at edge 3 or 4. A write whose address phase is at edge 3 or
-later goes with the next copy. After ``rst_n`` the readout fetches the current registers before
-frame 0 (see Start-up).
+boundary after the copy that follows the reset. With ``clk_bx`` running, or with no apply in flight
+at the assertion, that apply starts at edge 3 after the release (edge S = 3, see Resets), so its
+copy holds a write whose address phase is at edge 1 or 2, with its data phase ending at edge 3 or 4.
+A write whose address phase is at edge 3 or later goes with the next copy. After ``rst_n`` the
+readout fetches the current registers before frame 0 (see Start-up).
 
 
 Counters
@@ -990,8 +990,9 @@ read. 16 cycles cover both with a margin of more than two.
 ``hresetn`` must be asserted for at least 8 ``hclk`` cycles (160 ns) with ``hclk`` running. The
 readout needs about four ``clk_bx`` cycles (41 ns) to see ``cfg_req`` and ``snap_req`` fall and to
 drop its acknowledges, so both handshakes are at rest when the register side leaves reset. Keep
-``clk_bx`` running during ``hresetn``, or assert ``rst_n`` as well: with ``clk_bx`` stopped an
-acknowledge stays high, and the next counter read or apply waits until ``clk_bx`` runs again.
+``clk_bx`` running during ``hresetn``, or assert ``rst_n`` as well. With ``clk_bx`` stopped, an
+acknowledge that is high at the assertion (of an apply or a counter read not yet returned) stays
+high, and the next apply or counter read waits until ``clk_bx`` runs again.
 ``hresetn`` must also be the HRESETn of every master that can address the slave, so that no
 master issues a transfer while the register side is in reset. During ``hresetn`` the slave drives
 ``hreadyout`` high and ``hresp`` OKAY, as AHB-Lite requires, and performs nothing.
